@@ -30,7 +30,7 @@ ops.hex
     them have been presented, then stops the sample stream and lets the
     datapath settle (every dump written and every product pass done; 2,000
     core cycles after the last sample entered the FIFO are enough for
-    EPOCH_CHIPS 64 and 8 channels).  A read passes when
+    EPOCH_CHIPS 64 and six channels).  A read passes when
     (read_data & mask) == (expected & mask).  Every SPI access is a
     complete frame; consecutive reads or writes to consecutive addresses
     can share one frame.  The end line (kind 0) gives the total sample
@@ -57,9 +57,9 @@ from .signal_gen import Satellite, frequency_word, generate
 from .veneer_model import (
     BANK_BASE, CH_CARR_FREQ, CH_CARR_PHASE, CH_CFG, CH_CODE_STEER, CH_CODE_STEP,
     CH_E5AI_INIT, CH_LOOP_INTEG, CH_STATUS, CH_SYMBOLS, COMPONENTS, HISTORY_BASE,
-    MASK32, NOMINAL_CODE_STEP, REG_BANK, REG_CH_ENABLE, REG_CTRL, REG_EPOCH,
-    REG_LAGS, REG_LOOP_CFG, REG_PROD_CFG, REG_STATUS, VeneerModel, channel_address,
-    init_word,
+    MASK32, MAX_CH, NOMINAL_CODE_STEP, NUM_CH, REG_BANK, REG_CH_ENABLE, REG_CTRL,
+    REG_EPOCH, REG_ID, REG_LAGS, REG_LOOP_CFG, REG_PROD_CFG, REG_STATUS, VeneerModel,
+    channel_address, init_word,
 )
 
 CASES_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -78,6 +78,8 @@ START_VALUES = {
 STATUS_MASK = 0xFFFFFF07
 CH_STATUS_MASK = 0x0000FF3F
 BANK_MASK = 0x00000001
+ALL_CHANNELS = (1 << NUM_CH) - 1
+ID_VALUE = 0x56440100 | NUM_CH
 
 KIND_WRITE = 1
 KIND_READ = 2
@@ -138,15 +140,38 @@ class Script:
                    | (settings.get("loop_mask", 0) << 16))
         enable = 0
         for channel, setting in channels.items():
-            self.write(channel_address(channel, CH_CARR_FREQ), setting["freq_word"])
-            self.write(channel_address(channel, CH_CODE_STEP),
-                       setting.get("code_step", NOMINAL_CODE_STEP))
-            self.write(channel_address(channel, CH_CFG), setting["cfg"])
-            for index, name in enumerate(COMPONENTS):
-                self.write(channel_address(channel, CH_E5AI_INIT + index),
-                           setting["inits"][name])
+            self.configure(channel, setting)
             enable |= 1 << channel
         self.write(REG_CH_ENABLE, enable)
+
+    def configure(self, channel, setting):
+        self.write(channel_address(channel, CH_CARR_FREQ), setting["freq_word"])
+        self.write(channel_address(channel, CH_CODE_STEP),
+                   setting.get("code_step", NOMINAL_CODE_STEP))
+        self.write(channel_address(channel, CH_CFG), setting["cfg"])
+        for index, name in enumerate(COMPONENTS):
+            self.write(channel_address(channel, CH_E5AI_INIT + index), setting["inits"][name])
+
+    def probe_absent(self):
+        """ID, and channels beyond NUM_CH: stores are lost, reads give 0."""
+        if self.read(REG_ID) != ID_VALUE:
+            raise AssertionError(f"{self.name}: ID differs from 0x{ID_VALUE:08X}")
+        enable = self.model.ch_enable
+        loop_cfg = self.model.read(REG_LOOP_CFG)
+        self.write(REG_CH_ENABLE, enable | ((0xFF << NUM_CH) & 0xFF))
+        self.read(REG_CH_ENABLE)
+        self.write(REG_LOOP_CFG, loop_cfg | 0x00FF0000)
+        self.read(REG_LOOP_CFG)
+        self.write(REG_LOOP_CFG, loop_cfg)
+        values = []
+        for channel in range(NUM_CH, MAX_CH):
+            self.write(channel_address(channel, CH_CARR_FREQ), 0x00A5A5A5)
+            self.write(channel_address(channel, CH_CFG), cfg_word(3, 2, 1, 4, 5))
+            for offset in range(CH_CARR_FREQ, CH_CARR_PHASE + 1):
+                values.append(self.read(channel_address(channel, offset)))
+            values.append(self.read(HISTORY_BASE + 0x100 * channel))
+        if any(values) or self.model.read(REG_CH_ENABLE) != enable:
+            raise AssertionError(f"{self.name}: an absent channel holds state")
 
     def readout(self, channels, history_channels):
         self.advance(len(self.samples))
@@ -217,18 +242,19 @@ def case_workload():
     per_epoch = 384
     e5a_data = [1, 0, 1]
     e5b_data = [0, 1, 1, 0, 1, 0, 0, 1, 1, 1]
+    e5a_channels = NUM_CH // 2
     satellites = []
     channels = {}
-    for channel in range(8):
+    for channel in range(NUM_CH):
         prn = channel + 1
-        doppler = -3000.0 + 850.0 * channel
+        doppler = -3000.0 + 1200.0 * channel
         satellite = Satellite(prn_inits(prn), delay=4 + (channel % 2) * 4, doppler=doppler,
                               phase=0.7 * channel, amplitude=1.2,
                               e5a_data=e5a_data, e5b_data=e5b_data,
                               e5a_data_epoch=0, e5b_data_epoch=1, pilot_seed=prn)
         satellites.append((f"PRN {prn}", satellite))
         spacing = 1 + (channel % 2)
-        if channel < 4:
+        if channel < e5a_channels:
             cfg = cfg_word(1, spacing, sym_slot=3, sym_len=20, sym_offset=20)
         else:
             cfg = cfg_word(3, spacing, sym_slot=1, sym_len=4, sym_offset=5)
@@ -238,39 +264,47 @@ def case_workload():
                        noise_sigma=1.5, seed=101)
 
     script = Script("workload", samples)
-    settings = {"epoch_chips": epoch_chips, "scale": 4, "kp": 9, "ki": 13, "loop_mask": 0xFF}
+    settings = {"epoch_chips": epoch_chips, "scale": 4, "kp": 9, "ki": 13,
+                "loop_mask": ALL_CHANNELS}
     script.setup(settings, channels)
 
-    # mid-run pause: code steer on channel 2, bank swap, status
+    # mid-run pause: code steer on channel 2, bank swap, status, absent channels
     pause = 20 * per_epoch + 100
     script.write(channel_address(2, CH_CODE_STEER), 0x20000000, at=pause)
     script.read(channel_address(2, CH_CODE_STEER))
     script.write(REG_BANK, 2)
     script.read(REG_BANK, BANK_MASK)
     script.read(channel_address(0, CH_STATUS), CH_STATUS_MASK)
+    script.probe_absent()
 
-    script.readout(range(8), history_channels=(0, 7))
+    last = NUM_CH - 1
+    script.readout(range(NUM_CH), history_channels=(0, last))
     script.finish()
 
     expected_e5a = differential(e5a_data)[1:2]
     expected_e5b = differential(e5b_data)[1:9]
-    for channel in range(8):
-        expected = expected_e5a if channel < 4 else expected_e5b
+    for channel in range(NUM_CH):
+        expected = expected_e5a if channel < e5a_channels else expected_e5b
         got = symbol_bits(script.model.records[channel].symbols, len(expected))
         if got != expected:
             raise AssertionError(f"workload: channel {channel} decided {got}, sent {expected}")
 
-    script.note("Case workload: eight channels tracking, four lags, loop on.")
+    script.note(f"Case workload: {NUM_CH} channels tracking, four lags, loop on.")
     script.note(f"EPOCH_CHIPS {epoch_chips}, {epochs} epochs of {per_epoch} samples, "
                 "LAGS 1 4 8 20, SCALE 4, PROMPT_TAP 4, KP 9, KI 13, loop on all channels.")
-    script.note("Channels 0-3 track E5a-I (SYM_SLOT 3, SYM_LEN 20, SYM_OFFSET 20), "
-                "channels 4-7 E5b-I (SYM_SLOT 1, SYM_LEN 4, SYM_OFFSET 5).")
+    script.note(f"Channels 0-{e5a_channels - 1} track E5a-I (SYM_SLOT 3, SYM_LEN 20, "
+                f"SYM_OFFSET 20), channels {e5a_channels}-{last} E5b-I (SYM_SLOT 1, SYM_LEN 4, "
+                "SYM_OFFSET 5).")
     script.note("E5a symbols start at epoch 0 and E5b symbols at epoch 1. Expected decisions: "
                 f"E5a channels {expected_e5a}, E5b channels {expected_e5b}.")
     script.note("SPACING is 1 on even channels and 2 on odd ones. Each CARR_FREQ starts "
                 "40 Hz above the satellite's Doppler.")
     script.note(f"At sample {pause}: CODE_STEER 0x20000000 on channel 2 and a bank swap, so "
                 "the final frozen bank holds the passes after the swap.")
+    script.note(f"At the same pause ID reads 0x{ID_VALUE:08X}. CH_ENABLE and LOOP_CFG are "
+                f"written with bits {NUM_CH}-7 set and read back without them. Channels "
+                f"{NUM_CH}-{MAX_CH - 1} are absent: CARR_FREQ and CH_CFG writes to them are "
+                "lost, their registers 0x00-0x0B and their first history word read 0.")
     describe_satellites(script, satellites)
     return script
 
@@ -284,15 +318,15 @@ def case_symbols():
     per_epoch = 384
     e5a_data = [1, 0, 0, 1]
     e5b_data = [1, 0, 1, 1, 0, 0, 1, 0, 1, 1, 1, 0, 0, 1, 0, 1, 1]
+    every_epoch = 5
+    disabled = 4
     layout = [
         # channel, prn, component, data epoch, SYM_LEN, SYM_OFFSET
         (0, 1, "E5AI", 3, 20, 23),
-        (1, 2, "E5AI", 7, 20, 27),
-        (2, 3, "E5AI", 3, 20, 3),
-        (3, 4, "E5BI", 1, 4, 5),
-        (4, 5, "E5BI", 2, 4, 6),
-        (5, 6, "E5BI", 2, 4, 2),
-        (7, 8, "E5BI", 1, 1, 5),
+        (1, 3, "E5AI", 3, 20, 3),
+        (2, 4, "E5BI", 1, 4, 5),
+        (3, 6, "E5BI", 2, 4, 2),
+        (every_epoch, 8, "E5BI", 1, 1, 5),
     ]
     satellites = []
     channels = {}
@@ -315,20 +349,21 @@ def case_symbols():
     script = Script("symbols", samples)
     script.setup({"epoch_chips": epoch_chips, "scale": 4}, channels)
 
-    # channel 7 decides every epoch, so it fills and overflows; read it once mid-run
+    # the per-epoch channel fills and overflows; read it once mid-run
     pause = 40 * per_epoch + 200
-    status = script.read(channel_address(7, CH_STATUS), CH_STATUS_MASK, at=pause)
+    status = script.read(channel_address(every_epoch, CH_STATUS), CH_STATUS_MASK, at=pause)
     if (status >> 9) & 3 != 3:
-        raise AssertionError("symbols: channel 7 is not FULL with SYM_OVF at the pause")
-    script.read(channel_address(7, CH_SYMBOLS))
-    script.read(channel_address(7, CH_STATUS), CH_STATUS_MASK)
+        raise AssertionError(f"symbols: channel {every_epoch} is not FULL with SYM_OVF "
+                             "at the pause")
+    script.read(channel_address(every_epoch, CH_SYMBOLS))
+    script.read(channel_address(every_epoch, CH_STATUS), CH_STATUS_MASK)
     script.read(REG_STATUS, STATUS_MASK)
-    script.write(REG_STATUS, 0x80000000)
+    script.write(REG_STATUS, 1 << (24 + every_epoch))
     script.read(REG_STATUS, STATUS_MASK)
 
     script.note("Case symbols: data decisions on E5a-I and E5b-I, loop off.")
     script.note(f"EPOCH_CHIPS {epoch_chips}, {epochs} epochs, LAGS 1 4 8 20, SCALE 4, "
-                "CARR_FREQ set to each satellite's Doppler, channel 6 disabled.")
+                f"CARR_FREQ set to each satellite's Doppler, channel {disabled} disabled.")
     script.note(f"E5a data bits {e5a_data}, differential {differential(e5a_data)}.")
     script.note(f"E5b data bits {e5b_data}, differential {differential(e5b_data)}.")
     script.note("A data bit of 1 is a symbol of -1; the decided bit is 1 when the data "
@@ -336,7 +371,7 @@ def case_symbols():
 
     decided = {}
     for channel, prn, component, data_epoch, sym_len, sym_offset in layout:
-        if channel == 7:
+        if channel == every_epoch:
             continue
         length = 20 if component == "E5AI" else 4
         data = e5a_data if component == "E5AI" else e5b_data
@@ -350,7 +385,19 @@ def case_symbols():
             start += sym_len
         decided[channel] = expected
 
-    script.readout([channel for channel, *_ in layout], history_channels=(3,))
+    # a dropped symbol shifts nothing in, so the bit count equals the decisions
+    script.advance(len(samples))
+    for channel, expected in decided.items():
+        if script.model.records[channel].sym_count != len(expected):
+            raise AssertionError(f"symbols: channel {channel} shifted in "
+                                 f"{script.model.records[channel].sym_count} bits")
+
+    script.readout([channel for channel, *_ in layout], history_channels=(2,))
+
+    # the disabled channel never ran
+    for offset in (CH_STATUS, CH_SYMBOLS):
+        if script.read(channel_address(disabled, offset)) != 0:
+            raise AssertionError(f"symbols: disabled channel {disabled} holds state")
     script.finish()
 
     for channel, expected in decided.items():
@@ -364,14 +411,18 @@ def case_symbols():
     for dump in range(5, epochs):
         symbol = (dump - 1) // 4
         per_epoch_bits.append(e5b_data[symbol] ^ e5b_data[symbol - 1])
-    record = script.model.records[7]
+    record = script.model.records[every_epoch]
     if symbol_bits(record.symbols, 32) != per_epoch_bits[-32:]:
-        raise AssertionError("symbols: channel 7 per-epoch decisions differ")
-    script.note("Channel 7: PRN 8 E5BI, symbols start at epoch 1, SYM_LEN 1, SYM_OFFSET 5. "
-                "It decides every epoch from dump 5 on and has FULL and SYM_OVF set at the "
-                "pause, where SYMBOLS is read and SYM_OVF cleared through STATUS. The final "
-                "register holds the decisions of dumps "
+        raise AssertionError(f"symbols: channel {every_epoch} per-epoch decisions differ")
+    script.note(f"Channel {every_epoch}: PRN 8 E5BI, symbols start at epoch 1, SYM_LEN 1, "
+                "SYM_OFFSET 5. It decides every epoch from dump 5 on and has FULL and SYM_OVF "
+                "set at the pause, where SYMBOLS is read and SYM_OVF cleared through STATUS. "
+                "The final register holds the decisions of dumps "
                 f"32 to 63: {per_epoch_bits[-32:]}.")
+    script.note(f"Channel {disabled} is never enabled. Its CH_STATUS and SYMBOLS read 0 "
+                "at the end.")
+    script.note("Channels 1 and 3 start their first symbol before the symbol lag is valid "
+                "(SYM_OFFSET below 20 and 4), so that symbol is dropped.")
     describe_satellites(script, satellites)
     return script
 
@@ -392,16 +443,16 @@ def case_loop():
     epoch_chips = 128
     epochs = 40
     per_epoch = 768
-    offsets = {0: 5000.0, 1: -6000.0, 2: 3000.0, 3: -4000.0}
+    offsets = {0: 5000.0, 1: -6000.0, 2: 3000.0, 3: -4000.0, 4: -3000.0, 5: 6000.0}
     satellites = []
     channels = {}
     truth = {}
     for channel, offset in offsets.items():
         prn = channel + 1
-        doppler = 2000.0 * (channel - 1.5)
+        doppler = 1600.0 * (channel - 2.5)
         truth[channel] = doppler
         satellite = Satellite(prn_inits(prn), delay=4, doppler=doppler, phase=0.4 * prn,
-                              amplitude=3.0, e5a_data=[0, 1], e5b_data=[0, 1, 1, 0, 1],
+                              amplitude=3.5, e5a_data=[0, 1], e5b_data=[0, 1, 1, 0, 1],
                               e5a_data_epoch=0, e5b_data_epoch=0, pilot_seed=prn + 40,
                               only="E5AI" if channel % 2 == 0 else "E5BI")
         satellites.append((f"PRN {prn}", satellite))
@@ -413,16 +464,18 @@ def case_loop():
                        noise_sigma=0.4, seed=303)
 
     script = Script("loop", samples)
-    settings = {"epoch_chips": epoch_chips, "scale": 2, "kp": 5, "ki": 6, "loop_mask": 0x0F}
+    settings = {"epoch_chips": epoch_chips, "scale": 2, "kp": 5, "ki": 6,
+                "loop_mask": ALL_CHANNELS}
     script.setup(settings, channels)
 
-    # reload channel 3 off frequency in mid-run; the loop must pull in again
+    # reload the last channel off frequency in mid-run; the loop must pull in again
     pause = 12 * per_epoch + 50
     reload_offset = 4000.0
-    script.write(channel_address(3, CH_CARR_FREQ), frequency_word(truth[3] + reload_offset),
-                 at=pause)
-    script.read(channel_address(3, CH_CARR_FREQ))
-    script.read(channel_address(3, CH_LOOP_INTEG))
+    last = NUM_CH - 1
+    script.write(channel_address(last, CH_CARR_FREQ),
+                 frequency_word(truth[last] + reload_offset), at=pause)
+    script.read(channel_address(last, CH_CARR_FREQ))
+    script.read(channel_address(last, CH_LOOP_INTEG))
 
     # loop word over the last ten epochs, taken mid-epoch from the model state
     words = {channel: [] for channel in truth}
@@ -431,17 +484,17 @@ def case_loop():
         for channel in truth:
             words[channel].append(to_hertz(script.model.records[channel].word))
 
-    script.readout(range(4), history_channels=(0,))
+    script.readout(range(NUM_CH), history_channels=(0,))
     script.finish()
 
-    script.note("Case loop: frequency loop pull-in on four channels.")
+    script.note(f"Case loop: frequency loop pull-in on {NUM_CH} channels.")
     script.note(f"EPOCH_CHIPS {epoch_chips}, {epochs} epochs, LAGS 1 4 8 20, SCALE 2, "
-                "KP 5, KI 6, loop on channels 0-3.")
-    script.note("Channels 0 and 2 track E5a-I, 1 and 3 E5b-I, each satellite sending that "
-                "component alone. Start offsets of CARR_FREQ from the Doppler (Hz): "
+                f"KP 5, KI 6, loop on channels 0-{last}.")
+    script.note("Even channels track E5a-I and odd channels E5b-I, each satellite sending "
+                "that component alone. Start offsets of CARR_FREQ from the Doppler (Hz): "
                 f"{offsets}.")
-    script.note(f"At sample {pause} channel 3 is reloaded {reload_offset:.0f} Hz above its "
-                "Doppler.")
+    script.note(f"At sample {pause} channel {last} is reloaded {reload_offset:.0f} Hz above "
+                "its Doppler.")
     script.note("With 12.5 us epochs a lag-1 product resolves frequency only to about 1 kHz "
                 "an epoch, so the word still moves by several hundred hertz once pulled in.")
     for channel, doppler in truth.items():
@@ -529,28 +582,61 @@ def case_search():
         3: {"freq_word": frequency_word(-1500.0), "cfg": cfg_word(0, 1), "inits": prn_inits(2)},
         4: {"freq_word": frequency_word(3000.0), "cfg": cfg_word(0, 3), "inits": prn_inits(3)},
         5: {"freq_word": frequency_word(0.0), "cfg": cfg_word(0, 1), "inits": prn_inits(4)},
-        6: {"freq_word": frequency_word(500.0), "cfg": cfg_word(2, 1), "inits": prn_inits(1)},
-        7: {"freq_word": frequency_word(-1500.0), "cfg": cfg_word(4, 2), "inits": prn_inits(2)},
     }
     channels[4]["code_step"] = NOMINAL_CODE_STEP + 0x00100000
+    second = {
+        3: {"freq_word": frequency_word(500.0), "cfg": cfg_word(2, 1), "inits": prn_inits(1)},
+        5: {"freq_word": frequency_word(-1500.0), "cfg": cfg_word(4, 2), "inits": prn_inits(2)},
+    }
 
     script = Script("search", samples)
     script.setup({"epoch_chips": epoch_chips, "scale": 6, "prompt_tap": 3,
                   "lags": (1, 2, 3, 5)}, channels)
-    script.readout(range(8), history_channels=(0, 2))
+
+    # After eight epochs channels 3 and 5 leave their first hypotheses for the
+    # quadrature replicas. The pause falls on an epoch boundary, so the new
+    # hypotheses stay aligned with the satellites' epochs.
+    pause = 8 * per_epoch
+    script.advance(pause)
+    for channel in second:
+        for address in range(8 * 8):
+            script.read(HISTORY_BASE + 0x100 * channel + address)
+    remaining = ALL_CHANNELS & ~sum(1 << channel for channel in second)
+    script.write(REG_CH_ENABLE, remaining)
+    for channel, setting in second.items():
+        script.configure(channel, setting)
+    script.write(REG_CH_ENABLE, ALL_CHANNELS)
+
+    script.readout(range(NUM_CH), history_channels=(0, NUM_CH - 1))
+    peaks = peak_taps(script, range(NUM_CH))
     script.finish()
 
     script.note("Case search: full AltBOC replica on several code and frequency hypotheses.")
     script.note(f"EPOCH_CHIPS {epoch_chips}, {epochs} epochs, LAGS 1 2 3 5, SCALE 6, "
                 "PROMPT_TAP 3, loop off.")
     script.note("Channel 0: PRN 1, SPACING 1, peak around tap 4. Channel 1: PRN 1, SPACING 2, "
-                "peak on tap 2. Channel 2: PRN 2, SPACING 4, peak on tap 3. Channel 3: PRN 2, "
-                "SPACING 1, delay beyond tap 7. Channel 4: PRN 3 with CODE_STEP 0x00100000 "
-                "above nominal and SPACING 3, so the peak moves from tap 0 towards tap 4. "
-                "Channel 5: PRN 4 (absent). Channel 6: E5a-Q on PRN 1, peak on tap 4. Channel 7: E5b-Q "
-                "on PRN 2, SPACING 2, peak near tap 6.")
+                "peak on tap 2. Channel 2: PRN 2, SPACING 4, peak on tap 3. Channel 4: PRN 3 "
+                "with CODE_STEP 0x00100000 above nominal and SPACING 3, so the peak moves from "
+                "tap 0 towards tap 4.")
+    script.note("Channels 3 and 5 hold two hypotheses each. For the first eight epochs "
+                "channel 3 searches PRN 2 at SPACING 1 (delay beyond tap 7) and channel 5 "
+                f"PRN 4 (absent). At sample {pause} their history is read, both are disabled, "
+                "set to the new hypothesis and enabled again, so their next pass restarts "
+                "the bank entries from zero. Channel 3 then takes E5a-Q on PRN 1 (peak on "
+                "tap 4) and channel 5 E5b-Q on PRN 2 at SPACING 2 (peak near tap 6).")
+    script.note(f"Strongest lag-1 tap in the final bank, by channel: {peaks}.")
     describe_satellites(script, satellites)
     return script
+
+
+def peak_taps(script, channels):
+    """Tap with the largest lag-1 product magnitude in the frozen bank."""
+    bank = script.model.banks[script.model.bank_active ^ 1]
+    peaks = {}
+    for channel in channels:
+        power = [abs(complex(*bank[(channel << 5) | (tap << 2)])) for tap in range(8)]
+        peaks[channel] = power.index(max(power))
+    return peaks
 
 
 CASES = {

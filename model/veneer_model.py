@@ -72,6 +72,12 @@ pass.  The model leaves unmodelled (and refuses) channel register access
 while DP_RESET is set, and does not model BIST, TPULSE or the FIFO and
 queue overflow flags, which it reads as 0.
 
+Absent channels.  Channel numbers from NUM_CH to 7 have no hardware.  Their
+register and history addresses read 0 and ignore writes, and their bits
+in CH_ENABLE, LOOP_CFG and STATUS are not stored.  The product bank keeps
+the address {ch[2:0], tap[2:0], lag[1:0]}, so its entries for absent
+channels are never written and never read.
+
 Replica
 -------
 REPLICA 0 is the full AltBOC table of model.altboc.  1 to 4 are single
@@ -97,7 +103,8 @@ import math
 
 from .altboc import TABLE as ALTBOC_TABLE
 
-NUM_CH = 8
+NUM_CH = 6
+MAX_CH = 8
 MASK32 = 0xFFFFFFFF
 ID_BASE = 0x56440100
 NOMINAL_CODE_STEP = 715827883
@@ -654,7 +661,7 @@ class VeneerModel:
         if address == REG_LOOP_CFG:
             self.kp = data & 0x1F
             self.ki = (data >> 8) & 0x1F
-            self.loop_enable = (data >> 16) & 0xFF
+            self.loop_enable = (data >> 16) & ((1 << self.num_ch) - 1)
             return
         if address == REG_EPOCH:
             self.epoch_chips = data & 0x3FFF
@@ -662,7 +669,7 @@ class VeneerModel:
         if address == REG_TPULSE:
             self.tpulse = data
             return
-        if address in (REG_ID, REG_BIST):
+        if address in (REG_ID, REG_BIST) or self.absent(address):
             return
         channel, offset = self.decode_channel(address)
         if channel is None:
@@ -684,6 +691,12 @@ class VeneerModel:
             config.inits[offset - CH_E5AI_INIT] = data & INIT_MASK
         else:
             raise ValueError(f"write to read-only address 0x{address:04X}")
+
+    def absent(self, address):
+        """Register or history address of a channel that is not built."""
+        if CH_BASE + CH_STRIDE * self.num_ch <= address < CH_BASE + CH_STRIDE * MAX_CH:
+            return True
+        return HISTORY_BASE + 0x100 * self.num_ch <= address < HISTORY_BASE + 0x100 * 16
 
     def decode_channel(self, address):
         if CH_BASE <= address < CH_BASE + CH_STRIDE * self.num_ch:
@@ -726,6 +739,8 @@ class VeneerModel:
             return self.status_word()
         if address in simple:
             return simple[address]
+        if self.absent(address):
+            return 0
         if self.dp_reset:
             raise ValueError("datapath read during datapath reset is not modelled")
         if HISTORY_BASE <= address < HISTORY_BASE + 0x100 * self.num_ch:

@@ -127,6 +127,35 @@ def test_altboc_rtl_current():
 
 
 # ------------------------------------------------------------------
+# Channel count and absent channels
+# ------------------------------------------------------------------
+def test_identity():
+    model = vm.VeneerModel()
+    assert vm.NUM_CH == 6
+    assert model.read(vm.REG_ID) == 0x56440106
+
+
+def test_absent_channels():
+    model = vm.VeneerModel()
+    model.write(vm.REG_CTRL, 0)
+    model.write(vm.REG_CH_ENABLE, 0xFF)
+    assert model.read(vm.REG_CH_ENABLE) == 0x3F
+    model.write(vm.REG_LOOP_CFG, 0x00FF0D09)
+    assert model.read(vm.REG_LOOP_CFG) == 0x003F0D09
+    for channel in (6, 7):
+        model.write(vm.channel_address(channel, vm.CH_CARR_FREQ), 0x1234)
+        model.write(vm.channel_address(channel, vm.CH_CFG), 0x3)
+        for offset in range(vm.CH_CARR_PHASE + 1):
+            assert model.read(vm.channel_address(channel, offset)) == 0
+        assert model.read(vm.HISTORY_BASE + 0x100 * channel + 0x10) == 0
+    # the last real channel still decodes
+    model.write(vm.channel_address(5, vm.CH_CFG), 0x3)
+    assert model.read(vm.channel_address(5, vm.CH_CFG)) == 0x3
+    model.write(vm.REG_STATUS, 0xFFFF0000)
+    assert model.read(vm.REG_STATUS) == 0
+
+
+# ------------------------------------------------------------------
 # First epoch of one channel, recomputed directly
 # ------------------------------------------------------------------
 def reference_code(init, masks, length):
