@@ -1,3 +1,7 @@
+.. ------------------------------------------------------------------
+.. interface.rst   Ports, SPI, registers and concurrent requests
+.. ------------------------------------------------------------------
+
 ======================
 Veneer-Demod interface
 ======================
@@ -53,7 +57,8 @@ load. Inputs are timed against their clock at its pad, and ``IRQ`` and
    * - ``SPI_CS_N``, ``SPI_MOSI``
      - in
      - 1 + 1
-     - Change 0 ns to 20 ns after a rising ``SPI_SCK`` edge
+     - Change 0 ns to 20 ns after a rising ``SPI_SCK`` edge, ``SPI_CS_N``
+       while ``SPI_SCK`` is low (section 2.2)
      - N
      - SPI select (active low) and data in
    * - ``SPI_MISO``
@@ -83,13 +88,14 @@ load. Inputs are timed against their clock at its pad, and ``IRQ`` and
    * - ``SCAN_EN``
      - in
      - 1
-     - Static in each mode
+     - Static in each mode; changes only while ``TEST_CLK`` and ``CLK`` are
+       low
      - S
      - High in shift
    * - ``TEST_MODE``
      - in
      - 1
-     - Static
+     - Static; changes only while ``SCAN_EN`` is low
      - E
      - High in every test mode, low in use
    * - ``SCAN_IN[11:0]``
@@ -182,6 +188,10 @@ frequency, and the clock may pause in a frame.
      - 50 ns
      -
      -
+   * - ``SPI_SCK`` level while ``SPI_CS_N`` or ``RST_N`` changes
+     - Low
+     -
+     - No synchronizer in the SPI domain
    * - ``SPI_CS_N`` fall to first rising edge
      - 30 ns
      -
@@ -190,7 +200,7 @@ frequency, and the clock may pause in a frame.
      - 0 ns
      - 20 ns
      - Sampled at the next rising edge
-   * - Last rising edge to ``SPI_CS_N`` rise
+   * - Last ``SPI_SCK`` fall to ``SPI_CS_N`` rise
      - 0 ns
      -
      - Before any further rising edge
@@ -198,7 +208,7 @@ frequency, and the clock may pause in a frame.
      - 50 ns
      -
      - Frame reset
-   * - ``RST_N`` rise to ``SPI_CS_N`` fall
+   * - ``RST_N`` rise to first rising edge
      - 50 ns
      -
      -
@@ -207,10 +217,14 @@ frequency, and the clock may pause in a frame.
      - 25 ns
      - 10 pF load
 
-Raising ``SPI_CS_N`` at any time after the last edge of a word neither cuts that
-word's request nor makes a second one, because the request toggles and the
-held command, address and data are cleared by ``RST_N`` alone and change only
-on ``SPI_SCK`` edges.
+Raising ``SPI_CS_N`` at any time after the last edge of a word, with
+``SPI_SCK`` low, neither cuts that word's request nor makes a second one,
+because the request toggles and the held command, address and data are cleared
+by ``RST_N`` alone and change only on ``SPI_SCK`` edges. ``RST_N`` and
+``SPI_CS_N`` reset the SPI domain without a synchronizer, because ``SPI_SCK``
+stops between frames and could not clock one. This is why ``SPI_SCK`` is low
+whenever either of them changes. The core serves the accesses of a frame one
+at a time, in frame order.
 
 3. Registers
 ============
@@ -238,7 +252,7 @@ alone.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5644_0108
+     - 0x5644_0106
      - [31:8] 0x564401; [7:0] ``NUM_CH``
    * - 0x0001
      - ``CTRL``
@@ -250,7 +264,7 @@ alone.
      - ``CH_ENABLE``
      - RW
      - 0
-     - [``NUM_CH``-1:0] channel enables
+     - [5:0] channel enables
    * - 0x0003
      - ``STATUS``
      - W1C, RO
@@ -282,7 +296,7 @@ alone.
      - ``LOOP_CFG``
      - RW
      - 0
-     - [4:0] ``KP``; [12:8] ``KI``; [23:16] loop enable per channel
+     - [4:0] ``KP``; [12:8] ``KI``; [21:16] loop enable per channel
    * - 0x0009
      - ``EPOCH``
      - RW
@@ -292,22 +306,26 @@ alone.
      - ``TPULSE``
      - RW
      - 0
-     - [2:0] reference channel; [15:8] period in epochs (0 means 256);
-       [31:16] width in core cycles (0 means no pulse)
+     - [2:0] reference channel (6 and 7 give no pulse); [15:8] period in
+       epochs (0 means 256); [31:16] width in core cycles (0 means no pulse)
    * - 0x000B
      - ``BIST``
      - WO, RO
      - 0
-     - [0] ``START`` (WO); [1] ``BUSY``; [2] ``DONE``; [25:16] ``FAIL``, one
-       bit a SRAM: bits 16 to 16+\ ``NUM_CH``-1 history SRAMs of channels 0
-       upward, then product banks 0 and 1
+     - [0] ``START`` (WO); [1] ``BUSY``; [2] ``DONE``; [23:16] ``FAIL``, one
+       bit a SRAM: bits 16 to 21 history SRAMs of channels 0 to 5, bits 22
+       and 23 product banks 0 and 1
 
-The ``ID`` reset value is that of 8 channels. ``DONE`` and ``FAIL`` are
-cleared by ``START`` and set at the end of a run, and ``FAIL`` bits are set for
-the SRAMs whose compare failed. ``EPOCH`` is written while every channel is
-disabled. A write while a channel is enabled is applied at once, and that
-channel's current epoch then ends when its chip counter next reaches the new
-value, which can take up to 16,384 chips.
+Field positions are those of six channels. A field of one bit a channel
+covers bits 0 to ``NUM_CH``-1 of its position, so the bits of channels 6 and 7
+read 0 and ignore writes. ``DONE`` and ``FAIL`` are cleared by ``START``.
+``FAIL`` is latched when the run's March test ends, with a bit set for each
+SRAM whose compare failed, and ``DONE`` is set 12 cycles later.
+
+``EPOCH`` is written while every channel is disabled. A write while a channel
+is enabled is applied at once, and that channel's current epoch then ends when
+its chip counter next reaches the new value, which can take up to 16,384
+chips.
 
 3.2 STATUS
 ----------
@@ -335,29 +353,32 @@ and kept by writing 0. ``IRQ_MASK`` uses the same positions.
      - ``BIST_DONE``
      - W1C
      - The end of a BIST run
-   * - [15:8]
+   * - [13:8]
      - ``SYM_FULL``
      - RO
      - 32 symbols decided since the channel's last ``SYMBOLS`` read; cleared
        by that read
-   * - [23:16]
+   * - [21:16]
      - ``SAT``
      - W1C
      - Any tap accumulator of the channel clamping
-   * - [31:24]
+   * - [29:24]
      - ``SYM_OVF``
      - W1C
      - A symbol decided while the channel's ``SYM_FULL`` is set
 
-Bits of channels at or above ``NUM_CH`` read 0. The datapath soft reset clears
-``SYM_FULL``, ``SAT`` and ``SYM_OVF``.
+Bit *c* of each per-channel field belongs to channel *c*, and the bits of
+channels 6 and 7 (14, 15, 22, 23, 30 and 31) read 0, in ``IRQ_MASK`` too. The
+datapath soft reset clears ``SYM_FULL``, ``SAT`` and ``SYM_OVF``, and
+``RST_N`` alone clears ``FIFO_OVF``, ``QUEUE_OVF`` and ``BIST_DONE``.
 
 3.3 Channel registers
 ---------------------
 
-Channel *c* has its registers at 0x0100 + 0x20\ *c* plus the offset below.
-They are reset by the datapath soft reset, apart from ``CARR_FREQ``, which
-``RST_N`` alone resets.
+Channel *c* (0 to 5) has its registers at 0x0100 + 0x20\ *c* plus the offset
+below. The addresses of channels 6 and 7 read 0 and ignore writes. The
+registers are reset by the datapath soft reset, apart from ``CARR_FREQ``,
+which ``RST_N`` alone resets.
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +405,8 @@ They are reset by the datapath soft reset, apart from ``CARR_FREQ``, which
      - RW
      - 0
      - Signed step added once at the first sample of the next epoch; reads 0
-       once applied
+       once applied. A write in the cycle that sample is taken, or the cycle
+       before, waits for the epoch after.
    * - 0x03
      - ``CH_CFG``
      - RW
@@ -422,7 +444,9 @@ They are reset by the datapath soft reset, apart from ``CARR_FREQ``, which
      - RO
      - 0
      - [5:0] history count; [8] ``SAT``; [9] ``SYM_FULL``; [10] ``SYM_OVF``;
-       [15:11] dumps since enable modulo 32 (the slot of the next dump)
+       [15:11] dumps since enable modulo 32 (the slot of the next dump).
+       The history count and the dump count restart at enable and hold
+       while the channel is disabled.
    * - 0x0A
      - ``LOOP_INTEG``
      - RO
@@ -437,7 +461,11 @@ They are reset by the datapath soft reset, apart from ``CARR_FREQ``, which
 The fetched ``SYMBOLS`` word holds the register as it stood in the fetch cycle.
 At the commit, ``SYM_FULL`` is cleared and the symbol count is set to the
 number of symbols shifted in between the fetch and the commit, so a symbol
-decided in that window is neither lost nor counted twice.
+decided in that window is neither lost nor counted twice. A symbol shifted in
+during the commit cycle does not set ``SYM_OVF``.
+
+A ``CH_STATUS`` read is not taken in one cycle. The history count and the
+symbol flags are sampled two core cycles before ``SAT`` and the dump count.
 
 While the datapath soft reset or a BIST run holds, every channel register and
 both memory windows read 0 and ignore writes.
@@ -462,10 +490,11 @@ below. Both are read only.
      - 0x2000 + 2 x {channel[2:0], tap[2:0], lag slot[1:0]} + *h*
      - *h* = 0: I[23:0]; *h* = 1: Q[23:0]; sign-extended to 32 bits
 
-History addresses of channels at or above ``NUM_CH`` read 0. An SRAM word that
-has not been written since power-up or the last BIST run reads an unspecified
-value. Each read of the bank window is a separate SRAM read, so I and Q of one
-entry come from two reads.
+History addresses of channels 6 and 7 read 0. The bank entries of channels 6
+and 7 exist but are never written. An SRAM word that has not been written
+since power-up or the last BIST run reads an unspecified value. Each read of
+the bank window is a separate SRAM read, so I and Q of one entry come from two
+reads.
 
 4. Interrupt and time pulse
 ===========================
@@ -475,13 +504,14 @@ the core clock, so it follows a change of either register one core cycle
 later. It is a level, and it falls when every masked bit has been cleared.
 
 ``TPULSE`` marks epochs of the reference channel. Its epoch count restarts
-while the reference channel is disabled and at every write of ``TPULSE``.
-``TPULSE`` rises a fixed number of core cycles after the end of every *N*-th
-epoch counted from the channel's enable (epochs *N*, 2\ *N*, 3\ *N* and on),
-and stays high for the programmed width in core cycles. A pulse that starts
-while ``TPULSE`` is high restarts the width. The delay from the last sample of
-the epoch at the FIFO output to the rising edge is fixed by the pipeline, and
-its value is to be confirmed from the RTL.
+while the reference channel is disabled, while the datapath soft reset holds
+and at every write of ``TPULSE``. ``TPULSE`` rises after the end of every
+*N*-th epoch counted from the channel's enable or from the write (epochs *N*,
+2\ *N*, 3\ *N* and on), and stays high for the programmed width in core
+cycles. A pulse that starts while ``TPULSE`` is high restarts the width.
+``TPULSE`` rises at the core edge that ends cycle 4 of the sample pipeline
+(specification, section 3) of the epoch's last sample when the reference
+channel is even, and cycle 5 when it is odd.
 
 5. Concurrent requests
 ======================
@@ -498,29 +528,36 @@ what holds in either order.
      - Requests
      - Outcome
    * - Carrier word of a channel
-     - Host write of ``CARR_FREQ`` and a loop update
-     - The write waits for a loop update in progress to finish and then sets
-       the word and the integrator, so the host value wins. The next update
-       starts from it. A host read during an update returns the word before or
-       after it (order free).
+     - Host write of ``CARR_FREQ`` and loop updates
+     - The load request reaches the loop one core cycle after the register
+       block decodes the write and sets the word and the integrator at once.
+       The loop updates of every dump of that channel made before the request
+       are dropped, whether they are in the loop pipeline, in a pass or
+       queued, and so is an update in the same cycle. The host value wins
+       over all of them. Dumps made from the cycle of the request on update
+       from the written value. A host read during an update returns the word
+       before or after it (order free).
    * - Carrier word of a channel
-     - Slice latch at an epoch start and a host write or loop update
-     - The slice takes the word as it stands at the first sample of the
-       epoch. A later write or update is used from the next epoch.
+     - Slice use at an epoch start and a host write or loop update
+     - The slice uses the word as it stands in the cycle before the epoch's
+       first sample is taken. A later write or update is used from the next
+       epoch.
    * - Product banks
      - Product unit and host reads
      - They never meet. The product unit uses the active bank alone and the
        host reads the frozen bank alone.
    * - Product banks
      - Bank swap and a pass
-     - The swap waits until no pass is running and takes effect before the
-       next pass starts. ``ACTIVE`` changes in that cycle, and every channel's
+     - The swap waits until no pass is running, and a queued pass waits for
+       the swap. ``ACTIVE`` changes in the swap cycle, and every channel's
        next pass is a first pass.
    * - Product banks
      - Bank swap and a host read
-     - A host read uses the bank that is frozen in its grant cycle. A frame
-       that spans a swap can return words of both banks, so the host reads
-       ``ACTIVE`` after a swap before it reads the bank.
+     - A host read uses the bank that is frozen in its grant cycle, and its
+       data comes from that bank even if the swap lands before the data
+       returns. A frame that spans a swap can return words of both banks, so
+       the host requests ``SWAP`` and reads ``BANK.ACTIVE`` before it reads
+       the bank.
    * - Product banks
      - A second ``SWAP`` while one is pending
      - Merged with the pending swap.
@@ -529,29 +566,37 @@ what holds in either order.
      - Fixed priority: dump write, product read, host read. A pass reads its
        current dump only after the dump's last write, and reads no slot that a
        pending dump write targets while ``EPOCH_CHIPS`` is at least 64. A host
-       read returns the word as it stands in its grant cycle, which may be the
-       old or the new epoch of the slot being written (order free).
+       read waits at most 16 cycles and returns the old or the new word of a
+       slot being written, depending on whether its grant comes before the
+       dump write of that address (order free).
    * - History SRAMs and banks
      - BIST and every other request
-     - BIST has the SRAMs alone. From the datapath reset of the run to its end
-       every window reads 0. A host read granted before that reset completes
-       normally.
+     - BIST has the SRAMs alone. From the datapath reset of the run to the
+       third core edge after its end every window reads 0 and makes no SRAM
+       access. A host read still waiting for its data when the reset is
+       asserted returns 0.
    * - BIST controller
      - ``START`` during traffic
-     - The run waits for the dump writes and the product unit to be idle for
-       16 cycles, then holds the datapath soft reset and runs. A ``START``
-       while ``BUSY`` is ignored.
+     - The run waits, with no time limit, for the dump writes and the product
+       unit to be idle for 16 cycles in a row, then holds the datapath soft
+       reset and runs. A ``START`` while ``BUSY`` is ignored.
    * - Channel registers
      - Host write while the channel is enabled
      - ``CODE_STEP``, ``CH_CFG`` and the ``INIT`` registers take effect at
        once and not at a defined sample. ``INIT`` values are used from the
        next epoch start. ``CODE_STEER`` is applied at the first sample of the
-       next epoch. ``CARR_FREQ`` is a load request, as above. A ``CH_CFG``
-       write while enabled leaves the symbol alignment and the epoch in
-       progress not specified until the next enable.
+       next epoch, or of the epoch after when it is written in the cycle that
+       sample is taken or the cycle before. ``CARR_FREQ`` is a load request,
+       as above. A ``CH_CFG`` write while enabled leaves the symbol alignment
+       and the epoch in progress not specified until the next enable.
    * - Global configuration
      - Write of ``LAGS``, ``PROD_CFG`` or ``LOOP_CFG`` during a pass
-     - Used from the next pass. A pass never mixes old and new values.
+     - Used from the next pass. A pass takes every setting at its start and
+       never mixes old and new values.
+   * - Channel enable
+     - ``CH_ENABLE`` cleared during a dump write of that channel
+     - The write stops. The dump reaches no pass and the dump count does not
+       advance.
    * - Channel enable
      - ``CH_ENABLE`` change and a pass of that channel
      - A pass of a channel that is disabled at any time while the pass runs
@@ -561,6 +606,11 @@ what holds in either order.
    * - Product queue
      - Dumps of several channels in one cycle
      - Queued in channel order.
+   * - Product queue
+     - A dump of a channel whose previous dump is still queued
+     - The channel keeps its place, its pass uses the newest dump and
+       ``QUEUE_OVF`` is set. The older dump's products, symbol and loop
+       update are lost.
    * - Symbol register
      - ``SYMBOLS`` fetch and a symbol shifted in, same cycle
      - The fetched word holds the register before the shift. The new symbol
@@ -569,12 +619,17 @@ what holds in either order.
      - W1C write and a new event on the same bit, same cycle
      - The event wins. The bit stays set and ``IRQ`` stays high if the bit is
        masked in.
+   * - ``TPULSE``
+     - Write of ``TPULSE`` and the end of the *N*-th epoch, same cycle
+     - The write wins. The epoch count restarts and no pulse is made.
    * - SPI request
      - ``SPI_CS_N`` rise and the last edge of a word
      - The word's request completes and no second request is made.
    * - SPI slave
      - ``RST_N`` during a frame
-     - The rest of the frame is ignored until ``SPI_CS_N`` rises.
+     - The frame is ignored while ``RST_N`` is low. When ``RST_N`` rises the
+       slave starts a new frame, so the host raises ``SPI_CS_N`` before its
+       next ``SPI_SCK`` rising edge.
    * - Datapath
      - ``CTRL.DP_RESET`` write and a datapath access
      - They cannot overlap. The register block serves one request at a time,

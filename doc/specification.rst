@@ -1,3 +1,7 @@
+.. ------------------------------------------------------------------
+.. specification.rst   Design, arithmetic, resets, test and floorplan
+.. ------------------------------------------------------------------
+
 ==========================
 Veneer-Demod specification
 ==========================
@@ -20,8 +24,11 @@ steers each channel's carrier. A host configures the chip, steers code delay,
 reads products and symbols and starts memory BIST over SPI. The core clock is
 137 MHz (7.30 ns).
 
-The units and the clock that each one uses are listed below. Slice *s* serves
-channels 2\ *s* and 2\ *s*\ +1.
+The chip is built with ``NUM_CH`` = 6: three correlator slices, six history
+SRAMs and two product banks, eight SRAMs in all (section 11). The units and
+the clock that each one uses are listed below. Slice *s* serves channels
+2\ *s* and 2\ *s*\ +1, and group clock *s* is the core clock after group gate
+*s* (section 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -37,31 +44,34 @@ channels 2\ *s* and 2\ *s*\ +1.
    * - Slot frame and distribution
      - group 0
      - Reads the FIFO in the first cycle of each two-cycle frame and
-       broadcasts the sample to every slice
+       registers the sample at the entry of every slice
    * - Correlator slice (``vd_slice``)
-     - group *s*
+     - group *s* (0 to 2)
      - NCOs, code generators, replica, eight taps and the dump of two channels
    * - History ports (``vd_hist_port``)
      - group of the slice
      - Arbitration of one 256x32 SRAM per channel
    * - Product unit (``vd_product_unit``)
-     - group 1
-     - Products, bank accumulation, symbol decisions
+     - group 3
+     - Dump queue, products, bank accumulation, symbol decisions
    * - Frequency loop
-     - group 2
+     - group 3
      - Loop filter per channel; owns the carrier frequency word
    * - Bank port (``vd_bank_port``)
-     - group 1
+     - group 3
      - Active bank to the product unit, frozen bank to the host
    * - Memory BIST
-     - group 2
-     - March C- over the ten SRAMs through their BIST ports
+     - group 3
+     - March C- over the eight SRAMs through their BIST ports
    * - SPI slave
      - ``spi_clk``, group 3
      - Frame decode, request and answer handshake
    * - Register block, IRQ and TPULSE
      - group 3
      - Registers, configuration bus to the slices, interrupt and time pulse
+   * - Reset control
+     - group 2, ``samp_clk``
+     - Reset synchronizers and the test-mode bypass of every reset
 
 1.1 Levels
 ----------
@@ -77,15 +87,15 @@ integration notes give the core's boundary budgets.
    * - Level
      - Contents
    * - ``veneer_core``
-     - All logic, the ten SRAMs, clock muxes and gates, reset synchronizers
+     - All logic, the eight SRAMs, clock muxes and gates, reset synchronizers
        and the process-monitor keep-out. Hardened as a block.
    * - ``veneer_chip``
      - 66 pad cells, corner cells, I/O fill, bond pads, the core ring and its
        straps, the ``veneer_core`` block, seal ring and fill.
 
-The channel count is the parameter ``NUM_CH`` of ``veneer_core`` (default 8).
-``NUM_SLICE`` is ``NUM_CH``/2, so ``NUM_CH`` is even. Section 11 gives how it is
-chosen.
+The channel count is the parameter ``NUM_CH`` of ``veneer_core`` (default 6,
+legal values 6 and 8). ``NUM_SLICE`` is ``NUM_CH``/2, so ``NUM_CH`` is even.
+Section 11 gives how it was chosen.
 
 2. Clocks and modes
 ===================
@@ -150,7 +160,8 @@ The crossings are fixed as follows.
      - Gray-coded pointers through two-flop synchronizers
    * - FIFO overflow event
      - ``samp_clk`` to ``core_clk``
-     - Toggle through a two-flop synchronizer
+     - Toggle through a two-flop synchronizer, acknowledged by a toggle back;
+       drops during a report in flight are merged into one pending report
    * - SPI request and commit
      - ``spi_clk`` to ``core_clk``
      - Toggles through two-flop synchronizers; command, address and data held
@@ -158,9 +169,13 @@ The crossings are fixed as follows.
    * - SPI answer
      - ``core_clk`` to ``spi_clk``
      - Toggle through a two-flop synchronizer; read data held stable
-   * - ``RST_N`` and the sample path soft reset
-     - pad or ``core_clk`` to each domain
+   * - ``RST_N``, the datapath and sample path soft resets
+     - pad or ``core_clk`` to ``core_clk`` and ``samp_clk``
      - Reset synchronizer: asynchronous assertion, release through two flops
+   * - ``RST_N`` and ``SPI_CS_N``
+     - pad to ``spi_clk``
+     - No synchronizer; ``SPI_SCK`` is held low while either changes
+       (section 7.1)
 
 2.1 Clock structure
 -------------------
@@ -168,16 +183,19 @@ The crossings are fixed as follows.
 ``CLK`` enters at the middle of the north edge and runs straight down the
 macro-free central channel to the clock root at the core centre. The root is a
 clock mux that selects ``TEST_CLK`` when ``TEST_MODE`` and ``SCAN_EN`` are both
-high, and ``CLK`` otherwise. Four group clock gates follow the root, each
-driving its own tree (``clk_group[3:0]``). Leaf clock gates
+high (shift), and ``CLK`` otherwise. Four group clock gates follow the root,
+each driving its own tree (``clk_group[3:0]``). Leaf clock gates
 (``sg13g2_slgcp_1``, test enable on ``SCAN_EN``) switch off disabled channels,
-idle accumulators, the product unit and BIST. The sample domain and the SPI
-domain each have a clock mux that selects, in shift, the shift clock of group 0
-and of group 3 respectively. Every mux, gate and synchronizer is a wrapper
-module around one kit cell.
+idle accumulators, the rotation bank between samples, registers between
+writes and the product unit datapath (about 780 flops) between passes. The
+sample domain and the SPI domain each have a clock mux that selects, in shift,
+the clock of group 0 and of group 3 respectively. Every mux, gate and
+synchronizer is a wrapper module around one kit cell.
 
 In ``func`` all four group gates pass every edge and the four group trees are
-balanced to each other.
+balanced to each other. The root mux has no glitch protection, so ``SCAN_EN``
+changes only while ``TEST_CLK`` and ``CLK`` are low, and ``TEST_MODE`` changes
+only while ``SCAN_EN`` is low.
 
 2.2 Shift clocking
 ------------------
@@ -187,17 +205,22 @@ In shift a 2-bit phase counter on the root clock enables one group gate per
 ``SCAN_EN`` rises, clocks group *n* mod 4 only. Each group therefore shifts at
 25 MHz and the four groups shift 10 ns apart in the order 0, 1, 2, 3.
 
-The phase counter is in no scan chain, and it is cleared asynchronously while
-``SCAN_EN`` is low, so the first ``TEST_CLK`` rising edge after ``SCAN_EN``
-rises always clocks group 0 (DR-14). Timing in ``shift`` is analysed for this
-order alone. Skew inside each group is at most 0.6 ns in shift.
+The two counter flops are kit flops whose instance names contain ``noscan``,
+so they are in no scan chain. They are cleared asynchronously while
+``TEST_MODE`` and ``SCAN_EN`` are not both high, so the first ``TEST_CLK``
+rising edge after ``SCAN_EN`` rises always clocks group 0 (DR-14). Timing in
+``shift`` is analysed for this order alone. Skew inside each group is at most
+0.6 ns in shift.
 
 2.3 Insertion delay
 -------------------
 
 The insertion delay from the ``CLK`` pad to the leaf registers is budgeted at
 the slow corner as below. The group tree has three levels because about
-2,500 flops a group at fanout 8 need 1, 8, 64 and 320 drivers.
+2,700 flops a group at fanout 8 need 1, 8, 64 and about 340 drivers. The trunk
+is half the core edge, which the flow sets (section 9.1). The figures are
+those of an 880 um trunk, and the trunk stage is scaled with the edge when the
+first clock tree is built.
 
 .. list-table::
    :header-rows: 1
@@ -212,9 +235,9 @@ the slow corner as below. The group tree has three levels because about
    * - Chip route to the core
      - 0.20
      -
-   * - Trunk, 880 um down the central channel
+   * - Trunk down the central channel
      - 0.45
-     -
+     - At 880 um
    * - Root mux
      - 0.35
      -
@@ -235,53 +258,66 @@ the slow corner as below. The group tree has three levels because about
 ==============
 
 Samples are captured at the west pads on ``samp_clk`` and written to the
-8-entry FIFO. The core runs a fixed two-cycle slot frame from a one-bit frame
-counter. The FIFO is read only in the first cycle of a frame and only when it
-is not empty, and the read sample is broadcast with a valid bit to every
-slice. Slice *s* accumulates channel 2\ *s* in the first cycle of the frame
-(slot A) and channel 2\ *s*\ +1 in the second (slot B). A sample that
-arrives one cycle late waits for the next frame, so a sample can never reach
-the other channel's state (DR-2).
+8-entry FIFO one edge later. The core runs a fixed two-cycle slot frame from a
+one-bit frame counter. The FIFO is read only in the first cycle of a frame and
+only when it is not empty, and the read sample is registered, with a valid
+bit, at the entry of every slice. Each slice takes the sample for channel
+2\ *s* in one cycle (slot A) and for channel 2\ *s*\ +1 in the next (slot B). A
+sample that arrives one cycle late waits for the next frame, so a sample can
+never reach the other channel's state (DR-2).
 
 The FIFO drains 1/(2 x 7.30 ns) = 68.49 Msps against 61.38 Msps, a margin of
 11.6%. Its occupancy stays below three entries in normal operation, and an
 overflow drops the sample and sets ``FIFO_OVF``.
 
 The pipeline from the FIFO output to the tap accumulators is fixed in the
-table below. No more than five cycles pass from the FIFO output to any
-accumulator, counted for slot B.
+table below, counted in core cycles from the cycle in which the FIFO is read.
+The accumulator of slot B is written at the end of cycle 4, so five cycles
+pass from the FIFO output to the last accumulator.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 55 35
+   :widths: 10 60 30
 
    * - Cycle
      - Stage
      - Place
    * - 0
-     - FIFO read register
+     - FIFO read into the read register
      - West edge, core middle
    * - 1
-     - Slice input register
-     - Entry of each slice, up to 1.5 mm from the FIFO
+     - Slice input register, one copy per slice
+     - Entry of each slice
    * - 2
-     - Rotation bank (16 rotations of the sample) and slot A tap phase
-       indices
-     - Slice centre
+     - Channel 2\ *s* takes the sample: code NCO low half, carrier NCO step,
+       replica and tap phase indices; the rotation bank loads the eight
+       rotations of the channel's carrier parity
+     - Slice
    * - 3
-     - Tap accumulate, slot A; slot B phase indices
+     - Tap accumulate of channel 2\ *s*; channel 2\ *s*\ +1 takes the sample,
+       and the rotation bank loads its rotations from a held copy of the
+       sample; code NCO high half of channel 2\ *s*
      - Slice
    * - 4
-     - Tap accumulate, slot B (the bank holds the sample a second cycle)
+     - Tap accumulate of channel 2\ *s*\ +1; its code NCO high half
      - Slice
-   * - 5
-     - Spare, for a second distribution register if placement needs it
-     -
 
-Each tap's accumulate is one cycle by construction: a 16:1 select from the
-rotation bank, a 16-bit saturating add and the two-channel state select. It is
-budgeted at 5.3 ns of the 7.30 ns period at the slow corner, with scan flops,
-OCV and uncertainty included.
+A tap's rotation index is the carrier index plus twice its replica index, so
+its lowest bit is the carrier parity of the channel, common to every tap. The
+rotation bank therefore holds only the eight rotations of that parity for the
+slot accumulated next, and each tap selects one of eight. The product index
+and a one-hot state select are registered a cycle ahead, so the accumulate
+cycle starts from flops: an 8:1 select, the AND-OR state select (zero for an
+epoch's first sample), a 7-bit add of the low bits and an increment, decrement
+or hold of the upper 9 bits, with the clamp tests formed from the state. The
+accumulate cycle is budgeted at 5.3 ns of the 7.30 ns period at the slow
+corner, with scan flops, OCV and uncertainty included. Synthesis without
+wires gives 4.44 ns for it and 5.00 ns for the code generators.
+
+The code NCO's 32-bit add is split over the two cycles of a sample into 16-bit
+halves with a registered carry, so the chip carry that steps the chip counter
+and the code generators comes from a 16-bit add. The carrier NCO makes one
+32-bit add per sample.
 
 4. Arithmetic
 =============
@@ -295,15 +331,17 @@ arithmetic shift right (floor).
 
 A sample is a pair (*I*, *Q*) of 4-bit two's complement values (-8 to 7). A
 channel sees every sample that the FIFO delivers from its enable on. At enable
-the code and carrier NCO phases, the chip counter and the epoch number are 0,
-the code generators hold their start values, every tap delay line entry holds
-replica index 0, the accumulators are 0 and the history count is 0.
+the channel's state is reloaded: the code and carrier NCO phases, the chip
+counter and the epoch number are 0, the code generators hold their start
+values, every tap delay line entry holds replica index 0, the accumulators are
+0 and the history count is 0.
 
 Each sample of an enabled channel is processed in this order:
 
-1. At the first sample of an epoch, the carrier step is latched from the
-   channel's carrier frequency word (section 4.5), and a pending code steer is
-   added to the code step for this sample only.
+1. At the first sample of an epoch, the carrier step is the channel's carrier
+   frequency word as it stood in the cycle before the sample was taken
+   (section 4.5), and a pending code steer is added to the code step for this
+   sample only.
 2. The subcarrier segment and the code bits are taken from the code NCO state
    before this sample's update, and the replica index *r* is formed
    (section 4.3).
@@ -312,7 +350,7 @@ Each sample of an enabled channel is processed in this order:
 4. The carrier index is ``carrier_phase[31:28]`` before this sample's
    update. Tap *k* accumulates rotation (carrier index + 2\ *r*\ :sub:`k`) mod
    16 of the sample (sections 4.4 and 4.6).
-5. The carrier phase advances by the latched step and the code phase by the
+5. The carrier phase advances by the epoch's step and the code phase by the
    code step. A carry out of the 32-bit code phase advances the chip counter
    and all four code generators. When the chip counter reaches
    ``EPOCH_CHIPS`` it returns to 0, the generators reload their start values,
@@ -321,10 +359,16 @@ Each sample of an enabled channel is processed in this order:
 
 The nominal code step is 715,827,883, which gives one chip every 6 samples
 (10.23 Mcps at 61.38 Msps). A code steer is a signed 32-bit value added to the
-code step, clamped to 0 to 2\ :sup:`32`-1, for the first sample of the first
-epoch that begins after it was written; it then reads back 0. At the nominal
-``EPOCH_CHIPS`` of 10,230 an epoch is 61,380 samples, 1 ms or 136,986 core
-cycles.
+code step, clamped to 0 to 2\ :sup:`32`-1, for the first sample of the next
+epoch; it then reads back 0. A steer written in the cycle in which that
+sample is taken, or in the cycle before, is kept for the epoch after. At the
+nominal ``EPOCH_CHIPS`` of 10,230 an epoch is 61,380 samples, 1 ms or
+136,986 core cycles.
+
+When a channel is disabled its clocks stop and its state is held, so
+``CARR_PHASE``, the epoch number and the history count stay readable. A dump
+write in progress at the disable is cut short. That dump reaches no product
+pass and the epoch number does not advance.
 
 The subcarrier segment (0 to 7) is::
 
@@ -380,8 +424,9 @@ below.
 
 Each mask gives a sequence of the full period of 16,383 chips. The start values
 are host registers, register 1 in bits 13 to 0 and register 2 in bits 27 to 14,
-with register bit 13 as the first output. As a check, register 1 at all ones
-and register 2 at 30305 (octal) give an E5a-I code whose first 32 chips are
+with register bit 13 as the first output. The generators load them at every
+epoch start and at channel enable. As a check, register 1 at all ones and
+register 2 at 30305 (octal) give an E5a-I code whose first 32 chips are
 ``32'h3CEA9DA7``, first chip in the most significant bit (DR-17).
 
 4.3 Replica phase index
@@ -414,8 +459,8 @@ exp(j\ *r*\ pi/4). The 3-bit ``REPLICA`` field of ``CH_CFG`` selects it, with
      - E5b-Q
      - (seg + 2 + 4\ *b*) mod 8
    * - 5 to 7
-     - Reserved
-     - Not specified
+     - Full AltBOC
+     - As 0 (reserved values)
 
 The full AltBOC table is generated by the reference model from the AltBOC
 signal definition of the Galileo OS SIS ICD, section 2.3, as the phase of the
@@ -494,16 +539,18 @@ rounded half away from zero. The table below gives the values.
      - -4
      - -2
 
-The results lie in -32 to +32, so the rotation bank holds each of the 16
-rotations as 7-bit I and Q. The sample (-8, -8) gives +32 at *p* = 6 (Q) and
-*p* = 10 (I), which 6 bits cannot hold (DR-18).
+The results lie in -32 to +32, so every rotation is held as 7-bit I and Q.
+The sample (-8, -8) gives +32 at *p* = 6 (Q) and *p* = 10 (I), which 6 bits
+cannot hold (DR-18). The rotation bank holds the eight rotations of one
+carrier parity (section 3).
 
 4.5 Carrier NCO and the carrier word
 ------------------------------------
 
 The carrier NCO is a 32-bit phase whose step is the channel's carrier
-frequency word, a signed 32-bit value. The slice latches the word at the first
-sample of every epoch and at channel enable, and uses it for every step of that
+frequency word, a signed 32-bit value. The slice registers the word in every
+cycle from the end of an epoch (or the enable) up to the cycle before the
+epoch's first sample is taken, and uses that value for every step of the
 epoch.
 
 The frequency loop owns the word and its integrator. Epochs are numbered from
@@ -515,10 +562,15 @@ to *k*, and epochs 0 and 1 run on the word present at enable. When the sample
 stream pauses, every pending update completes, so an epoch that starts after a
 pause uses the updates of every dump made before it.
 
-A host write of ``CARR_FREQ`` is a load request. The loop applies it between
-its own updates of that channel and sets both the word and the integrator to
-the written value, so a host write is never lost (DR-5). Release of the
-datapath soft reset loads each integrator from its word.
+A host write of ``CARR_FREQ`` is a load request, which reaches the loop one
+core cycle after the register block decodes it. It sets both the word and the
+integrator to the written value at once, so a host write is never lost
+(DR-5). The written value wins over the loop updates of every dump of that
+channel made before the request: those still in the loop pipeline, in a pass
+or in the queue are dropped. An update in the same cycle as the request is
+dropped too. Dumps made from the cycle of the request on update from the
+written value. Release of the datapath soft reset loads each integrator from
+its word.
 
 4.6 Taps and accumulation
 -------------------------
@@ -537,12 +589,20 @@ next eight cycles. The address is {``hist_epoch``\ [4:0], tap[2:0]} and the
 word is {I[15:0], Q[15:0]}, I in bits 31 to 16. ``hist_epoch`` counts the dumps
 since reset or enable modulo 32, so the first dump goes to slot 0.
 
+The dump timing is fixed. With *T* the cycle in which the channel takes the
+epoch's last sample (cycle 2 or 3 of section 3), the chip counter wraps in
+*T*\ +1 and the dump registers load in *T*\ +2, when the channel's epoch pulse
+is high. The history writes of taps 0 to 7 follow in *T*\ +3 to *T*\ +10, a
+done pulse to the product unit in *T*\ +11, and ``hist_epoch`` advances after
+it.
+
 Each channel keeps a history count of 6 bits, incremented at each dump and
 saturating at 32. The count includes the current dump. A product at lag *d*,
 and every symbol and loop update that uses it, is valid only when the count is
 greater than *d*, so nothing reads history that was not written in the current
 run (DR-4). Lags are 0 to 31, and lag 31 becomes valid at the 32nd dump
-(DR-16). Lag 0 multiplies each dump by itself and is valid at every dump.
+(DR-16). Lag 0 multiplies each dump by itself and is valid at every dump. The
+count is cleared at enable and kept while the channel is disabled.
 
 4.8 Products and banks
 ----------------------
@@ -560,12 +620,15 @@ The product is exact. Because the accumulators never reach -32,768, \|x\| is at
 most 2 x 32,767\ :sup:`2`, which is below 2\ :sup:`31`, so 32 bits hold it.
 ``sat24`` clamps to -(2\ :sup:`23`-1) to 2\ :sup:`23`-1. ``SCALE`` is 0 to 15.
 *old* is the entry {I[23:0], Q[23:0]} (I in bits 47 to 24) at address
-{channel[2:0], tap[2:0], lag slot[1:0]} of the active bank.
+{channel[2:0], tap[2:0], lag slot[1:0]} of the active bank. The channel field
+keeps three bits at six channels, so the entries of channels 6 and 7 are never
+written.
 
 A channel's first pass after a bank swap, a datapath reset or its enable writes
-every {tap, lag slot} entry of that channel in the active bank: *y* where the
-product is valid, and 0 where it is skipped. Later passes leave skipped entries
-as they are (DR-12).
+every {tap, lag slot} entry of that channel in the active bank, without reading
+it: *y* where the product is valid, and 0 where it is skipped. Later passes
+read and write only the valid entries and leave skipped entries as they are
+(DR-12).
 
 The host swaps banks by command. A swap takes effect between passes, and the
 host reads the frozen bank, which is the one not active.
@@ -579,21 +642,23 @@ value 0 means 32). The symbol lag is set to the secondary-code period of the
 tracked data component (4 epochs on E5b-I, 20 on E5a-I), so the secondary code
 cancels and the decision is the differential data bit.
 
-At enable and at datapath reset the channel loads a wait count with
-``SYM_OFFSET``. Each dump with a non-zero wait count decrements it and belongs
-to no symbol. The following dumps are grouped into symbols of ``SYM_LEN``
-dumps, so the first symbol starts at dump ``SYM_OFFSET``\ +1, counting the
-first dump after enable or reset as dump 1. The real parts are summed over the symbol. The sum is
+The first ``SYM_OFFSET`` dumps after enable or datapath reset belong to no
+symbol. The dump that brings the history count to ``SYM_OFFSET``\ +1 starts
+the first symbol, and the following dumps are grouped into symbols of
+``SYM_LEN`` dumps. The real parts are summed over the symbol. The sum is
 exact, because its magnitude stays below 32 x 2\ :sup:`23`. At the symbol's
 last dump the bit 1 is decided when the sum is negative and 0 otherwise, and
 it is shifted into bit 0 of the 32-bit symbol register. A symbol in which any
 dump had its ``SYM_SLOT`` product skipped is dropped and not shifted in
-(DR-13).
+(DR-13). The symbol state is updated only at the end of a pass, and a pass of
+a channel that was disabled while it ran makes no update. Enable clears the
+symbol register.
 
 The symbol register counts the bits shifted in since it was last read. The
 count reaching 32 sets ``SYM_FULL``, and a bit shifted in while ``SYM_FULL``
-is set sets the sticky ``SYM_OVF``. A read of ``SYMBOLS`` clears the count and
-``SYM_FULL`` as the interface document states.
+is set sets the sticky ``SYM_OVF``. A read of ``SYMBOLS`` sets the count to
+the number of symbols shifted in since the word was fetched, as the interface
+document states.
 
 4.10 Frequency loop
 -------------------
@@ -608,16 +673,20 @@ product of the prompt tap at lag slot 0, with *x* = *y* of that product::
 The error *e* (24 bits, sign-extended) does not change when the product flips
 sign. ``KP`` and ``KI`` are 0 to 31, and the integrator and word wrap at
 32 bits. The word drives the carrier NCO as section 4.5 states. With the enable
-bit clear the word and integrator hold.
+bit clear the word and integrator hold. An update is made only at the end of
+a pass whose channel stayed enabled, and never for a dump made before a host
+write of the word (section 4.5). The loop is a four-stage pipeline that
+reads and writes the loop state in its last stage only.
 
 5. Product unit schedule
 ========================
 
 The product unit serves dumps in arrival order from a queue of channel numbers.
-Channels that dump in the same cycle are queued in channel order. One pass
-covers 8 taps and 4 lags. Each product needs one past word from the history
-SRAM and a read and a write of its bank entry, so a pass takes the cycles
-below.
+Channels that dump in the same cycle are queued in channel order. A pass
+takes every setting it uses (lags, ``SCALE``, ``PROMPT_TAP``, ``SYM_SLOT``,
+gains and loop enables) at its start. One pass covers 8 taps and 4 lags. Each
+product needs one past word from the history SRAM and a read and a write of
+its bank entry, so a pass with every lag valid takes the cycles below.
 
 .. list-table::
    :header-rows: 1
@@ -632,18 +701,24 @@ below.
    * - Bank read-modify-write, 32 products x 2 cycles
      - 64
      -
-   * - Pipeline fill (SRAM read, two multiplier stages, scaling)
-     - about 6
-     - To be confirmed from the RTL
+   * - Pipeline fill from the pass start to the first bank read
+     - 11
+     - History read, operand register, two multiplier stages, product FIFO
    * - Pass
-     - about 70
+     - 75
      -
 
-The four 16x16 multipliers form one complex product per cycle. Eight coincident
-dumps take about 560 cycles, plus the 8 cycles of the dump writes before the
-first pass starts, against 136,986 cycles in a nominal epoch, so the unit is
-busy for 0.41% of the epoch. Each history port carries 48 accesses a channel per
-epoch: 8 dump writes and 40 product reads.
+The multiplier splits each past operand into its signed upper and unsigned
+lower byte. Its first stage registers eight 16x8 partial products of 24 bits,
+its second sums them exactly to 33 bits, and the result is scaled and clamped
+on its way into a four-entry product FIFO. A past read is issued only while a
+FIFO place is reserved for it. The bank takes one product every two cycles.
+
+Six coincident dumps take about 6 x 75 = 450 cycles of passes, plus the dump
+writes and pipeline fill ahead of the first pass, about 464 cycles against
+136,986 cycles in a nominal epoch, so the unit is busy for 0.34% of the epoch.
+Each history port carries 48 accesses a channel per epoch: 8 dump writes and
+40 product reads.
 
 ``EPOCH_CHIPS`` has a minimum of 64, because these needs hold only when every
 pass started by one set of dumps ends within one epoch of the slowest channel:
@@ -651,31 +726,32 @@ pass started by one set of dumps ends within one epoch of the slowest channel:
 * The carrier word rule of section 4.5 needs the loop update for dump *k*
   before the first sample of epoch *k*\ +2.
 * A lag-31 product of dump *k* reads the slot that dump *k*\ +1 writes, so
-  the pass must end before the channel's next dump.
+  the pass must end before the channel's next dump. No logic guards this case.
 * A queue of ``NUM_CH`` entries is enough only if no channel dumps twice
   before its pass.
 
-An epoch of 64 chips is 384 samples, or 857 core cycles, against about 568
-cycles for eight coincident dumps and their writes, a margin of 34%. The
-smallest epoch that still meets the three needs is 43 chips; the margin covers
-the pass length, which is not yet confirmed. With a code step above nominal the
-epoch shortens, so the real minimum is 384 samples an epoch. Tests use 64
-chips or more.
+An epoch of 64 chips is 384 samples, or 857 core cycles, against about 464
+cycles for six coincident dumps and their writes, a margin of 46%. At eight
+channels the same case takes 619 cycles, a margin of 28%. The smallest epoch
+that still meets the three needs is about 35 chips at six channels and 47 at
+eight. With a code step above nominal the epoch shortens, so the real minimum
+is 384 samples an epoch. Tests use 64 chips or more.
 
 If a channel dumps while its previous dump is still waiting in the queue, the
 channel keeps its place, its pass uses the newest dump and ``QUEUE_OVF`` is
 set. The products, symbol and loop update of the older dump are lost, and that
-channel's symbol alignment is not specified until its next enable.
+channel's symbol alignment is not specified until its next enable. A queued
+dump of a channel that is disabled leaves the queue without a pass.
 
 A host read of a history SRAM has the lowest priority at its port. To bound
-its wait, the product unit leaves each history port free in at least one cycle
-of every eight, so a host read is granted within 16 cycles of its request
+its wait, the product unit drops its read request for one cycle after every
+seven in a row, so a host read is granted within 16 cycles of its request
 (8 dump writes and 8 product cycles).
 
 6. Memories
 ===========
 
-The ten SRAMs are the kit's single-port macros with a BIST port, each behind
+The eight SRAMs are the kit's single-port macros with a BIST port, each behind
 its own wrapper module. They are listed below.
 
 .. list-table::
@@ -689,21 +765,23 @@ its own wrapper module. They are listed below.
      - Contents
    * - History, one per channel (``vd_sram_256x32``)
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-     - ``NUM_CH``
+     - 6
      - 416.64 x 118.78
      - 8 taps x 32 epochs, 16-bit I and Q
    * - Product banks 0 and 1 (``vd_sram_256x48``)
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
      - 2
      - 596.48 x 118.78
-     - 8 channels x 8 taps x 4 lags, 24-bit I and Q
+     - 8 channel slots x 8 taps x 4 lags, 24-bit I and Q
 
-The macro area is 537,608 um\ :sup:`2` (0.538 mm\ :sup:`2`) at 8 channels.
-Every pin of a macro sits on one long edge. ``A_DLY`` is tied to 1 and read
-data is registered in the wrapper with no logic before the first flop, because
-the macro's clock-to-output is 5.4 ns at the slow corner, which leaves about
+The macro area is 438,631 um\ :sup:`2` (0.439 mm\ :sup:`2`). Every pin of a
+macro sits on one long edge. ``A_DLY`` is tied to 1 and read data is
+registered in the wrapper with no logic before the first flop, because the
+macro's clock-to-output is up to 5.4 ns at the slow corner, which leaves about
 1.5 ns of the period. Read data is available two cycles after a granted
-request. In shift the wrapper holds ``A_MEN`` and ``A_BIST_EN`` low.
+request. In shift the wrapper holds ``A_MEN`` and ``A_BIST_EN`` low. Each
+history SRAM runs on the group clock of its slice, and the product banks run
+on group 3.
 
 The access order at each SRAM is given below.
 
@@ -720,36 +798,49 @@ The access order at each SRAM is given below.
    * - Frozen bank
      - BIST (exclusive), host read
 
+A dump write is never refused outside BIST, because the slice cannot hold it.
+A host read of a history SRAM returns the old or the new word of a slot that
+is being written, depending on whether its grant comes before the dump write
+of that address.
+
 6.1 Memory BIST
 ---------------
 
-BIST is a March C- controller in RTL that drives one common, pipelined bus to
-the BIST ports of all ten SRAMs with ``A_BIST_EN`` high. The six elements are
-up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0) and up(r0), with
-all-zero and all-one words as backgrounds, which is 10 x 256 = 2,560 access
-cycles. Every wrapper compares its own read data and keeps a sticky fail bit,
-and the host reads ten pass/fail bits.
+BIST is a March C- controller in RTL that drives one common bus to the BIST
+ports of all eight SRAMs with ``A_BIST_EN`` high. The bus enters each wrapper
+through two flop stages. The six elements are up(w0), up(r0, w1), up(r1, w0),
+down(r0, w1), down(r1, w0) and up(r0), with all-zero and all-one words as
+backgrounds, which is 10 x 256 = 2,560 access cycles. Every wrapper compares
+its own read data and keeps a sticky fail bit, and the host reads eight
+pass/fail bits.
 
 A host write of ``BIST.START`` runs these steps:
 
-1. ``BUSY`` is set and ``DONE`` cleared. The controller waits until the dump
-   writes and the product unit have been idle for 16 cycles.
-2. The datapath soft reset is asserted and held to the end of the run. It
-   clears every history count, symbol and loop integrator, so the history and
-   both product banks are discarded (DR-15).
+1. ``BUSY`` is set and ``DONE`` and ``FAIL`` are cleared. The controller
+   waits until the dump writes and the product unit have been idle for 16
+   cycles in a row. The wait has no time limit.
+2. The datapath soft reset is asserted and held to the end of the run, and
+   ``A_BIST_EN`` is raised and the wrapper fail bits are cleared. The reset
+   clears every history count, symbol and loop integrator, so the history
+   and both product banks are discarded (DR-15).
 3. Each wrapper holds ``A_MEN`` and ``A_BIST_MEN`` low from one cycle before
    to one cycle after each change of ``A_BIST_EN``, because the kit's
-   datasheet allows no access in those cycles (DR-6).
-4. The March elements run, then ``A_BIST_EN`` falls with the same guard.
-5. The fail bits are latched, ``DONE`` and ``STATUS.BIST_DONE`` are set,
+   datasheet allows no access in those cycles (DR-6). An assertion in each
+   wrapper checks these guard cycles. The controller waits 12 cycles for
+   the bus stages and the guard.
+4. The March elements run. After a 12-cycle flush for the last compares,
+   ``A_BIST_EN`` falls with the same guard and the fail bits are latched.
+5. After a further 12 cycles, ``DONE`` and ``STATUS.BIST_DONE`` are set,
    ``BUSY`` clears, and the datapath soft reset follows ``CTRL.DP_RESET``
    again.
 
-After the idle wait, a run takes about 2,620 core cycles (19.1 us), of which
-the guard, bus and compare cycles are to be confirmed from the RTL. SRAM
-contents after a run are not specified. The reset history counts and the first
-pass of section 4.8 make sure that none of them is used. A ``START`` while
-``BUSY`` is ignored.
+With the datapath idle, a run takes 16 + 12 + 2,560 + 12 + 12 = 2,612 core
+cycles (19.1 us) from the start of the idle wait to ``DONE``, and the
+datapath soft reset is held for 2,596 of them. SRAM contents after a run are
+not specified. The reset history counts and the first pass of section 4.8 make
+sure that none of them is used. A ``START`` while ``BUSY`` is ignored. A dump
+write that met a BIST run would be dropped, which the idle wait and the hold
+prevent.
 
 7. Resets
 =========
@@ -759,7 +850,8 @@ pass of section 4.8 make sure that none of them is used. A ``START`` while
 
 Five resets act on the design. Each one is asserted asynchronously in every
 flop that it clears and released in each clock domain through a two-flop
-synchronizer, except where the table says otherwise.
+synchronizer, except where the table says otherwise. The reset control sits
+on group 2.
 
 .. list-table::
    :header-rows: 1
@@ -780,14 +872,15 @@ synchronizer, except where the table says otherwise.
      - Slices (NCOs, code generators, delay lines, accumulators, dumps,
        ``SAT``), every per-channel register except ``CARR_FREQ``, the product
        queue and passes, history counts, symbol units, loop integrators,
-       TPULSE counter, active bank select
+       TPULSE epoch count, active bank select
      - Register block and global registers, ``CARR_FREQ`` words, sample path,
-       SPI, SRAM contents
+       SPI, SRAM wrappers and their contents
    * - Sample path soft reset
      - ``CTRL.SAMP_RESET``
      - Both FIFO sides: pointers, both pointer synchronizers, capture valid,
-       FIFO read register valid, slot frame, overflow toggle
-     - Everything else
+       FIFO read register valid, slot frame, slice input registers, overflow
+       report in flight
+     - Everything else, ``FIFO_OVF`` included
    * - Frame reset
      - ``SPI_CS_N`` high
      - SPI bit counter, shift register and ``SPI_MISO``
@@ -800,15 +893,27 @@ synchronizer, except where the table says otherwise.
 
 The carrier frequency word is reset by ``RST_N`` alone (to 0), so that a
 datapath reset or a BIST run keeps the Doppler estimate, and the integrator is
-reloaded from it at the release (DR-5).
+reloaded from it in the first cycle after the release (DR-5).
 
-``RST_N`` releases the ``core_clk`` and ``samp_clk`` domains two to three
-edges of their own clock after it rises. The SPI domain is released at once,
-because ``SPI_SCK`` is idle low between frames. The datapath soft reset is
-released two to three core cycles after its source clears. The sample path soft
-reset releases the read side in the same way and the write side two to three
-``SAMP_CLK`` edges after its source clears, while the write pointer still
-reads zero, so the FIFO stays empty through the release.
+``RST_N`` releases the ``core_clk`` domain at the second core edge after it
+rises (the third, where the first synchronizer flop resolves late). The
+datapath and the sample path stay in reset until the host clears ``CTRL``.
+The SPI domain has no synchronizer, because
+``SPI_SCK`` stops between frames and could not clock one. ``RST_N`` and
+``SPI_CS_N`` release its flops directly, so the host keeps ``SPI_SCK`` low
+while ``RST_N`` or ``SPI_CS_N`` changes and gives the first ``SPI_SCK`` rising
+edge at least 50 ns after ``RST_N`` rises.
+
+The datapath soft reset is released at the second core edge after the edge at
+which ``CTRL`` is written, or at which the BIST run ends. The slices run from
+that edge. The register block accepts channel, history and bank accesses from
+the third edge, when its own datapath flag sets.
+
+The sample path soft reset releases the FIFO read side at the second core edge
+after ``CTRL.SAMP_RESET`` clears, and the write side at the second
+``SAMP_CLK`` edge. The write pointer reads zero through the release, so the
+FIFO stays empty. The first sample is captured at the third ``SAMP_CLK`` edge
+and written to the FIFO at the fourth.
 
 7.2 A reset of one domain alone
 -------------------------------
@@ -818,12 +923,16 @@ each partial reset is as follows.
 
 * Datapath soft reset alone (``core_clk``): the sample path keeps running, the
   FIFO is still read every frame and the slices drop the samples, so the FIFO
-  does not fill. The SPI slave and register block keep working, and accesses
-  to datapath addresses read 0 and write nothing.
+  does not fill. The SPI slave and register block keep working. Accesses to
+  datapath addresses read 0 and write nothing, and a history or bank read
+  still waiting for its data when the reset is asserted ends with 0.
 * Sample path soft reset: both sides of the FIFO are reset together, so the
-  pointers cannot disagree. Samples already past the FIFO read register (at
-  most two) still reach the accumulators. Samples are dropped until the write
-  side is released, which needs ``SAMP_CLK`` to run.
+  pointers cannot disagree. Samples in the FIFO read register and the slice
+  input registers are dropped, and samples that have reached a slice (cycle 2
+  of section 3 or later) still reach the accumulators. Samples are dropped
+  until the write side is released, which needs ``SAMP_CLK`` to run.
+  ``FIFO_OVF`` keeps its value, and an overflow report still in flight is
+  lost.
 * Frame reset (SPI domain): only frame state is cleared. A request whose toggle
   has flipped completes in the core whatever ``SPI_CS_N`` does afterwards, and
   no second request is made.
@@ -832,8 +941,9 @@ each partial reset is as follows.
   stopped, the write side keeps its state until the clock runs again.
 
 A channel that is enabled or re-enabled starts as described in section 4.1.
-The first dump of a new run is not sample-exact relative to the SPI write that
-enabled it.
+A channel that is still enabled when the datapath soft reset is released
+starts a new run in the same way. The first dump of a new run is not
+sample-exact relative to the SPI write that enabled it.
 
 7.3 Ports during reset
 ----------------------
@@ -856,13 +966,15 @@ behaviour of each port is given below.
      - Samples pass the FIFO and are dropped at the slices
    * - SPI
      - ``RST_N``
-     - Frames are ignored and ``SPI_MISO`` is low. A frame that is in progress
-       when ``RST_N`` falls is ignored until ``SPI_CS_N`` rises.
+     - Frames are ignored and ``SPI_MISO`` is low. The slave restarts its
+       frame when ``RST_N`` rises, so a host that was inside a frame raises
+       ``SPI_CS_N`` before its next ``SPI_SCK`` rising edge. Edges after the
+       release with ``SPI_CS_N`` still low are decoded as a new frame.
    * - SPI
      - Datapath soft reset or BIST run
      - Global registers work. Per-channel registers and the history and bank
-       windows read 0 and ignore writes, from the request in which the reset
-       is seen until three core cycles after its release.
+       windows read 0 and ignore writes, from the assertion of the reset
+       until the third core edge after its release (section 7.1).
    * - Configuration bus
      - Datapath soft reset
      - Carries no transfer, because the register block refuses datapath
@@ -895,12 +1007,11 @@ lengths are derived below.
        needed
      - 50 ns
    * - Datapath soft reset
-     - Assertion is asynchronous through the core reset synchronizer. The
-       length is set by the deepest datapath pipeline whose valid bits are
-       cleared by flushing rather than by the reset: the product pipeline,
-       about 8 cycles
-     - 8 ``CLK`` (to be confirmed)
-     - 58.4 ns (to be confirmed)
+     - Asynchronous clear of every datapath flop that holds state or a valid
+       bit. The synchronizer holds the reset for two core edges after its
+       source clears, which covers the one cycle that the product unit needs.
+     - 1 ``CLK`` at the source
+     - 7.3 ns
    * - Sample path soft reset
      - Asynchronous clear of both sides; the write side is stretched to two
        ``SAMP_CLK`` edges by its own synchronizer
@@ -913,13 +1024,14 @@ lengths are derived below.
      - 50 ns
    * - BIST hold
      - Length of the run
-     - about 2,620 ``CLK``
-     - 19.1 us
+     - 2,596 ``CLK``
+     - 19.0 us
 
-Pipelines whose valid bits are cleared by flushing keep their leaf clock gates
-open while the datapath soft reset is held. Registers without a reset never
-decide a control output before they have been written with valid data, so no
-control output is unknown after reset in a four-state simulation.
+No pipeline is cleared by flushing, so no leaf clock gate has to open while a
+reset is held. Registers without a reset (FIFO and product FIFO storage,
+operand, partial-product and prompt registers) are read only behind a valid
+bit or after they have been written, so no control output is unknown after
+reset in a four-state simulation.
 
 The soft resets cannot be shorter than their minimum in use. A bit of ``CTRL``
 can only be cleared by a second SPI write frame, at least 56 ``SPI_SCK``
@@ -933,16 +1045,39 @@ its minimum.
 Full scan has twelve chains in four groups of three. Chain *c* belongs to group
 *c*/3 (integer division), so chains 0 to 2 shift on ``shift_clk0`` and chains 9
 to 11 on ``shift_clk3``. A module instance belongs to the group whose clock it
-uses. Group *g* holds slice *g* and a share of the common logic: group 0 the
-sample domain, FIFO read side, slot frame and distribution; group 1 the product
-unit; group 2 the frequency loop and BIST; group 3 the SPI domain, register
-block, IRQ and TPULSE. Group sizes are within 10%, and chain lengths within a
-group differ by at most one flop. At about 10,000 flops a chain holds about
-834 flops, so one load takes 834 x 40 ns = 33.4 us.
+uses. The groups hold the units below, about 10,500 flops in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 70 20
+
+   * - Group
+     - Units
+     - Flops
+   * - 0
+     - Slice 0 and the history ports of channels 0 and 1; the sample domain
+       (which shifts on group 0), FIFO read side, slot frame and distribution
+     - about 2,680
+   * - 1
+     - Slice 1 and the history ports of channels 2 and 3
+     - about 2,550
+   * - 2
+     - Slice 2 and the history ports of channels 4 and 5; reset control
+     - about 2,550
+   * - 3
+     - Product unit (both its clocks), frequency loop, bank port, BIST,
+       register block, SPI core side and SPI domain (which shifts on
+       group 3), IRQ and TPULSE
+     - about 2,730
+
+Group sizes are within 7% of each other, and chain lengths within a group
+differ by at most one flop. The largest group gives chains of about 910 flops,
+so one load takes 910 x 40 ns = 36.4 us.
 
 Chains are stitched by placement. They stay inside their group, start and end
 near their pads, follow the leaf clock nets, and never end on the first stage of
-a synchronizer. The scan ports stand in the RTL with ``SCAN_OUT`` tied low and
+a synchronizer. The two shift phase counter flops stay out of every chain
+(section 2.2). The scan ports stand in the RTL with ``SCAN_OUT`` tied low and
 ``SCAN_IN`` unread.
 
 Test mode is ``TEST_MODE`` high. In test mode every reset source (both reset
@@ -953,9 +1088,8 @@ shift, so no chain position is held in reset while it shifts (DR-7). In shift
 section 2.2 states. Leaf gates pass every edge because their test enable is
 ``SCAN_EN``. The SRAM wrappers hold ``A_MEN`` and ``A_BIST_EN`` low. In capture
 (``SCAN_EN`` low) the root clock is ``CLK``, all four groups pass every edge,
-and the sample and SPI domains take ``SAMP_CLK`` and ``SPI_SCK``. ``CLK`` and
-``TEST_CLK`` are held low while ``SCAN_EN`` changes, to avoid a glitch at the
-root mux.
+and the sample and SPI domains take ``SAMP_CLK`` and ``SPI_SCK``. ``SCAN_EN``
+and ``TEST_MODE`` change as section 2.1 states.
 
 9. Floorplan
 ============
@@ -965,52 +1099,64 @@ root mux.
 
 The core is square, with a square keep-out of a sixth of the core edge in its
 north-east corner for the process monitor. Utilization is 53% of the core area
-less the keep-out. The cell area is estimated as follows.
+less the keep-out. A core of edge *E* offers 0.53 x (35/36) x *E*\ :sup:`2` for
+cells and SRAM, because the keep-out takes (*E*/6)\ :sup:`2`. The cells are
+counted from the synthesized netlist with every flop at the area of its scan
+flop, and grown by 17.5% for the clock tree, hold buffers and repair. The
+SRAMs count at their macro size.
+
+The figures of the first synthesis are compared with the plan below. The
+synthesis at eight channels decided the channel count (section 11).
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 20 25
+   :widths: 34 22 22 22
 
    * - Item
-     - Area (mm\ :sup:`2`)
-     - Basis
-   * - 10,000 scan flops (``sg13g2_sdfrbpq_1``, 63.5 um\ :sup:`2`)
-     - 0.635
-     -
-   * - 22,000 gates at about 13 um\ :sup:`2`
-     - 0.286
-     -
-   * - Clock tree, hold buffers and repair
-     - 0.16
-     - About 17%
-   * - Cells
-     - 1.08
-     - Pending the first synthesis
+     - Plan
+     - Eight channels
+     - Six channels
+   * - Instances
+     - about 32,000
+     - about 96,000
+     - Set by the flow
+   * - Flops
+     - about 10,000
+     - 13,083
+     - about 10,500
+   * - Standard cells at synthesis
+     - 0.92 mm\ :sup:`2`
+     - about 1.40 mm\ :sup:`2`
+     - Set by the flow
    * - SRAM
-     - 0.538
-     - Section 6
+     - 0.538 mm\ :sup:`2`
+     - 0.538 mm\ :sup:`2`
+     - 0.439 mm\ :sup:`2`
+   * - Core edge *E*
+     - 1,760 um
+     - 2,120 um
+     - Set by the flow
 
-A core of edge *E* offers 0.53 x (35/36) x *E*\ :sup:`2` for cells and SRAM,
-because the keep-out takes (*E*/6)\ :sup:`2`. With 1.08 mm\ :sup:`2` of cells
-this gives *E* = 1,772 um. The first floorplan is drawn at 1,760 um, where
-53% holds for up to 1.058 mm\ :sup:`2` of cells. The 2% difference lies inside
-the accuracy of the estimate, and the edge is set again from the first
-synthesis. At 1,760 um the core is 3.098 mm\ :sup:`2`, the keep-out is
-293 um on a side (0.086 mm\ :sup:`2`), and the area less the keep-out is
-3.012 mm\ :sup:`2`.
-
-Hold buffers are kept under 8% of the cell area over both modes, about
-0.086 mm\ :sup:`2` or 5,300 ``sg13g2_dlygate4sd3_1``.
+The flow computes the edge from the synthesis at six channels, rounds it up
+and records it in the run record "Core edge from the first synthesis". Every
+place below follows from the edge, the 84 um central channel and the macro
+sizes, so it is given in terms of *E*. Hold buffers are kept under 8% of the
+cell area over both modes.
 
 9.2 Regions
 -----------
 
 The SRAM strips obstruct Metal1 to Metal4 over their whole area, so no signal
 crosses a strip. The history SRAMs therefore stand in rows on the north and
-south core edges, where they block nothing, and each row is split in two pairs
-by a macro-free central channel (DR-8). The product SRAMs form one island with
-the product unit between them. Coordinates are in um from the core's
-south-west corner at 1,760 um.
+south core edges, where they block nothing, in pairs against a macro-free
+central channel (DR-8). The south row holds the pairs of slices 0 and 1 and
+the north row the pair of slice 2, west of the channel. No SRAM stands below
+the keep-out. The product SRAMs form one island with the product unit between
+them, east of the channel.
+
+The regions are listed below. Coordinates are in um from the core's
+south-west corner, with *W* = (*E* - 84)/2 and *C* = (*E* + 84)/2 the west and
+east edges of the central channel.
 
 .. list-table::
    :header-rows: 1
@@ -1020,44 +1166,46 @@ south-west corner at 1,760 um.
      - Place
      - Contents
    * - South row
-     - y 0 to 119, MX (pins up), x 0 to 838 and 922 to 1760
+     - y 0 to 118.78, MX (pins up); x *W* - 833.28 to *W* and *C* to
+       *C* + 833.28
      - History SRAMs of slice 0 (west pair) and slice 1 (east pair)
    * - North row
-     - y 1641 to 1760, R0 (pins down), x 0 to 838 and 922 to 1339
-     - History SRAMs of slice 2 (pair) and one of slice 3
-   * - East SRAM
-     - x 1343 to 1760, y 1300 to 1419, R0
-     - Second history SRAM of slice 3, below the keep-out
-   * - Central channels
-     - x 838 to 922 in both rows (84 um)
-     - South test pins, ``CLK`` trunk, north-south routing
-   * - North window
-     - x 1339 to 1467, y 1641 to 1760
-     - Pins of SPI, ``RST_N``, ``IRQ`` and ``TPULSE``
+     - y *E* - 118.78 to *E*, R0 (pins down); x *W* - 833.28 to *W*
+     - History SRAMs of slice 2
+   * - North edge east of the channel
+     - x *C* to the keep-out
+     - No SRAM; pins of SPI, ``RST_N``, ``IRQ`` and ``TPULSE``
+   * - Central channel
+     - x *W* to *C* in both rows (84 um)
+     - South test pins, ``CLK`` pin and trunk, north-south routing
    * - Keep-out
-     - x 1467 to 1760, y 1467 to 1760
-     - No cells and no signal routing; the TopMetal grid continues
+     - x and y from 5\ *E*/6 to *E*
+     - No cells and no signal routing; the TopMetal grid continues. The
+       placement blockage reaches 10 um further west and south.
    * - Slices
-     - Quadrants between the rows
-     - Slice 0 south-west, 1 south-east, 2 north-west, 3 north-east, each
-       against its SRAMs
+     - Between the rows
+     - Slice 0 south-west, 1 south-east, 2 north-west, each against its
+       SRAMs
    * - Product island
-     - Near the centre, clear of the x 880 line, about 600 x 350 um
-     - Bank 0 (R0, pins down) over the product unit over bank 1 (MX, pins up)
+     - x *C* + 48 to *C* + 644.48; y (*E* - 350)/2 to (*E* + 350)/2
+     - Bank 0 (R0, pins down) over the product unit over bank 1 (MX, pins
+       up)
    * - Common logic
-     - West middle, centre and north window
-     - FIFO; clock root and BIST; register block and SPI
+     - West middle, centre and north-east quadrant
+     - FIFO and slot frame; clock root; the rest of group 3 around the island
+       and below the host pins
 
-The product unit sits between the two history rows, about 760 um from each. The
-island leaves 1,160 um of free width for vertical routing. The sample bus runs
-from the FIFO at the west middle to every slice entry within 1.5 mm.
+The sample bus runs from the FIFO at the west middle to the input register at
+the entry of each slice, and that wire has the whole of cycle 1 (section 3).
+The rows start one placement row (3.78 um) inside the north and south edges,
+so that the pins in the central channel leave room for the rail vias.
 
 9.3 Die and pads
 ----------------
 
-The die is 2,520 um square: the core plus, on each side, a 60 um ring channel,
-180 um pad cells, 70 um bond pads and a 70 um seal-ring offset. It has 66 pads,
-placed per side as below.
+The die is the core plus, on each side, a 60 um ring channel, 180 um pad
+cells, 70 um bond pads and a 70 um seal-ring offset, so its edge is
+*E* + 760 um. It has 66 pads, placed per side as below.
 
 .. list-table::
    :header-rows: 1
@@ -1094,11 +1242,38 @@ placed per side as below.
      - 6 VDD, 6 VSS
      - 10
 
+The pad order is given below. Positions are counted from the south-west
+corner, south to north on the west and east sides and west to east on the
+north and south sides. A pad instance is named
+``u_pad_<side><position>_<signal>`` (``u_pad_n07_clk``). The 29 inputs use
+``sg13g2_IOPadIn`` and the 15 outputs ``sg13g2_IOPadOut30mA``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Side
+     - Pads by position
+   * - West
+     - 1 VSS, 2 IOVDD, 3 VDD, 4 to 7 ``SAMP_I[0]`` to ``SAMP_I[3]``,
+       8 ``SAMP_CLK``, 9 to 12 ``SAMP_Q[0]`` to ``SAMP_Q[3]``, 13 IOVSS,
+       14 VSS, 15 IOVDD
+   * - North
+     - 1 VDD, 2 IOVSS, 3 VSS, 4 IOVDD, 5 VDD, 6 ``RST_N``, 7 ``CLK``,
+       8 ``SPI_SCK``, 9 ``SPI_CS_N``, 10 ``SPI_MOSI``, 11 ``SPI_MISO``,
+       12 ``IRQ``, 13 ``TPULSE``
+   * - South
+     - 1 VDD, 2 IOVSS, 3 to 8 ``SCAN_IN`` and ``SCAN_OUT`` of chains 0 to 2
+       in turn, 9 ``TEST_CLK``, 10 ``SCAN_EN``, 11 to 16 ``SCAN_IN`` and
+       ``SCAN_OUT`` of chains 3 to 5, 17 VSS, 18 IOVDD, 19 VDD
+   * - East
+     - 1 VSS, 2 IOVSS, 3 VDD, 4 ``TEST_MODE``, 5 to 16 ``SCAN_IN`` and
+       ``SCAN_OUT`` of chains 6 to 11 in turn, 17 IOVDD, 18 VSS, 19 IOVSS
+
 The sample group is centred on the FIFO. ``CLK`` sits at the middle of the
-north side over the central channel, the other north signals over the north
-window, and the south test pads over the south central channel. The longest
-side, 19 pad cells of 80 um, takes 1,520 um of the 2,160 um between the
-180 um corner cells.
+north side over the central channel, and the south test pads over the south
+central channel. The longest side, 19 pad cells of 80 um, takes 1,520 um of
+the *E* + 400 um between the 180 um corner cells.
 
 10. Power
 =========
@@ -1131,30 +1306,84 @@ as below.
      - 7.2 mV
      - The supply pads to the core boundary
 
-The functional workload is eight channels tracking, all four lags and the loop
-on. The shift workload is continuous shift of random patterns. The first
-estimate is 100 mW in ``func`` mode (83 mA at 1.20 V, about 14 mA a core
-supply pad). The shift estimate is pending the first power run. The expected
-hot spot in shift lies between the SRAM rows.
+The functional workload is every channel tracking, six at ``NUM_CH`` = 6, with
+all four lags and the loop on. The requirements name eight channels because
+eight were planned. The shift workload is continuous shift of random patterns.
+The first estimate, 100 mW in ``func`` mode (83 mA at 1.20 V, about 14 mA a
+core supply pad), was made for eight channels. The power of both modes at six
+channels is pending the first power run. The expected hot spot in shift lies
+between the SRAM rows.
 
 11. Channel count
 =================
 
-``NUM_CH`` is 8 as planned, and 6 is accepted. It is even because a slice
-serves two channels. A slice covers 61.38 Msps at any channel count, so the
-count changes only area, power and the number of history SRAMs.
+``NUM_CH`` is 6. The requirements plan eight channels and accept 6 to 8, and
+the count is even because a slice serves two channels. A slice covers
+61.38 Msps at any channel count, so the count changes only area, power and the
+number of history SRAMs.
 
-The count is set from the first synthesis at 8 channels. If the cell area,
-with tree and repair added, fits 53% of the 1,760 um core (1.058 mm\ :sup:`2`)
-or a core that still fits the die, ``NUM_CH`` stays 8. Otherwise it is 6, which
-removes slice 3, the north-row SRAM of slice 3 and the east SRAM, and group 3
-takes a larger share of the common logic to keep the groups within 10%. The
-cell count of a slice is pending the first synthesis.
+The count was set from the first synthesis at eight channels. It gave about
+96,000 cells and 13,083 flops, about 1.40 mm\ :sup:`2` of standard cells, three
+times the estimate of about 32,000 instances. Six channels, the lowest count
+accepted, comes nearest that estimate. It removes slice 3 and its two history
+SRAMs, which leaves eight SRAMs: six history SRAMs and two product banks.
+Channel numbers 6 and 7 do not exist. Their registers and history windows read
+0, and the product bank keeps its 3-bit channel field. The product unit and
+the rest of the common logic move to group 3 to keep the scan groups within
+7% (section 8).
+
+The flops at six channels are divided among the units as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Unit
+     - Flops each
+     - Count
+     - Flops
+   * - Correlator slice
+     - 2,418
+     - 3
+     - 7,254
+   * - Product unit, with loop and symbols
+     - 1,994
+     - 1
+     - 1,994
+   * - History port and SRAM wrapper
+     - 67
+     - 6
+     - 402
+   * - Register block
+     - 354
+     - 1
+     - 354
+   * - Bank port and bank wrappers
+     - 166
+     - 1
+     - 166
+   * - SPI slave
+     - 147
+     - 1
+     - 147
+   * - Sample FIFO
+     - 81
+     - 1
+     - 81
+   * - Memory BIST
+     - 44
+     - 1
+     - 44
+   * - Total with capture, distribution, resets and time pulse
+     -
+     -
+     - about 10,500
 
 12. Figures to be confirmed
 ===========================
 
-The figures below rest on estimates and are confirmed by the runs named.
+The figures below rest on estimates or on the synthesis without wires, and are
+confirmed by the runs named.
 
 .. list-table::
    :header-rows: 1
@@ -1163,21 +1392,24 @@ The figures below rest on estimates and are confirmed by the runs named.
    * - Figure
      - Value used
      - Confirmed by
-   * - Cell area at 8 channels, and cells a slice
-     - 1.08 mm\ :sup:`2`, pending
-     - First synthesis
-   * - Core edge
-     - 1,760 um
-     - First synthesis
-   * - Pass length of the product unit
-     - about 70 cycles
-     - RTL, workload run
-   * - Datapath soft reset minimum
-     - 8 cycles
-     - RTL pipeline depth
-   * - BIST run length
-     - about 2,620 cycles
-     - RTL, BIST run
+   * - Cell area and instances at six channels
+     - Set by the flow
+     - Synthesis at six channels
+   * - Core edge *E*, die edge *E* + 760 um
+     - Set by the flow
+     - Synthesis at six channels
+   * - Clock insertion delay
+     - 2.90 ns, 3.05 ns derated, at an 880 um trunk
+     - First clock tree, both corners
+   * - Accumulate and code generator paths
+     - 4.44 ns and 5.00 ns without wires, against 5.3 ns
+     - Placed timing, slow corner
+   * - Hold buffers
+     - Under 8% of the cell area
+     - Routed design, both modes
    * - Power, ``func`` and ``shift``
-     - 100 mW, pending
+     - 100 mW at eight channels, shift pending
      - Power run on the workloads
+   * - Coincident dumps at six channels
+     - about 464 cycles
+     - Workload run

@@ -198,6 +198,17 @@ class Script:
                 self.read(address)
                 self.read(address + 1)
 
+    def read_lag_slot(self, channels, lag_slot):
+        """Frozen bank words of one lag slot, every tap, I and Q."""
+        values = {}
+        for channel in channels:
+            values[channel] = []
+            for tap in range(8):
+                address = BANK_BASE + 2 * ((channel << 5) | (tap << 2) | lag_slot)
+                values[channel].append(self.read(address))
+                values[channel].append(self.read(address + 1))
+        return values
+
     def finish(self):
         self.advance(len(self.samples))
         self.ops.append((KIND_END, len(self.samples), 0, 0, 0))
@@ -464,7 +475,8 @@ def case_loop():
                        noise_sigma=0.4, seed=303)
 
     script = Script("loop", samples)
-    settings = {"epoch_chips": epoch_chips, "scale": 2, "kp": 5, "ki": 6,
+    lags = (1, 4, 8, 31)
+    settings = {"epoch_chips": epoch_chips, "lags": lags, "scale": 2, "kp": 5, "ki": 6,
                 "loop_mask": ALL_CHANNELS}
     script.setup(settings, channels)
 
@@ -477,6 +489,19 @@ def case_loop():
     script.read(channel_address(last, CH_CARR_FREQ))
     script.read(channel_address(last, CH_LOOP_INTEG))
 
+    # Lag 31 is valid from the 32nd dump on. A swap a few dumps earlier
+    # freezes a bank whose lag-31 entries still hold the first-pass zeros,
+    # and the new bank sums lag 31 from dump 31 to the end.
+    swap = 29 * per_epoch + 300
+    script.write(REG_BANK, 2, at=swap)
+    swap_dumps = script.model.records[0].dumps
+    script.read(REG_BANK, BANK_MASK)
+    early = script.read_lag_slot(range(NUM_CH), 3)
+    if any(record.count > 31 for record in script.model.records):
+        raise AssertionError("loop: lag 31 is valid before the mid-run swap")
+    if any(any(values) for values in early.values()):
+        raise AssertionError("loop: lag-31 entries are not zero before lag 31 is valid")
+
     # loop word over the last ten epochs, taken mid-epoch from the model state
     words = {channel: [] for channel in truth}
     for epoch in range(epochs - 10, epochs):
@@ -484,17 +509,32 @@ def case_loop():
         for channel in truth:
             words[channel].append(to_hertz(script.model.records[channel].word))
 
+    first_readout = len(script.ops)
     script.readout(range(NUM_CH), history_channels=(0,))
     script.finish()
 
+    late = {channel: 0 for channel in range(NUM_CH)}
+    for kind, _, address, data, _ in script.ops[first_readout:]:
+        offset = address - BANK_BASE
+        if kind == KIND_READ and 0 <= offset < 512 and (offset >> 1) & 3 == 3:
+            late[offset >> 6] += int(data != 0)
+    if not all(late.values()):
+        raise AssertionError(f"loop: final lag-31 entries read zero on some channel: {late}")
+
     script.note(f"Case loop: frequency loop pull-in on {NUM_CH} channels.")
-    script.note(f"EPOCH_CHIPS {epoch_chips}, {epochs} epochs, LAGS 1 4 8 20, SCALE 2, "
-                f"KP 5, KI 6, loop on channels 0-{last}.")
+    script.note(f"EPOCH_CHIPS {epoch_chips}, {epochs} epochs, LAGS {' '.join(map(str, lags))}, "
+                f"SCALE 2, KP 5, KI 6, loop on channels 0-{last}.")
     script.note("Even channels track E5a-I and odd channels E5b-I, each satellite sending "
                 "that component alone. Start offsets of CARR_FREQ from the Doppler (Hz): "
                 f"{offsets}.")
     script.note(f"At sample {pause} channel {last} is reloaded {reload_offset:.0f} Hz above "
                 "its Doppler.")
+    final_dump = script.model.records[0].dumps - 1
+    script.note(f"At sample {swap}, after {swap_dumps} dumps, the banks are swapped and the "
+                "lag-31 entries of every channel read 0 in the frozen bank. Lag 31 is valid "
+                "from dump 31 on (history count 32), so the final frozen bank holds lag-31 "
+                f"sums over dumps 31 to {final_dump}. Non-zero lag-31 words by channel: "
+                f"{late}.")
     script.note("With 12.5 us epochs a lag-1 product resolves frequency only to about 1 kHz "
                 "an epoch, so the word still moves by several hundred hertz once pulled in.")
     for channel, doppler in truth.items():

@@ -66,11 +66,20 @@ integ = integ + (e >>> KI) first and then word = integ + (e >>> KP) from the
 new integ.  A symbol bit shifted in while FULL is kept (the oldest bit is
 lost) and sets SYM_OVF; the bit count stays at 32.  Enable clears a
 channel's symbol register, bit count and FULL, but not SAT or SYM_OVF,
-which only a STATUS write clears.  The history SRAM keeps its content
-across enable, and a bank swap makes every channel's next pass a first
-pass.  The model leaves unmodelled (and refuses) channel register access
-while DP_RESET is set, and does not model BIST, TPULSE or the FIFO and
-queue overflow flags, which it reads as 0.
+which a STATUS write or the datapath reset clears.  The history SRAM keeps
+its content across enable, and a bank swap makes every channel's next pass
+a first pass.  The model leaves unmodelled (and refuses) channel register
+access while DP_RESET is set, and does not model BIST, TPULSE or the FIFO
+and queue overflow flags, which it reads as 0.
+
+Datapath reset.  Setting DP_RESET clears every channel register except
+CARR_FREQ (CODE_STEP, CODE_STEER, CH_CFG and the INIT words return to their
+reset values), the runs, symbol units, SAT, pending loop updates and
+integrators, and the active bank select.  While it is held BANK.ACTIVE
+reads 0 and a SWAP is lost, because the select is held in reset.  The
+carrier words keep their values (RST_N alone clears them), and the release
+loads every integrator from its word and starts every enabled channel as
+at its enable.  Global registers and SRAM contents are kept.
 
 Absent channels.  Channel numbers from NUM_CH to 7 have no hardware.  Their
 register and history addresses read 0 and ignore writes, and their bits
@@ -589,12 +598,15 @@ class VeneerModel:
         self.paths[channel] = None
 
     def datapath_reset(self):
+        self.bank_active = 0
         for channel in range(self.num_ch):
             self.paths[channel] = None
+            self.configs[channel] = ChannelConfig()
             record = self.records[channel]
             record.reset_run()
             record.pending = []
             record.integ = 0
+            record.sat = False
             record.symbols = 0
             record.sym_count = 0
             record.sym_full = False
@@ -653,7 +665,7 @@ class VeneerModel:
             self.prompt_tap = (data >> 4) & 0x7
             return
         if address == REG_BANK:
-            if data & 2:
+            if data & 2 and not self.dp_reset:
                 self.bank_active ^= 1
                 for record in self.records:
                     record.first_pass = True

@@ -56,6 +56,10 @@ module vd_clock_root (
     .q     (phase[1])
   );
 
+  // A capture between two loads must not move the phase, or the first
+  // shift edge would clock another group than group 0.
+  a_phase_held : assert property (@(posedge clk_root) !shift_mode |-> (phase == 2'd0));
+
   assign phase_match[0] = (phase == 2'd0);
   assign phase_match[1] = (phase == 2'd1);
   assign phase_match[2] = (phase == 2'd2);

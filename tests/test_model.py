@@ -14,7 +14,9 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model import altboc  # noqa: E402
+from model import gen_cases  # noqa: E402
 from model import veneer_model as vm  # noqa: E402
+from model.signal_gen import Satellite, generate  # noqa: E402
 
 
 # ------------------------------------------------------------------
@@ -152,6 +154,62 @@ def test_absent_channels():
     model.write(vm.channel_address(5, vm.CH_CFG), 0x3)
     assert model.read(vm.channel_address(5, vm.CH_CFG)) == 0x3
     model.write(vm.REG_STATUS, 0xFFFF0000)
+    assert model.read(vm.REG_STATUS) == 0
+
+
+# ------------------------------------------------------------------
+# Datapath soft reset
+# ------------------------------------------------------------------
+def test_datapath_reset():
+    epoch_chips = 256
+    per_epoch = 6 * epoch_chips
+    satellite = Satellite(gen_cases.prn_inits(1), delay=4, amplitude=11.0,
+                          e5b_data=[0, 1], pilot_seed=61, only="E5BI")
+    samples = generate([satellite], 3 * per_epoch, epoch_chips, noise_sigma=0.5, seed=404)
+    start_word = 0x0001_2345
+    cfg = gen_cases.cfg_word(vm.REPLICA_E5BI, spacing=2, sym_slot=1, sym_len=4, sym_offset=3)
+
+    # a run that saturates, moves the loop and swaps banks
+    model = vm.VeneerModel()
+    model.write(vm.REG_CTRL, 0)
+    model.write(vm.REG_EPOCH, epoch_chips)
+    model.write(vm.REG_LOOP_CFG, 0x0001_0400)
+    model.write(vm.channel_address(0, vm.CH_CARR_FREQ), start_word)
+    model.write(vm.channel_address(0, vm.CH_CODE_STEP), vm.NOMINAL_CODE_STEP + 1)
+    model.write(vm.channel_address(0, vm.CH_CFG), cfg)
+    model.write(vm.channel_address(0, vm.CH_E5BI_INIT), gen_cases.prn_inits(1)["E5BI"])
+    model.write(vm.REG_CH_ENABLE, 1)
+    for byte in samples:
+        model.push(byte)
+    model.write(vm.channel_address(0, vm.CH_CODE_STEER), 0x100)
+    model.write(vm.REG_BANK, 2)
+    word = model.read(vm.channel_address(0, vm.CH_CARR_FREQ))
+    assert model.read(vm.channel_address(0, vm.CH_CODE_STEER)) == 0x100
+    assert model.read(vm.REG_BANK) == 1
+    assert model.read(vm.REG_STATUS) & 0x0001_0000
+    assert word != start_word
+    assert model.read(vm.channel_address(0, vm.CH_LOOP_INTEG)) != word
+
+    # held: SAT and ACTIVE clear, a swap is lost, global registers stay
+    model.write(vm.REG_CTRL, 1)
+    assert model.read(vm.REG_BANK) == 0
+    assert model.read(vm.REG_STATUS) == 0
+    model.write(vm.REG_BANK, 2)
+    assert model.read(vm.REG_BANK) == 0
+    assert model.read(vm.REG_EPOCH) == epoch_chips
+    assert model.read(vm.REG_CH_ENABLE) == 1
+
+    # released: word kept, integrator loaded from it, channel registers at reset
+    model.write(vm.REG_CTRL, 0)
+    assert model.read(vm.channel_address(0, vm.CH_CARR_FREQ)) == word
+    assert model.read(vm.channel_address(0, vm.CH_LOOP_INTEG)) == word
+    assert model.read(vm.channel_address(0, vm.CH_CODE_STEP)) == vm.NOMINAL_CODE_STEP
+    assert model.read(vm.channel_address(0, vm.CH_CODE_STEER)) == 0
+    assert model.read(vm.channel_address(0, vm.CH_CFG)) == 0
+    for offset in range(vm.CH_E5AI_INIT, vm.CH_E5BQ_INIT + 1):
+        assert model.read(vm.channel_address(0, offset)) == 0x0000_7FFF
+    assert model.read(vm.channel_address(0, vm.CH_STATUS)) == 0
+    assert model.read(vm.REG_BANK) == 0
     assert model.read(vm.REG_STATUS) == 0
 
 
