@@ -1,0 +1,98 @@
+# ------------------------------------------------------------------
+# veneer_core_shift.sdc   Core block, scan shift mode
+# ------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------
+# Shift: the root multiplexer takes TEST_CLK and the phase counter
+# opens one group gate on each test clock edge
+set_case_analysis 1 [get_ports TEST_MODE]
+# Shift: every scan flop takes its scan data
+set_case_analysis 1 [get_ports SCAN_EN]
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+create_clock -name test_clk -period 10.0 [get_ports TEST_CLK]
+
+# Group g passes the test clock pulse that starts at edge 2g+1 of
+# every eight, so the four group clocks run at 40 ns, 10 ns apart.
+# Each is generated at its gate's output with the gate's own clock pin
+# as source, so that its latency is the root tree's and the gate's
+# and never the path through the phase counter.
+foreach group {0 1 2 3} {
+  set gate [get_cells */u_group_gate${group}/u_cell]
+  set first [expr {2 * $group + 1}]
+  create_generated_clock -name shift_clk$group \
+    -source [get_pins -of_objects $gate -filter "name == CLK"] \
+    -master_clock [get_clocks test_clk] \
+    -edges [list $first [expr {$first + 1}] [expr {$first + 8}]] \
+    [get_pins -of_objects $gate -filter "name == GCLK"]
+}
+
+set_clock_uncertainty -setup 0.3  [get_clocks test_clk]
+set_clock_uncertainty -setup 1.2  [get_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------
+# Variation
+# ------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.25 [all_outputs]
+
+# ------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------
+# 16 ns at the pads against the group clock. The inputs gain the
+# mismatch of the data and TEST_CLK pads (0.2 ns). The outputs add
+# the TEST_CLK pad and route (0.5), the planned shift insertion
+# (2.55), the route (0.2) and the output pad into 10 pF (4.3).
+foreach chain {0 1 2 3 4 5 6 7 8 9 10 11} {
+  set clock shift_clk[expr {$chain / 3}]
+  set_input_delay  {*}[at_mean_arrival $clock] -max 16.2 [get_ports "SCAN_IN\[$chain\]"]
+  set_input_delay  {*}[at_mean_arrival $clock] -min -0.1 [get_ports "SCAN_IN\[$chain\]"]
+  set_output_delay {*}[at_mean_arrival $clock] -max 23.6 [get_ports "SCAN_OUT\[$chain\]"]
+  set_output_delay {*}[at_mean_arrival $clock] -min 0.0  [get_ports "SCAN_OUT\[$chain\]"]
+}
+
+# ------------------------------------------------------------------
+# Functional ports
+# ------------------------------------------------------------------
+# Not used while shifting. They are timed on the clock of their group
+# (the sample port on group 0, the host port on group 3) with loose
+# delays; SCAN_EN held high leaves the inputs reaching nothing.
+set samp_inputs [get_ports {SAMP_I[*] SAMP_Q[*]}]
+set_input_delay {*}[at_mean_arrival shift_clk0] -max 2.0 $samp_inputs
+set_input_delay {*}[at_mean_arrival shift_clk0] -min 0.0 $samp_inputs
+
+set spi_inputs [get_ports {SPI_CS_N SPI_MOSI}]
+set_input_delay {*}[at_mean_arrival shift_clk3] -max 2.0 $spi_inputs
+set_input_delay {*}[at_mean_arrival shift_clk3] -min 0.0 $spi_inputs
+
+set host_outputs [get_ports {SPI_MISO IRQ TPULSE}]
+set_output_delay {*}[at_mean_arrival shift_clk3] -max 2.0 $host_outputs
+set_output_delay {*}[at_mean_arrival shift_clk3] -min 0.0 $host_outputs
+
+# ------------------------------------------------------------------
+# Reset
+# ------------------------------------------------------------------
+# RST_N is held high while shifting and reaches every flop through the
+# test bypass. It keeps the functional mode's bound.
+set_max_delay 7.30 -ignore_clock_latency -from [get_ports RST_N]
+# Asynchronous input: no hold relation to any clock
+set_false_path -hold -from [get_ports RST_N]

@@ -1,0 +1,14 @@
+# ------------------------------------------------------------------
+# cts_post.tcl   Constraints again after the clock tree, then repair
+# ------------------------------------------------------------------
+# The port budgets count from the registers' mean clock arrival, which
+# exists only once the tree is built, so the SDC is read again here.
+# ORFS has unset SDC_FILE by this stage; the path comes as FLOW_SDC.
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,13 @@
+# ------------------------------------------------------------------
+# runs.csv   Flow runs of the core and chip
+# ------------------------------------------------------------------
+# Slack from flow/scripts/report_timing.tcl in the func mode at the
+# slow corner (setup) and the worse of both corners (hold), with
+# placement parasitics and ideal clocks. Area is the design area that
+# the flow reports (cells and macros).
+run,level,channels,core_um,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
+core-a,core,8,2120,global place,-,-,-,-,-,2054426,core_floorplan.rst
+core-b,core,8,2120,detailed place,-3.51,-3317.72,-0.46,-,-,2162835,core_timing.rst
+core-c,core,6,2120,placement repair,-0.72,-37.32,0.02,-,-,1675894,core_timing.rst
+core-d,core,6,1870,placement repair,-0.70,-7.10,0.00,-,-,1665563,core_timing.rst
+chip-a,chip,6,1870,floorplan,-,-,-,-,-,-,chip_floorplan.rst

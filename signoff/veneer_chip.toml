@@ -1,0 +1,111 @@
+# ------------------------------------------------------------------
+# veneer_chip.toml   Chip sign-off configuration
+# ------------------------------------------------------------------
+
+include = "signoff/veneer_chip.limits.toml"
+design  = "designs/veneer_chip.json"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# The core block by its abstract from the placed core; its GDS and
+# its timing views per corner come with the routed core.
+[[macro]]
+name = "veneer_core"
+lef  = "build/veneer_core/results/ihp-sg13g2/veneer_core/base/veneer_core.lef"
+
+# ------------------------------------------------------------------
+# Pad views per corner
+# ------------------------------------------------------------------
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/veneer_chip_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/veneer_chip_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------
+# The board drives every input as the specification's buffer does and
+# loads every output with 10 pF.
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 10000
+
+# Ports idle in a mode: the scan ports in func and the functional
+# ports in shift carry nothing, and are timed loosely on a clock of
+# that mode.
+[[timing.port]]
+name     = ["SCAN_IN*"]
+modes    = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["SCAN_OUT*"]
+modes     = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name     = ["SAMP_I*", "SAMP_Q*", "SPI_CS_N", "SPI_MOSI"]
+modes    = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["SPI_MISO", "IRQ", "TPULSE"]
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+
+# ------------------------------------------------------------------
+# Output pads into the board
+# ------------------------------------------------------------------
+[[timing.macro_pin]]
+name   = ["u_pad_n11_spi_miso/pad", "u_pad_n12_irq/pad", "u_pad_n13_tpulse/pad",
+          "u_pad_s04_scan_out0/pad", "u_pad_s06_scan_out1/pad", "u_pad_s08_scan_out2/pad",
+          "u_pad_s12_scan_out3/pad", "u_pad_s14_scan_out4/pad", "u_pad_s16_scan_out5/pad",
+          "u_pad_e06_scan_out6/pad", "u_pad_e08_scan_out7/pad", "u_pad_e10_scan_out8/pad",
+          "u_pad_e12_scan_out9/pad", "u_pad_e14_scan_out10/pad", "u_pad_e16_scan_out11/pad"]
+reason = "the 10 pF board load exceeds the pads' Liberty capacitance and transition limits, within their tables"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["RST_N"]
+modes  = ["func"]
+reason = "chip reset, synchronised inside the core block"
+
+[[crossing]]
+scheme = "other"
+from   = ["RST_N"]
+modes  = ["shift"]
+reason = "in test mode the pad reset bypasses every synchroniser and is held high while shifting"
+
+# ------------------------------------------------------------------
+# Files
+# ------------------------------------------------------------------
+[files]
+synth = "build/veneer_chip/results/ihp-sg13g2/veneer_chip/base/1_2_yosys.v"
+odb   = "build/veneer_chip/results/ihp-sg13g2/veneer_chip/base/6_final.odb"
+gds   = "build/veneer_chip/results/ihp-sg13g2/veneer_chip/base/6_final.gds"
