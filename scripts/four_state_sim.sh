@@ -193,12 +193,13 @@ EOF
 # ------------------------------------------------------------------
 # Icarus cannot read some SystemVerilog of the RTL (unpacked array
 # ports and parameters), so the RTL is elaborated by yosys first and
-# written back as plain Verilog. Its muxes pass an unknown select on as
-# unknown, which is stricter than an RTL if statement.
+# written back as plain Verilog, without its assertions. Its muxes pass
+# an unknown select on as unknown, which is stricter than an RTL if
+# statement.
 cat > "$out_dir/elaborate.ys" <<EOF
 read_liberty -lib $liberty
 read_verilog -lib -DFUNCTIONAL ${models[0]} ${models[1]}
-read_slang -DFUNCTIONAL --top veneer_core ${sources[*]}
+read_slang -DFUNCTIONAL --ignore-assertions --top veneer_core ${sources[*]}
 hierarchy -top veneer_core
 proc
 bwmuxmap
