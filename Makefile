@@ -39,7 +39,7 @@ CHIP_FLOORPLAN_INPUTS = flow/chip/config.mk flow/chip/floorplan.tcl flow/chip/pd
                         flow/scripts/make_tracks.tcl
 
 .PHONY: all synth floorplan place global-place place-repair cts route final abstract timing pictures \
-        chip chip-synth chip-floorplan ci-flow check-floorplan early signoff \
+        chip chip-synth chip-floorplan ci ci-flow check-floorplan early signoff \
         clean-core clean-chip
 
 all: place chip pictures
@@ -135,6 +135,11 @@ pictures: place chip-floorplan
 # ------------------------------------------------------------------
 # Checks and sign-off
 # ------------------------------------------------------------------
+# Every landing: model, vectors, bench and mutants at both levels, the
+# four-state check, the core through global placement and early sign-off
+ci:
+	scripts/ci_checks.sh
+
 # CI: the core through global placement, held to its floorplan
 ci-flow: global-place
 	$(MAKE) --no-print-directory check-floorplan
