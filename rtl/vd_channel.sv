@@ -43,6 +43,7 @@ module vd_channel #(
   logic start;
   logic enable_edge;
   logic chip_advance;
+  logic last_chip;
   logic wrap;
 
   assign running = enable & active;
@@ -52,36 +53,42 @@ module vd_channel #(
   // ------------------------------------------------------------------
   // Clock gates
   // ------------------------------------------------------------------
+  // Every gate also opens while the reset is asserted, so that a reset
+  // without a falling edge (simulation that starts in reset) still
+  // clocks each register into its reset value.
+  logic in_reset;
   logic state_clk;
   logic sample_clk;
   logic step_clk;
   logic code_clk;
   logic epoch_clk;
 
+  assign in_reset = ~rst_n;
+
   vd_clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (enable | active),
+    .enable      (enable | active | in_reset),
     .test_enable (scan_en),
     .gated_clk   (state_clk)
   );
 
   vd_clock_gate u_sample_gate (
     .clk         (clk),
-    .enable      ((take & running) | start),
+    .enable      ((take & running) | start | in_reset),
     .test_enable (scan_en),
     .gated_clk   (sample_clk)
   );
 
   vd_clock_gate u_step_gate (
     .clk         (clk),
-    .enable      ((take_next & running) | start),
+    .enable      ((take_next & running) | start | in_reset),
     .test_enable (scan_en),
     .gated_clk   (step_clk)
   );
 
   vd_clock_gate u_code_gate (
     .clk         (clk),
-    .enable      (chip_advance | start),
+    .enable      (chip_advance | start | in_reset),
     .test_enable (scan_en),
     .gated_clk   (code_clk)
   );
@@ -90,7 +97,7 @@ module vd_channel #(
   // epoch boundary (or start) up to the cycle before the first sample.
   vd_clock_gate u_epoch_gate (
     .clk         (clk),
-    .enable      (start | wrap | (restart & running & ~take)),
+    .enable      (start | wrap | (restart & running & ~take) | in_reset),
     .test_enable (scan_en),
     .gated_clk   (epoch_clk)
   );
@@ -196,6 +203,7 @@ module vd_channel #(
     .phase_top    (code_phase),
     .chip_parity  (chip_parity),
     .chip_advance (chip_advance),
+    .last_chip    (last_chip),
     .wrap         (wrap)
   );
 
@@ -216,7 +224,10 @@ module vd_channel #(
   logic [3:0] code_bits;
   logic       code_load;
 
-  assign code_load = start | wrap;
+  // code_clk ticks only on a chip advance or at start, so at its edges
+  // start | wrap equals start | last_chip, which leaves the NCO carry
+  // out of the wide reload select.
+  assign code_load = start | last_chip;
 
   vd_code_generator #(
     .MASK1 (E5A_MASK1),

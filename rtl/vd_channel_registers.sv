@@ -62,7 +62,10 @@ module vd_channel_registers #(
   // Each register has its own gate, opened by its write strobe. The steer
   // is also cleared when the first sample of an epoch takes it. That
   // sample uses a sum registered a cycle earlier, so a steer written in
-  // the cycle before is not the one taken and is kept.
+  // the cycle before is not the one taken and is kept. The gates are
+  // open during reset, so that CODE_STEP and the INIT registers are
+  // clocked into their non-zero reset values even when the reset has
+  // no falling edge.
   logic [7:1] register_clk;
   logic [7:1] register_enable;
   logic       steer_fresh;
@@ -75,9 +78,9 @@ module vd_channel_registers #(
     end
   end
 
-  assign register_enable[1]   = write[1];
-  assign register_enable[2]   = write[2] | (steer_taken & ~steer_fresh);
-  assign register_enable[7:3] = write[7:3];
+  assign register_enable[1]   = write[1] | ~rst_n;
+  assign register_enable[2]   = write[2] | (steer_taken & ~steer_fresh) | ~rst_n;
+  assign register_enable[7:3] = write[7:3] | {5{~rst_n}};
 
   for (genvar offset = 1; offset < 8; offset++) begin : g_gate
     vd_clock_gate u_gate (

@@ -16,6 +16,7 @@ module vd_code_nco (
   output logic [7:0]  phase_top,
   output logic        chip_parity,
   output logic        chip_advance,
+  output logic        last_chip,
   output logic        wrap
 );
 
@@ -84,12 +85,20 @@ module vd_code_nco (
   logic        high_sum_carry;
   logic [13:0] chip;
   logic [13:0] chip_next;
+  logic [13:0] last_carry;
 
   assign {high_sum_carry, high_sum} = {1'b0, high} + {1'b0, step_high} + {16'd0, low_carry};
 
+  // chip + 1 == epoch_chips, tested without a carry chain. If the sum
+  // matches, the carry into bit i is chip[i] ^ epoch_chips[i], and it
+  // must equal the carry that bit i-1 passes on. The generators reload
+  // from this test and the registers alone, not from the NCO carry.
+  assign last_carry = chip ^ epoch_chips;
+  assign last_chip  = last_carry[0] & (last_carry[13:1] == (chip[12:0] & ~epoch_chips[12:0]));
+
   assign chip_next    = chip + 14'd1;
   assign chip_advance = advance_high & high_sum_carry;
-  assign wrap         = chip_advance & (chip_next == epoch_chips);
+  assign wrap         = chip_advance & last_chip;
 
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -6,12 +6,11 @@ module vd_complex_multiplier (
   input  logic               clk,
   input  logic               rst_n,
 
+  input  logic               load_current,
+  input  logic               load_past,
+  input  logic [31:0]        load_data,
   input  logic               in_valid,
   input  logic [4:0]         in_tag,
-  input  logic signed [15:0] cur_i,
-  input  logic signed [15:0] cur_q,
-  input  logic signed [15:0] past_i,
-  input  logic signed [15:0] past_q,
   input  logic [3:0]         scale,
 
   output logic               out_valid,
@@ -24,32 +23,169 @@ module vd_complex_multiplier (
   localparam logic [23:0] NEGATIVE_LIMIT = 24'h80_0001;
 
   // ------------------------------------------------------------------
-  // Stage 1: partial products
+  // Product pairs
   // ------------------------------------------------------------------
-  // A 16x16 product does not fit one cycle at the slow corner. Each
-  // past operand is split into its signed upper byte and its unsigned
-  // lower byte, giving two 16x8 products per multiplier. Every partial
-  // product fits 24 bits.
-  logic signed [7:0]  past_i_high;
-  logic signed [8:0]  past_i_low;
-  logic signed [7:0]  past_q_high;
-  logic signed [8:0]  past_q_low;
+  // Each past operand is split into its signed upper byte and its
+  // unsigned lower byte. Four pairs of 16 x 8 products then make up
+  // the result:
+  //   x_i = 256 * HIGH_I + LOW_I,  x_q = 256 * HIGH_Q + LOW_Q
+  //   HIGH_I = cur_i * past_i[15:8] + cur_q * past_q[15:8]
+  //   LOW_I  = cur_i * past_i[7:0]  + cur_q * past_q[7:0]
+  //   HIGH_Q = cur_q * past_i[15:8] - cur_i * past_q[15:8]
+  //   LOW_Q  = cur_q * past_i[7:0]  - cur_i * past_q[7:0]
+  // The first stage reduces the partial products of each pair to a sum
+  // and a carry vector, and the second stage adds the four vectors of
+  // each result, so the only carry chain is in the second stage.
+  localparam int PAIRS  = 4;
+  localparam int HIGH_I = 0;
+  localparam int LOW_I  = 1;
+  localparam int HIGH_Q = 2;
+  localparam int LOW_Q  = 3;
 
-  assign past_i_high = past_i[15:8];
-  assign past_i_low  = {1'b0, past_i[7:0]};
-  assign past_q_high = past_q[15:8];
-  assign past_q_low  = {1'b0, past_q[7:0]};
+  localparam int WIDTH  = 25;
+  localparam int ROWS   = 19;
+  localparam int LEVELS = 6;
 
-  logic               stage1_valid;
-  logic [4:0]         stage1_tag;
-  logic signed [23:0] ii_high;
-  logic signed [23:0] ii_low;
-  logic signed [23:0] qq_high;
-  logic signed [23:0] qq_low;
-  logic signed [23:0] qi_high;
-  logic signed [23:0] qi_low;
-  logic signed [23:0] iq_high;
-  logic signed [23:0] iq_low;
+  // The inverted row signs add 2^24 - 2^16 to every pair, which is
+  // 2^32 - 2^16 in a result. The low pairs carry a constant row of
+  // 2^16, and bit 32 set in the low sum removes the 2^32 modulo 2^33.
+  localparam logic [WIDTH-1:0] LOW_BIAS = WIDTH'(1) << 16;
+  localparam logic [WIDTH-1:0] NO_BIAS  = '0;
+
+  // Rows of +/-(a * b) for a signed 16-bit a and an 8-bit b, taken as
+  // signed or unsigned. Row j is a gated copy of a or ~a times 2^j and
+  // row 8 holds the +1 terms of the inverted rows. Every row is kept as
+  // an unsigned number by inverting its sign bit, which adds 2^(15+j).
+  function automatic logic [8:0][WIDTH-1:0] product_rows(input logic [15:0] a,
+                                                         input logic [7:0]  b,
+                                                         input logic        is_signed,
+                                                         input logic        negate);
+    logic [8:0][WIDTH-1:0] rows;
+    logic [15:0]           row;
+    logic                  invert;
+    for (int j = 0; j < 8; j++) begin
+      invert  = negate ^ (is_signed & (j == 7));
+      row     = {16{b[j]}} & (invert ? ~a : a);
+      rows[j] = WIDTH'({~row[15], row[14:0]}) << j;
+    end
+    case ({is_signed, negate})
+      2'b10:   rows[8] = WIDTH'({b[7], 7'd0});
+      2'b11:   rows[8] = WIDTH'(b[6:0]);
+      2'b01:   rows[8] = WIDTH'(b);
+      default: rows[8] = '0;
+    endcase
+    return rows;
+  endfunction
+
+  // One level of 3:2 counters over the first count rows. Rows past the
+  // last full group of three pass through.
+  function automatic logic [ROWS-1:0][WIDTH-1:0] counter_level(input logic [ROWS-1:0][WIDTH-1:0] rows,
+                                                               input int                          count);
+    logic [ROWS-1:0][WIDTH-1:0] result;
+    logic [WIDTH-1:0]           a;
+    logic [WIDTH-1:0]           b;
+    logic [WIDTH-1:0]           c;
+    result = '0;
+    for (int k = 0; k < ROWS / 3; k++) begin
+      if (k < count / 3) begin
+        a               = rows[3*k];
+        b               = rows[3*k+1];
+        c               = rows[3*k+2];
+        result[2*k]     = a ^ b ^ c;
+        result[2*k+1]   = ((a & b) | (a & c) | (b & c)) << 1;
+      end
+    end
+    for (int k = 0; k < ROWS; k++) begin
+      if (k >= 3 * (count / 3) && k < count) begin
+        result[k - count / 3] = rows[k];
+      end
+    end
+    return result;
+  endfunction
+
+  // Sum and carry of a pair: 19 rows reduce to 13, 9, 6, 4, 3 and 2.
+  // The pair's rows add up to less than 2^25, so no carry leaves the
+  // top bit and the two vectors add to the exact row sum.
+  function automatic logic [1:0][WIDTH-1:0] carry_save(input logic [ROWS-1:0][WIDTH-1:0] rows);
+    logic [ROWS-1:0][WIDTH-1:0] level;
+    int                         count;
+    level = rows;
+    count = ROWS;
+    for (int l = 0; l < LEVELS; l++) begin
+      level = counter_level(level, count);
+      count = 2 * (count / 3) + count % 3;
+    end
+    return level[1:0];
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Operands
+  // ------------------------------------------------------------------
+  // The current dump is loaded once for the past words of its tap. Each
+  // operand is held twice, once for the I pairs and once inverted for
+  // the Q pairs, so that a register bit drives 16 rows instead of 32.
+  // The inversion also keeps synthesis from merging the two copies.
+  // There is no reset: the operands are read only behind in_valid.
+  logic [31:0] current_for_i;
+  logic [31:0] current_for_q;
+  logic [31:0] past_for_i;
+  logic [31:0] past_for_q;
+
+  always_ff @(posedge clk) begin
+    if (load_current) begin
+      current_for_i <= load_data;
+      current_for_q <= ~load_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_past) begin
+      past_for_i <= load_data;
+      past_for_q <= ~load_data;
+    end
+  end
+
+  // Words are {I[15:0], Q[15:0]}
+  logic [15:0] cur_i_for_i;
+  logic [15:0] cur_q_for_i;
+  logic [15:0] past_i_for_i;
+  logic [15:0] past_q_for_i;
+  logic [15:0] cur_i_for_q;
+  logic [15:0] cur_q_for_q;
+  logic [15:0] past_i_for_q;
+  logic [15:0] past_q_for_q;
+
+  assign cur_i_for_i  = current_for_i[31:16];
+  assign cur_q_for_i  = current_for_i[15:0];
+  assign past_i_for_i = past_for_i[31:16];
+  assign past_q_for_i = past_for_i[15:0];
+  assign cur_i_for_q  = ~current_for_q[31:16];
+  assign cur_q_for_q  = ~current_for_q[15:0];
+  assign past_i_for_q = ~past_for_q[31:16];
+  assign past_q_for_q = ~past_for_q[15:0];
+
+  // ------------------------------------------------------------------
+  // Stage 1: carry-save pairs
+  // ------------------------------------------------------------------
+  logic [ROWS-1:0][WIDTH-1:0] pair_rows [PAIRS];
+
+  assign pair_rows[HIGH_I] = {NO_BIAS,
+                              product_rows(cur_q_for_i, past_q_for_i[15:8], 1'b1, 1'b0),
+                              product_rows(cur_i_for_i, past_i_for_i[15:8], 1'b1, 1'b0)};
+  assign pair_rows[LOW_I]  = {LOW_BIAS,
+                              product_rows(cur_q_for_i, past_q_for_i[7:0],  1'b0, 1'b0),
+                              product_rows(cur_i_for_i, past_i_for_i[7:0],  1'b0, 1'b0)};
+  assign pair_rows[HIGH_Q] = {NO_BIAS,
+                              product_rows(cur_i_for_q, past_q_for_q[15:8], 1'b1, 1'b1),
+                              product_rows(cur_q_for_q, past_i_for_q[15:8], 1'b1, 1'b0)};
+  assign pair_rows[LOW_Q]  = {LOW_BIAS,
+                              product_rows(cur_i_for_q, past_q_for_q[7:0],  1'b0, 1'b1),
+                              product_rows(cur_q_for_q, past_i_for_q[7:0],  1'b0, 1'b0)};
+
+  logic             stage1_valid;
+  logic [4:0]       stage1_tag;
+  logic [WIDTH-1:0] pair_sum   [PAIRS];
+  logic [WIDTH-1:0] pair_carry [PAIRS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -61,23 +197,22 @@ module vd_complex_multiplier (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      ii_high <= cur_i * past_i_high;
-      ii_low  <= cur_i * past_i_low;
-      qq_high <= cur_q * past_q_high;
-      qq_low  <= cur_q * past_q_low;
-      qi_high <= cur_q * past_i_high;
-      qi_low  <= cur_q * past_i_low;
-      iq_high <= cur_i * past_q_high;
-      iq_low  <= cur_i * past_q_low;
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    logic [1:0][WIDTH-1:0] reduced;
+
+    assign reduced = carry_save(pair_rows[p]);
+
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        pair_sum[p]   <= reduced[0];
+        pair_carry[p] <= reduced[1];
+      end
     end
   end
 
   // ------------------------------------------------------------------
   // Stage 2: sums
   // ------------------------------------------------------------------
-  // x_i = cur_i*past_i + cur_q*past_q, x_q = cur_q*past_i - cur_i*past_q
   logic               stage2_valid;
   logic [4:0]         stage2_tag;
   logic signed [32:0] x_i;
@@ -95,8 +230,10 @@ module vd_complex_multiplier (
 
   always_ff @(posedge clk) begin
     if (stage1_valid) begin
-      x_i <= ((33'(ii_high) + 33'(qq_high)) <<< 8) + 33'(ii_low) + 33'(qq_low);
-      x_q <= ((33'(qi_high) - 33'(iq_high)) <<< 8) + 33'(qi_low) - 33'(iq_low);
+      x_i <= {pair_sum[HIGH_I], 8'd0} + {pair_carry[HIGH_I], 8'd0}
+           + {8'h80, pair_sum[LOW_I]} + {8'h00, pair_carry[LOW_I]};
+      x_q <= {pair_sum[HIGH_Q], 8'd0} + {pair_carry[HIGH_Q], 8'd0}
+           + {8'h80, pair_sum[LOW_Q]} + {8'h00, pair_carry[LOW_Q]};
     end
   end
 

@@ -21,12 +21,17 @@ module vd_dump_buffer (
   // ------------------------------------------------------------------
   // Dump registers
   // ------------------------------------------------------------------
+  // The words rotate by one place after each history write, so the word
+  // being written is always dump[0] and no tap-indexed mux sits in front
+  // of the SRAM data pins. Eight writes bring the words back in order.
+  logic        busy;
   logic        dump_clk;
   logic [31:0] dump [8];
 
+  // Open during reset as well
   vd_clock_gate u_dump_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (load | busy | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (dump_clk)
   );
@@ -35,8 +40,10 @@ module vd_dump_buffer (
     always_ff @(posedge dump_clk or negedge rst_n) begin
       if (!rst_n) begin
         dump[t] <= '0;
-      end else begin
+      end else if (load) begin
         dump[t] <= tap_word[t];
+      end else begin
+        dump[t] <= dump[(t + 1) % 8];
       end
     end
   end
@@ -48,7 +55,6 @@ module vd_dump_buffer (
   // epoch number advances after the pulse, so it names the dump just
   // written while the pulse is high. It restarts from 0 at channel start
   // and keeps its value while the channel is off, for readback.
-  logic       busy;
   logic [2:0] tap;
 
   always_ff @(posedge state_clk or negedge rst_n) begin
@@ -89,6 +95,6 @@ module vd_dump_buffer (
 
   assign hist_we    = busy;
   assign hist_waddr = {hist_epoch, tap};
-  assign hist_wdata = dump[tap];
+  assign hist_wdata = dump[0];
 
 endmodule

@@ -28,10 +28,9 @@ module vd_history_fetch #(
   // operands
   output logic               operand_valid,
   output logic [4:0]         operand_tag,
-  output logic [15:0]        cur_i,
-  output logic [15:0]        cur_q,
-  output logic [15:0]        past_i,
-  output logic [15:0]        past_q
+  output logic               load_current,
+  output logic               load_past,
+  output logic [31:0]        operand_data
 );
 
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
@@ -173,19 +172,9 @@ module vd_history_fetch #(
     end
   end
 
-  // Operand registers have no reset: they are read only behind operand_valid.
-  always_ff @(posedge clk) begin
-    if (returned && return_current) begin
-      cur_i <= read_data[31:16];
-      cur_q <= read_data[15:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (returned && !return_current) begin
-      past_i <= read_data[31:16];
-      past_q <= read_data[15:0];
-    end
-  end
+  // The operand registers are in the multiplier, next to their loads.
+  assign load_current = returned & return_current;
+  assign load_past    = returned & ~return_current;
+  assign operand_data = read_data;
 
 endmodule

@@ -80,6 +80,7 @@ module vd_product_unit #(
   logic               head_valid;
   logic [CH_BITS-1:0] head_channel;
   logic [NUM_CH-1:0]  overrun;
+  logic               pass_ready;
   logic               pass_start;
 
   vd_history_count #(
@@ -99,6 +100,9 @@ module vd_product_unit #(
     .first_pass   (first_pass)
   );
 
+  // The queue is popped by pass_ready alone, as an empty queue has no
+  // head to lose. This keeps the overrun off the pass_start net, which
+  // enables every pass register.
   vd_dump_queue #(
     .NUM_CH  (NUM_CH),
     .CH_BITS (CH_BITS)
@@ -107,13 +111,23 @@ module vd_product_unit #(
     .rst_n        (rst_n),
     .ch_enable    (ch_enable),
     .arrive       (accept),
-    .pop          (pass_start),
+    .pop          (pass_ready),
     .head_valid   (head_valid),
     .head_channel (head_channel),
     .overrun      (overrun)
   );
 
-  assign queue_ovf = |overrun;
+  // Registered before it leaves the unit, so QUEUE_OVF sets one cycle
+  // after the overrun. The register is on the reset of the flag in the
+  // register block, so that a datapath reset in the next cycle does not
+  // drop the pulse.
+  always_ff @(posedge clk_prod or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      queue_ovf <= 1'b0;
+    end else begin
+      queue_ovf <= |overrun;
+    end
+  end
 
   // ------------------------------------------------------------------
   // Pass control
@@ -145,7 +159,8 @@ module vd_product_unit #(
   logic [4:0]         pass_ki;
 
   assign swap_apply  = swap_pending & ~pass_busy;
-  assign pass_start  = datapath_on & head_valid & ~pass_busy & ~swap_pending;
+  assign pass_ready  = datapath_on & ~pass_busy & ~swap_pending;
+  assign pass_start  = pass_ready & head_valid;
   assign pass_finish = pass_busy & ~pass_launch & bank_done;
   assign pass_clean  = pass_finish & ~pass_abort & ch_enable[pass_channel];
   assign idle        = ~pass_busy & ~head_valid & ~swap_pending;
@@ -214,9 +229,11 @@ module vd_product_unit #(
   // ------------------------------------------------------------------
   logic clk_datapath;
 
+  // The gate is open during reset as well, so that every datapath
+  // register is clocked into its reset value.
   vd_clock_gate u_datapath_gate (
     .clk         (clk_prod),
-    .enable      (datapath_on),
+    .enable      (datapath_on | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_datapath)
   );
@@ -283,10 +300,9 @@ module vd_product_unit #(
   // ------------------------------------------------------------------
   logic        operand_valid;
   logic [4:0]  operand_tag;
-  logic [15:0] cur_i;
-  logic [15:0] cur_q;
-  logic [15:0] past_i;
-  logic [15:0] past_q;
+  logic        load_current;
+  logic        load_past;
+  logic [31:0] operand_data;
   logic        taken;
 
   logic        product_valid;
@@ -314,26 +330,24 @@ module vd_product_unit #(
     .hrd_dvalid    (hrd_dvalid),
     .operand_valid (operand_valid),
     .operand_tag   (operand_tag),
-    .cur_i         (cur_i),
-    .cur_q         (cur_q),
-    .past_i        (past_i),
-    .past_q        (past_q)
+    .load_current  (load_current),
+    .load_past     (load_past),
+    .operand_data  (operand_data)
   );
 
   vd_complex_multiplier u_complex_multiplier (
-    .clk       (clk_datapath),
-    .rst_n     (rst_n),
-    .in_valid  (operand_valid),
-    .in_tag    (operand_tag),
-    .cur_i     (cur_i),
-    .cur_q     (cur_q),
-    .past_i    (past_i),
-    .past_q    (past_q),
-    .scale     (pass_scale),
-    .out_valid (product_valid),
-    .out_tag   (product_tag),
-    .product_i (product_i),
-    .product_q (product_q)
+    .clk          (clk_datapath),
+    .rst_n        (rst_n),
+    .load_current (load_current),
+    .load_past    (load_past),
+    .load_data    (operand_data),
+    .in_valid     (operand_valid),
+    .in_tag       (operand_tag),
+    .scale        (pass_scale),
+    .out_valid    (product_valid),
+    .out_tag      (product_tag),
+    .product_i    (product_i),
+    .product_q    (product_q)
   );
 
   // ------------------------------------------------------------------
@@ -412,7 +426,7 @@ module vd_product_unit #(
     .hist_count    (hist_count),
     .sym_len       (sym_len),
     .sym_offset    (sym_offset),
-    .pass_start    (pass_start),
+    .pass_busy     (pass_busy),
     .start_channel (head_channel),
     .pass_update   (pass_clean),
     .update_valid  (pass_sym_valid),

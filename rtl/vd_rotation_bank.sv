@@ -74,9 +74,10 @@ module vd_rotation_bank (
   // ------------------------------------------------------------------
   logic bank_clk;
 
+  // Open during reset as well
   vd_clock_gate u_bank_gate (
     .clk         (clk),
-    .enable      (samp_valid | slot_b),
+    .enable      (samp_valid | slot_b | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (bank_clk)
   );

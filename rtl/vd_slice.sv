@@ -59,6 +59,23 @@ module vd_slice #(
   assign take_next[1] = slot_b_next;
 
   // ------------------------------------------------------------------
+  // Epoch length
+  // ------------------------------------------------------------------
+  // EPOCH_CHIPS is registered here, next to the chip counters, because
+  // the register block is placed far away and the compare against it
+  // selects the reload of 112 code generator bits. A write reaches the
+  // counters one cycle later, which has no defined sample to be seen at.
+  logic [13:0] epoch_length;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_length <= '0;
+    end else begin
+      epoch_length <= epoch_chips;
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Rotation bank
   // ------------------------------------------------------------------
   logic signed [6:0] rot_i [8];
@@ -99,7 +116,7 @@ module vd_slice #(
       .enable         (ch_enable[c]),
       .take           (take[c]),
       .take_next      (take_next[c]),
-      .epoch_chips    (epoch_chips),
+      .epoch_chips    (epoch_length),
       .carr_freq      (carr_freq[c]),
       .cfg_we         (cfg_we),
       .cfg_addr       (cfg_addr),
@@ -125,39 +142,33 @@ module vd_slice #(
   // Accumulate control
   // ------------------------------------------------------------------
   // Product indices and state selects are registered in the take cycle,
-  // so the accumulate cycle starts from flops. A channel's accumulator
-  // clock runs only in its own accumulate cycle.
-  logic [2:0] product_phase [8];
-  logic       accumulate [2];
-  logic       select     [2];
-  logic       acc_clk    [2];
+  // so the accumulate cycle starts from flops. The registers are held in
+  // each tap, to keep their fanout within the tap. A channel's
+  // accumulator clock runs only in its own accumulate cycle, and during
+  // reset.
+  logic [2:0] phase_next  [8];
+  logic       accumulate  [2];
+  logic       select_next [2];
+  logic       acc_clk     [2];
 
-  for (genvar t = 0; t < 8; t++) begin : g_product_phase
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        product_phase[t] <= '0;
-      end else if (slot_b) begin
-        product_phase[t] <= tap_phase[1][t];
-      end else begin
-        product_phase[t] <= tap_phase[0][t];
-      end
-    end
+  for (genvar t = 0; t < 8; t++) begin : g_phase_next
+    assign phase_next[t] = slot_b ? tap_phase[1][t] : tap_phase[0][t];
   end
 
   for (genvar c = 0; c < 2; c++) begin : g_accumulate
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         accumulate[c] <= 1'b0;
-        select[c]     <= 1'b0;
       end else begin
         accumulate[c] <= take[c] & running[c];
-        select[c]     <= take[c] & running[c] & ~restart[c];
       end
     end
 
+    assign select_next[c] = take[c] & running[c] & ~restart[c];
+
     vd_clock_gate u_acc_gate (
       .clk         (clk),
-      .enable      (accumulate[c]),
+      .enable      (accumulate[c] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (acc_clk[c])
     );
@@ -172,17 +183,18 @@ module vd_slice #(
 
   for (genvar t = 0; t < 8; t++) begin : g_tap
     vd_tap_accumulator u_tap (
-      .clk_a     (acc_clk[0]),
-      .clk_b     (acc_clk[1]),
-      .rst_n     (rst_n),
-      .rot_i     (rot_i),
-      .rot_q     (rot_q),
-      .phase     (product_phase[t]),
-      .select_a  (select[0]),
-      .select_b  (select[1]),
-      .acc_a     (acc_a[t]),
-      .acc_b     (acc_b[t]),
-      .saturated (tap_saturated[t])
+      .clk           (clk),
+      .clk_a         (acc_clk[0]),
+      .clk_b         (acc_clk[1]),
+      .rst_n         (rst_n),
+      .rot_i         (rot_i),
+      .rot_q         (rot_q),
+      .phase_next    (phase_next[t]),
+      .select_a_next (select_next[0]),
+      .select_b_next (select_next[1]),
+      .acc_a         (acc_a[t]),
+      .acc_b         (acc_b[t]),
+      .saturated     (tap_saturated[t])
     );
 
     assign tap_word[0][t] = {acc_a[t][0], acc_a[t][1]};
@@ -193,16 +205,32 @@ module vd_slice #(
   // Saturation flags
   // ------------------------------------------------------------------
   // Sticky per channel. A clear in the cycle of a new event loses to it.
-  logic sat_event [2];
+  // Each tap's saturation is registered, and the eight are combined in
+  // the next cycle on their way into the flag, so the accumulate path
+  // ends at a tap register. The flag still sets two cycles after the
+  // accumulate.
+  logic [7:0] tap_sat_held;
+  logic       accumulated [2];
+  logic       sat_event   [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_sat_held <= '0;
+    end else begin
+      tap_sat_held <= tap_saturated;
+    end
+  end
 
   for (genvar c = 0; c < 2; c++) begin : g_sat
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        sat_event[c] <= 1'b0;
+        accumulated[c] <= 1'b0;
       end else begin
-        sat_event[c] <= accumulate[c] & (|tap_saturated);
+        accumulated[c] <= accumulate[c];
       end
     end
+
+    assign sat_event[c] = accumulated[c] & (|tap_sat_held);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -17,7 +17,7 @@ module vd_symbol_decision #(
   input  logic [4:0]         sym_offset [NUM_CH],
 
   // pass
-  input  logic               pass_start,
+  input  logic               pass_busy,
   input  logic [CH_BITS-1:0] start_channel,
   input  logic               pass_update,
   input  logic               update_valid,
@@ -51,6 +51,9 @@ module vd_symbol_decision #(
   // The symbol state of the channel is taken when its pass starts,
   // because a later dump of the same channel may arrive during the
   // pass, and so the update at the end of the pass is a single add.
+  // The state of the queue head is sampled in every cycle without a
+  // pass, which leaves the head's state of the start cycle in place for
+  // the whole pass and keeps these registers off the pass_start net.
   logic [CH_BITS-1:0] pass_channel;
   logic               pass_active;
   logic               pass_first_epoch;
@@ -69,7 +72,7 @@ module vd_symbol_decision #(
       pass_last_epoch  <= 1'b0;
       pass_clean       <= 1'b0;
       pass_sum         <= 29'd0;
-    end else if (pass_start) begin
+    end else if (!pass_busy) begin
       pass_channel     <= start_channel;
       pass_active      <= active[start_channel];
       pass_first_epoch <= position[start_channel] == 5'd0;

@@ -3,14 +3,15 @@
 // ------------------------------------------------------------------
 
 module vd_tap_accumulator (
+  input  logic                    clk,
   input  logic                    clk_a,
   input  logic                    clk_b,
   input  logic                    rst_n,
   input  logic signed [6:0]       rot_i [8],
   input  logic signed [6:0]       rot_q [8],
-  input  logic        [2:0]       phase,
-  input  logic                    select_a,
-  input  logic                    select_b,
+  input  logic        [2:0]       phase_next,
+  input  logic                    select_a_next,
+  input  logic                    select_b_next,
   output logic        [1:0][15:0] acc_a,
   output logic        [1:0][15:0] acc_b,
   output logic                    saturated
@@ -20,13 +21,40 @@ module vd_tap_accumulator (
   localparam logic signed [15:0] LOWEST  = -16'sd32767;
 
   // ------------------------------------------------------------------
+  // Selects
+  // ------------------------------------------------------------------
+  // Registered in the take cycle. Every tap keeps its own state selects,
+  // so that one select bit drives the 32 state gates of a single tap.
+  // The product index is held twice, the copy for the Q lane inverted,
+  // which halves the load on each bit and keeps synthesis from merging
+  // the copies.
+  logic       select_a;
+  logic       select_b;
+  logic [2:0] phase_i;
+  logic [2:0] phase_q_inverted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_a         <= 1'b0;
+      select_b         <= 1'b0;
+      phase_i          <= 3'd0;
+      phase_q_inverted <= 3'd7;
+    end else begin
+      select_a         <= select_a_next;
+      select_b         <= select_b_next;
+      phase_i          <= phase_next;
+      phase_q_inverted <= ~phase_next;
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Product select
   // ------------------------------------------------------------------
   // Lane 0 is I, lane 1 is Q.
   logic signed [6:0] product [2];
 
-  assign product[0] = rot_i[phase];
-  assign product[1] = rot_q[phase];
+  assign product[0] = rot_i[phase_i];
+  assign product[1] = rot_q[~phase_q_inverted];
 
   // ------------------------------------------------------------------
   // Lanes

@@ -395,7 +395,7 @@ module veneer_core #(
   logic        host_bank_dvalid;
 
   vd_bank_port u_bank_port (
-    .clk         (clk_group[3]),
+    .clk         (clk_group[1]),
     .rst_n       (core_rst_n),
     .shift_mode  (shift_mode),
     .bank_active (bank_active),
