@@ -1027,9 +1027,10 @@ lengths are derived below.
      - 2,596 ``CLK``
      - 19.0 us
 
-No pipeline is cleared by flushing, so no leaf clock gate has to open while a
-reset is held. Registers without a reset (FIFO and product FIFO storage,
-operand, partial-product and prompt registers) are read only behind a valid
+Every leaf clock gate opens while its reset is asserted, so gated registers
+take their reset values even when the reset net starts low. Registers without
+a reset (FIFO and product FIFO storage, multiplier operand and carry-save
+registers, partial-product and prompt registers) are read only behind a valid
 bit or after they have been written, so no control output is unknown after
 reset in a four-state simulation.
 

@@ -11,3 +11,4 @@ core-b,core,8,2120,detailed place,-3.51,-3317.72,-0.46,-,-,2162835,core_timing.r
 core-c,core,6,2120,placement repair,-0.72,-37.32,0.02,-,-,1675894,core_timing.rst
 core-d,core,6,1870,placement repair,-0.70,-7.10,0.00,-,-,1665563,core_timing.rst
 chip-a,chip,6,1870,floorplan,-,-,-,-,-,-,chip_floorplan.rst
+core-e,core,6,1870,placement repair,-0.05,-0.46,0.00,-,-,1681074,core_timing_fix.rst

@@ -8,7 +8,9 @@ channel in SRAM, forms differentially coherent products at four programmable
 lags, decides data symbols and runs a frequency loop per channel. A host
 reads products and symbols over SPI. The core runs at 137 MHz (7.30 ns). The
 design has two levels, `veneer_core` (all logic and eight SRAMs, hardened as a
-block) and `veneer_chip` (66 pads around the block).
+block) and `veneer_chip` (66 pads around the block). The channel count is six:
+the specification allows six to eight, and six comes nearest the estimate of
+about 32,000 instances (eight channels synthesized to about 96,000 cells).
 
 ![Placed core](runs/veneer_core.png)
 
@@ -26,13 +28,14 @@ so far, with the run and commit that produced it.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sample throughput | at least 61.38 Msps | 61.39 Msps | bench `+test=workload`, `signoff --only bench` | FILLCOMMIT |
-| Bench runs (core) | all pass | 12 of 12 | `signoff --only design,bench` | FILLCOMMIT |
-| Bench runs (chip) | all pass | FILLCHIPBENCH | `signoff --only design,bench` | FILLCOMMIT |
-| Mutants caught | 85% of 30, 70% of 20 | FILLMUTANTS | `signoff --only mutants` | FILLCOMMIT |
-| Placed setup slack, slow corner | -0.37 ns at placement, 0 at sign-off | FILLWNS | core-e | FILLCOMMIT |
-| Utilization over the core less the keep-out | 53% | 52.6% (projected after tree and repair) | core-e | FILLCOMMIT |
-| Cells (synthesis) | 64,000 planned (96,000 bar) | 71,652 | core-d | 34027db |
+| Sample throughput | at least 61.38 Msps | 61.39 Msps | bench `+test=workload`, `signoff --only bench` | 266a978 |
+| Bench runs (core) | all pass | 12 of 12 | `signoff --only design,bench` | 266a978 |
+| Bench runs (chip) | all pass | 12 of 12 | `signoff --only design,bench` | 266a978 |
+| Mutants caught | 85% of 30, 70% of 20 | 83.3% (25 of 30, missed), 95% (19 of 20) | `signoff --only mutants` | 266a978 |
+| Placed setup slack, slow corner | -0.37 ns at placement, 0 at sign-off | -0.05 ns (TNS -0.46 ns) | core-e | 266a978 |
+| Utilization over the core less the keep-out | 53% | 53.1% projected after tree and repair (47.2% as placed) | CI global placement | 266a978 |
+| Cells (synthesis) | 64,000 planned (96,000 bar) | 70,009 (10,355 flops) | core-e | 266a978 |
+| Scan groups (flops per group) | within 10% | 2,478 to 2,638 (6.5%) | core-e | 266a978 |
 | Setup and hold at both corners, both modes | met | not yet run (no clock tree) | | |
 | Static IR drop per rail, each mode | 2% at 1.25 x peak | not yet run | | |
 | Skew within each shift group | at most 0.6 ns | not yet run | | |
