@@ -199,8 +199,10 @@ run is marked open, with the check that would cover it.
        31" never holds and a lag of 31 never produces.
      - medium
      - 6-bit count saturating at 32.
-     - Open: a lag of 31 in the loop case, whose product must first appear
-       at the 32nd dump.
+     - Bench ``banks``: the first lag-31 product appears at the 32nd dump.
+       Bench ``loop``: lags 1, 4, 8 and 31, with the lag-31 entries read as
+       first-pass zeros before they are valid and checked against the model
+       after.
    * - DR-17
      - Code generator masks taken as bits 13 to 0 of the octal polynomials.
        Four of the five give sequences of period 511 to 8,191 instead of
