@@ -3,7 +3,9 @@
 # ------------------------------------------------------------------
 # Each level builds in build/<level>/ with OpenROAD-flow-scripts. A
 # stage starts again when its own scripts change; ORFS itself restarts
-# from the first stage whose inputs are newer than its result.
+# from the first stage whose inputs are newer than its result. Dates
+# follow content: a tracked file whose content the build has seen
+# before gets that date back (scripts/restore_dates.py).
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
@@ -12,6 +14,8 @@ PYTHON    ?= python3
 
 export FLOW_HOME PDK_ROOT
 
+RESTORED := $(shell $(PYTHON) scripts/restore_dates.py)
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 
 # ------------------------------------------------------------------
@@ -19,6 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_COR
 # ------------------------------------------------------------------
 CORE_WORK    = $(CURDIR)/build/veneer_core
 CORE_RESULTS = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/base
+CORE_FINAL   = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/eco
 CORE_FLOW    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/core/config.mk WORK_HOME=$(CORE_WORK)
 
 CHIP_WORK    = $(CURDIR)/build/veneer_chip
@@ -38,8 +43,8 @@ CORE_PLACE_INPUTS     = flow/scripts/global_place_post.tcl flow/scripts/scan_ord
 CHIP_FLOORPLAN_INPUTS = flow/chip/config.mk flow/chip/floorplan.tcl flow/chip/pdn.tcl \
                         flow/scripts/make_tracks.tcl
 
-.PHONY: all synth floorplan place global-place place-repair cts route final abstract timing pictures \
-        chip chip-synth chip-floorplan ci ci-flow check-floorplan early signoff \
+.PHONY: all synth floorplan place global-place place-repair cts route final eco abstract abstract-early timing pictures \
+        chip chip-synth chip-floorplan chip-route chip-final ci ci-flow check-floorplan early signoff \
         clean-core clean-chip
 
 all: place chip pictures
@@ -88,12 +93,33 @@ route: cts
 final: route
 	$(CORE_FLOW) finish
 
-# The chip needs the core's outline, pins and obstructions; a view of
-# the globally placed core serves until the routed one exists. Each
-# corner's timing view is written in a session of its own.
-ABSTRACT_SOURCE ?= 3_3_place_gp
-abstract: global-place
-	$(CORE_FLOW) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=
+# Timing ECO on the routed core with the constraints of this commit,
+# into the flow variant 'eco': new and resized cells only, and the
+# nets they touch routed again
+eco: route
+	$(CORE_FLOW) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_BASE=base
+	$(CORE_FLOW) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Views of the core for the chip: the abstract LEF and one Liberty
+# view per corner, each corner in a session of its own, from the routed
+# core and its extracted parasitics.
+ABSTRACT_ODB  ?= $(CORE_FINAL)/6_final.odb
+ABSTRACT_SPEF ?= $(CORE_FINAL)/6_final.spef
+WRITE_ABSTRACT = for corner in slow fast typ; do \
+	  $(CORE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl \
+	    ABSTRACT_ODB=$(1) ABSTRACT_SPEF=$(2) \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(3) || exit 1; \
+	done
+
+abstract: eco
+	$(call WRITE_ABSTRACT,$(ABSTRACT_ODB),$(ABSTRACT_SPEF),$(CORE_FINAL))
+
+# Views of the globally placed core, on which the chip's early checks
+# in CI start
+abstract-early: global-place
+	$(call WRITE_ABSTRACT,$(CORE_RESULTS)/3_3_place_gp.odb,none,$(CORE_RESULTS))
+
+CHIP_ABSTRACT ?= abstract
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --config flow/core/config.mk \
@@ -113,13 +139,45 @@ timing: place-repair
 # ------------------------------------------------------------------
 # Chip
 # ------------------------------------------------------------------
-chip-synth: abstract
+# The chip reads the core through a copy of its abstract LEF that
+# carries the block pins' antenna areas (core_view.py).
+CHIP_CORE   ?= $(CORE_FINAL)
+CHIP_VIEW    = $(CHIP_WORK)/core_view
+CORE_ODB     = $(firstword $(wildcard $(CHIP_CORE)/6_final.odb $(CHIP_CORE)/4_cts.odb $(CHIP_CORE)/3_3_place_gp.odb))
+CHIP_FLOW   += CORE_RESULTS=$(CHIP_CORE) CORE_VIEW=$(CHIP_VIEW)
+KIT_KLAYOUT  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+CHIP_DIE     = 2630
+CHIP_FLOORPLAN_INPUTS += flow/chip/pdn_straps.tcl $(CHIP_VIEW)/veneer_core.lef
+
+$(CHIP_VIEW)/veneer_core.lef: $(CHIP_CORE)/veneer_core.lef flow/chip/core_view.py
+	mkdir -p $(@D)
+	CORE_ODB=$(CORE_ODB) CORE_LEF=$< VIEW_LEF=$@ openroad -python -no_init flow/chip/core_view.py
+
+$(CHIP_CORE)/veneer_core.lef: $(CHIP_ABSTRACT)
+
+chip-synth: $(CHIP_ABSTRACT) $(CHIP_VIEW)/veneer_core.lef
 	$(CHIP_FLOW) synth
 
-chip-floorplan: $(CHIP_WORK)/stamps/floorplan abstract
+chip-floorplan: $(CHIP_WORK)/stamps/floorplan $(CHIP_ABSTRACT) $(CHIP_VIEW)/veneer_core.lef
 	$(CHIP_FLOW) floorplan
 
-chip: chip-floorplan
+chip-route: chip-floorplan
+	$(CHIP_FLOW) route
+
+chip-final: chip-route
+	$(CHIP_FLOW) finish
+
+# Seal ring and fill by the kit's scripts, Activ and GatPoly fill by
+# an own script that runs in seconds
+KIT_SCRIPT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts
+$(CHIP_RESULTS)/6_4_fill.gds: chip-final flow/chip/active_fill.py
+	$(KIT_SCRIPT)/sealring.py -rd width=$(CHIP_DIE) -rd height=$(CHIP_DIE) \
+	  -rd input=$(CHIP_RESULTS)/6_final.gds -rd output=$(CHIP_RESULTS)/6_2_seal.gds
+	$(KIT_SCRIPT)/filler.py -rd output_file=$(CHIP_RESULTS)/6_3_fill_metal.gds -rd no_activ \
+	  $(CHIP_RESULTS)/6_2_seal.gds
+	klayout -b -r flow/chip/active_fill.py -rd input=$(CHIP_RESULTS)/6_3_fill_metal.gds -rd output=$@
+
+chip: $(CHIP_RESULTS)/6_4_fill.gds
 
 # ------------------------------------------------------------------
 # Pictures
@@ -144,9 +202,11 @@ ci:
 ci-flow: global-place
 	$(MAKE) --no-print-directory check-floorplan
 
-early: global-place chip-synth
+early: global-place
+	$(MAKE) --no-print-directory chip-synth CHIP_ABSTRACT=abstract-early CHIP_CORE=$(CORE_RESULTS)
 	signoff run signoff/veneer_core.toml --early $(CORE_RESULTS)/3_3_place_gp.odb
-	signoff run signoff/veneer_chip.toml --early $(CHIP_RESULTS)/1_2_yosys.v
+	signoff run signoff/veneer_chip.toml --early $(CHIP_RESULTS)/1_2_yosys.v \
+	  -D core_results=build/veneer_core/results/ihp-sg13g2/veneer_core/base
 
 signoff: final
 	signoff run signoff/veneer_core.toml

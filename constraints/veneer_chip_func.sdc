@@ -11,6 +11,8 @@ source /opt/signoff/sdc.tcl
 set_case_analysis 0 [get_ports TEST_MODE]
 # Functional mode: scan flops take their functional data
 set_case_analysis 0 [get_ports SCAN_EN]
+# Functional mode: the tester holds the test clock low
+set_case_analysis 0 [get_ports TEST_CLK]
 
 # ------------------------------------------------------------------
 # Clocks
@@ -68,12 +70,27 @@ set_output_delay -clock core_clk -min 0.0  $status_outputs
 # Scan ports
 # ------------------------------------------------------------------
 # Idle in this mode and timed loosely on core_clk; their budgets stand
-# in the shift mode. With SCAN_EN held low the scan inputs reach
-# nothing.
+# in the shift mode.
 set_input_delay  -clock core_clk -max 2.0 [get_ports {SCAN_IN[*]}]
 set_input_delay  -clock core_clk -min 0.0 [get_ports {SCAN_IN[*]}]
 set_output_delay -clock core_clk -max 2.0 [get_ports {SCAN_OUT[*]}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {SCAN_OUT[*]}]
+
+# The core's Liberty view is written with the test controls free, so
+# it keeps the scan inputs' arcs to core_clk. With SCAN_EN held low the
+# scan multiplexers never select them.
+set_false_path -from [get_ports {SCAN_IN[*]}]
+# The chains' last flops carry functional data here, and nothing reads
+# SCAN_OUT outside the shift mode.
+set_false_path -to [get_ports {SCAN_OUT[*]}]
+
+# ------------------------------------------------------------------
+# SPI data out
+# ------------------------------------------------------------------
+# The view also keeps an arc from CLK to SPI_MISO, which only exists
+# through the SPI clock multiplexer in test mode. MISO is launched on
+# spi_clk alone here.
+set_false_path -from [get_clocks core_clk] -to [get_ports SPI_MISO]
 
 # ------------------------------------------------------------------
 # Reset

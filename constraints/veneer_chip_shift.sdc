@@ -11,6 +11,8 @@ source /opt/signoff/sdc.tcl
 set_case_analysis 1 [get_ports TEST_MODE]
 # Shift: every scan flop takes its scan data
 set_case_analysis 1 [get_ports SCAN_EN]
+# Shift: the functional clocks are held by the tester
+set_case_analysis 0 [get_ports {CLK SAMP_CLK SPI_SCK}]
 
 # ------------------------------------------------------------------
 # Clocks
@@ -63,6 +65,22 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11} {
   set_output_delay -clock $clock -min 0.0  [get_ports "SCAN_OUT\[$chain\]"]
 }
 
+# Each chain shifts on its own group's clock only. The core's Liberty
+# view has one TEST_CLK pin for all four groups, so captures and
+# launches by the other groups at a chain's ports are false.
+foreach chain {0 1 2 3 4 5 6 7 8 9 10 11} {
+  set others {}
+  foreach group {0 1 2 3} {
+    if {$group != $chain / 3} {
+      lappend others shift_clk$group
+    }
+  }
+  # Scan input, captured by another group
+  set_false_path -from [get_ports "SCAN_IN\[$chain\]"] -to [get_clocks $others]
+  # Scan output, launched by another group
+  set_false_path -from [get_clocks $others] -to [get_ports "SCAN_OUT\[$chain\]"]
+}
+
 # ------------------------------------------------------------------
 # Functional ports
 # ------------------------------------------------------------------
@@ -80,6 +98,12 @@ set_input_delay -clock shift_clk3 -min 0.0 $spi_inputs
 set host_outputs [get_ports {SPI_MISO IRQ TPULSE}]
 set_output_delay -clock shift_clk3 -max 2.0 $host_outputs
 set_output_delay -clock shift_clk3 -min 0.0 $host_outputs
+
+# With SCAN_EN held high every flop takes its scan data, so the sample
+# and host inputs reach no register while shifting.
+set_false_path -from [get_ports {SAMP_I[*] SAMP_Q[*] SPI_CS_N SPI_MOSI}]
+# The host side shifts on group 3 alone
+set_false_path -from [get_clocks {shift_clk0 shift_clk1 shift_clk2}] -to $host_outputs
 
 # ------------------------------------------------------------------
 # Reset

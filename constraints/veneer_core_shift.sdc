@@ -59,13 +59,14 @@ set_load 0.25 [all_outputs]
 # Scan ports
 # ------------------------------------------------------------------
 # 16 ns at the pads against the group clock. The inputs gain the
-# mismatch of the data and TEST_CLK pads (0.2 ns). The outputs add
+# mismatch of the data and TEST_CLK pads (0.2 ns), and their minimum
+# falls by the slow corner's shift insertion (3.1 ns). The outputs add
 # the TEST_CLK pad and route (0.5), the planned shift insertion
 # (2.55), the route (0.2) and the output pad into 10 pF (4.3).
 foreach chain {0 1 2 3 4 5 6 7 8 9 10 11} {
   set clock shift_clk[expr {$chain / 3}]
   set_input_delay  {*}[at_mean_arrival $clock] -max 16.2 [get_ports "SCAN_IN\[$chain\]"]
-  set_input_delay  {*}[at_mean_arrival $clock] -min -0.1 [get_ports "SCAN_IN\[$chain\]"]
+  set_input_delay  {*}[at_mean_arrival $clock] -min -3.2 [get_ports "SCAN_IN\[$chain\]"]
   set_output_delay {*}[at_mean_arrival $clock] -max 23.6 [get_ports "SCAN_OUT\[$chain\]"]
   set_output_delay {*}[at_mean_arrival $clock] -min 0.0  [get_ports "SCAN_OUT\[$chain\]"]
 }

@@ -5,17 +5,37 @@
 include = "signoff/veneer_chip.limits.toml"
 design  = "designs/veneer_chip.json"
 
+# ------------------------------------------------------------------
+# Build folders and the workload for power and IR
+# ------------------------------------------------------------------
+# The shift mode's drop is taken with -D power_mode=shift
+# -D workload=test=shift.
+[vars]
+chip_work    = "build/veneer_chip"
+core_results = "build/veneer_core/results/ihp-sg13g2/veneer_core/eco"
+core_slow    = "slow"
+core_fast    = "fast"
+power_mode   = "func"
+workload     = "test=workload"
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-# The core block by its abstract from the placed core; its GDS and
-# its timing views per corner come with the routed core.
 [[macro]]
 name = "veneer_core"
-lef  = "build/veneer_core/results/ihp-sg13g2/veneer_core/base/veneer_core.lef"
+lef  = "$chip_work/core_view/veneer_core.lef"
+gds  = "$core_results/6_final.gds"
+
+[macro.lib]
+slow    = "$core_results/veneer_core_$core_slow.lib"
+typical = "$core_results/veneer_core_typ.lib"
+fast    = "$core_results/veneer_core_$core_fast.lib"
 
 # ------------------------------------------------------------------
 # Pad views per corner
@@ -91,10 +111,28 @@ reason = "the 10 pF board load exceeds the pads' Liberty capacitance and transit
 # Crossings
 # ------------------------------------------------------------------
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from   = ["RST_N"]
 modes  = ["func"]
-reason = "chip reset, synchronised inside the core block"
+reason = "chip reset, released by the core block's own synchronisers, which its own sign-off checks"
+
+[[crossing]]
+scheme = "other"
+from   = ["SCAN_IN"]
+modes  = ["func"]
+reason = "scan inputs, never selected while SCAN_EN is held low"
+
+[[crossing]]
+scheme = "other"
+from   = ["SCAN_IN"]
+modes  = ["shift"]
+reason = "each chain's input is timed on its own group's shift clock, which the other groups' clocks never capture"
+
+[[crossing]]
+scheme = "other"
+from   = ["SAMP_I", "SAMP_Q", "SPI_CS_N", "SPI_MOSI"]
+modes  = ["shift"]
+reason = "functional inputs, never selected while SCAN_EN is held high"
 
 [[crossing]]
 scheme = "other"
@@ -103,9 +141,26 @@ modes  = ["shift"]
 reason = "in test mode the pad reset bypasses every synchroniser and is held high while shifting"
 
 # ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+# The grid is fed where each core supply pad's strap leaves the pad's
+# own rail.
+[power]
+mode     = "$power_mode"
+workload = "$workload"
+
+[power.sources]
+VDD = [["TopMetal2",  289.00,  667.00], ["TopMetal2",  427.00, 2341.00],
+       ["TopMetal2", 1015.00, 2341.00], ["TopMetal2", 2341.00,  589.00],
+       ["TopMetal2",  385.75,  289.00], ["TopMetal2", 2237.00,  289.00]]
+VSS = [["TopMetal2",  309.00,  409.00], ["TopMetal2",  309.00, 2086.00],
+       ["TopMetal1",  721.00, 2321.00], ["TopMetal2", 2321.00,  387.00],
+       ["TopMetal2", 2321.00, 2134.00], ["TopMetal1", 2031.00,  309.00]]
+
+# ------------------------------------------------------------------
 # Files
 # ------------------------------------------------------------------
 [files]
-synth = "build/veneer_chip/results/ihp-sg13g2/veneer_chip/base/1_2_yosys.v"
-odb   = "build/veneer_chip/results/ihp-sg13g2/veneer_chip/base/6_final.odb"
-gds   = "build/veneer_chip/results/ihp-sg13g2/veneer_chip/base/6_final.gds"
+synth = "$chip_work/results/ihp-sg13g2/veneer_chip/base/1_2_yosys.v"
+odb   = "$chip_work/results/ihp-sg13g2/veneer_chip/base/6_final.odb"
+gds   = "$chip_work/results/ihp-sg13g2/veneer_chip/base/6_4_fill.gds"

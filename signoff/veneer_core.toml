@@ -27,7 +27,8 @@ sdc  = ["constraints/veneer_core_shift.sdc"]
 # ------------------------------------------------------------------
 # Derived from the chip's budgets at its pads with the kit's pad
 # Liberty and the chip route, as the SDC of each mode states. They
-# count from the registers' mean clock arrival. Every input is driven
+# count from the registers' mean clock arrival, so each input's minimum
+# lies one clock insertion below the chip's. Every input is driven
 # by an input pad and every output loads an output pad's c2p pin and
 # up to 1 mm of chip route.
 [[timing.port]]
@@ -38,13 +39,13 @@ load_ff = 250
 [[timing.port]]
 name     = ["SAMP_I*", "SAMP_Q*"]
 modes    = ["func"]
-input_ns = [0.9, 7.4]
+input_ns = [0.5, 7.4]
 driver   = "sg13g2_buf_4"
 
 [[timing.port]]
 name     = ["SPI_CS_N", "SPI_MOSI"]
 modes    = ["func"]
-input_ns = [-0.1, 20.1]
+input_ns = [-0.4, 20.1]
 driver   = "sg13g2_buf_4"
 
 [[timing.port]]
@@ -62,7 +63,7 @@ load_ff   = 250
 [[timing.port]]
 name     = ["SCAN_IN*"]
 modes    = ["shift"]
-input_ns = [-0.1, 16.2]
+input_ns = [-3.2, 16.2]
 driver   = "sg13g2_buf_4"
 
 [[timing.port]]
@@ -77,7 +78,7 @@ load_ff   = 250
 [[timing.port]]
 name     = ["SCAN_IN*"]
 modes    = ["func"]
-input_ns = [-0.1, 2.0]
+input_ns = [-3.2, 2.0]
 
 [[timing.port]]
 name      = ["SCAN_OUT*"]
@@ -170,5 +171,5 @@ reason = "scan flops replace plain ones after synthesis and the chains are stitc
 # ------------------------------------------------------------------
 [files]
 synth = "build/veneer_core/results/ihp-sg13g2/veneer_core/base/1_2_yosys.v"
-odb   = "build/veneer_core/results/ihp-sg13g2/veneer_core/base/6_final.odb"
-gds   = "build/veneer_core/results/ihp-sg13g2/veneer_core/base/6_final.gds"
+odb   = "build/veneer_core/results/ihp-sg13g2/veneer_core/eco/6_final.odb"
+gds   = "build/veneer_core/results/ihp-sg13g2/veneer_core/eco/6_final.gds"

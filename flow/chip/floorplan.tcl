@@ -55,6 +55,31 @@ place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* -offset [list 5.0 [expr {-$:
 remove_io_rows
 
 # ------------------------------------------------------------------
+# Signal ports
+# ------------------------------------------------------------------
+# A bond pad carries its pad terminal on every metal, and place_bondpad
+# puts the port on TopMetal2. Signal ports are moved to Metal5, the top
+# signal layer, so that no signal net reaches the grid's layers.
+set signal_layer [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin $signal_layer {*}$box
+    }
+    $bpin setPlacementStatus FIRM
+  }
+}
+
+# ------------------------------------------------------------------
 # Core block
 # ------------------------------------------------------------------
 # In the middle, one ring channel inside the pads

@@ -123,7 +123,7 @@ export FLOW_CHECK_SDC  = $(PROJECT_DIR)/constraints/veneer_core_func.sdc \
 # The kit's fanout limit of 8 binds the tree too. Timing repair after
 # the tree waits for the constraints to be read again (cts_post.tcl).
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SCRIPT_DIR)/cts_post.tcl
 export FLOW_SDC               = $(SDC_FILE)
@@ -135,3 +135,11 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT   = 100
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/global_route_pre.tcl
+
+# Filler only after routing; decap cells are left out of the fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# The test mode input selects the clock ahead of the port budgets'
+# reference pins, where the stock metrics' path reports do not end
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,146 @@
+# ------------------------------------------------------------------
+# eco.tcl   Timing ECO on the routed core
+# ------------------------------------------------------------------
+# Run through ORFS 'run' with FLOW_VARIANT=eco and ECO_BASE naming the
+# routed variant. Writes 5_route.odb of this variant, from which the
+# stock finishing steps give its 6_final views. Cells that were placed
+# before stay where they are: only new and resized cells move, and only
+# the nets they touch are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../$::env(ECO_BASE)/5_route.odb ../$::env(ECO_BASE)/5_route.sdc
+set block [ord::get_db_block]
+
+# Constraints of this commit
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# Parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+remove_fillers
+
+# Guides of the block's own global route
+read_guides $::env(RESULTS_DIR)/../$::env(ECO_BASE)/route.guide
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -repair_tns 100 -verbose
+
+# Scan inputs: repair_timing leaves them (RSZ-0064), so delay cells go
+# in series at each chain's first scan pin until its hold is met
+proc scan_input_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
+      lappend pins "[$inst getName]/SCD"
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      set out [$inst findITerm X]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        lappend pins {*}[scan_input_pins [$out getNet]]
+      }
+    }
+  }
+  return $pins
+}
+
+set chained 0
+foreach bterm [$block getBTerms] {
+  if {![string match "SCAN_IN*" [$bterm getName]]} {
+    continue
+  }
+  foreach name [scan_input_pins [$bterm getNet]] {
+    set pin [get_pins $name]
+    set cells 0
+    while {[get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN) && $cells < 40} {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin
+      incr cells
+    }
+    puts "eco: $name [get_property $pin slack_min] after $cells delay cells"
+    incr chained $cells
+  }
+}
+puts "eco: $chained delay cells on the scan inputs"
+report_worst_slack -min
+
+# Unchanged cells held in place while the new ones are legalised
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+puts "eco: [llength $held] cells held, [expr {[llength [$block getInsts]] - [llength $held]}] free"
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets on new or resized cells lose their old wires
+set held_names [dict create]
+foreach inst $held {
+  dict set held_names [$inst getName] 1
+}
+set rerouted 0
+foreach inst [$block getInsts] {
+  if {[dict exists $held_names [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental -allow_congestion
+
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+if {[repair_antennas]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
+check_antennas
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+puts "eco: after"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -1,0 +1,12 @@
+# ------------------------------------------------------------------
+# veneer_core_shift.toml   Core sign-off with the shift workload
+# ------------------------------------------------------------------
+# The same block and checks as veneer_core.toml; power and IR drop come
+# from continuous shifting of random patterns in shift mode.
+
+include = "signoff/veneer_core.toml"
+name    = "veneer_core_shift"
+
+[power]
+mode     = "shift"
+workload = "test=shift"
