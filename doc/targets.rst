@@ -1,0 +1,214 @@
+.. ------------------------------------------------------------------
+.. targets.rst   Design targets and how they are measured
+.. ------------------------------------------------------------------
+
+========================
+Veneer-Demod targets
+========================
+
+1. Targets
+==========
+
+Veneer-Demod has four design targets beyond sign-off's own checks: skew
+inside each scan shift group, clock insertion from the ``CLK`` pad, the area
+of hold buffers, and static IR drop at 1.25 times the power of each mode's
+workload. Utilisation over the core less the keep-out and flat timing across
+the chip and the core are measured alongside them. Sign-off times each level
+on its own, and the chip sees the core only through its Liberty view, so the
+flat run is the only one that times paths from the chip's pads through the
+core's own cells.
+
+The scripts in ``scripts/targets/`` measure each figure on the databases that
+they are given, print one summary line per figure and exit non-zero on a miss
+or when a figure cannot be measured. The limits are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 14 26
+
+   * - Figure
+     - Limit
+     - Level
+     - Mode
+     - Script
+   * - Skew inside a shift group
+     - 0.6 ns
+     - core
+     - shift
+     - ``clock_skew.tcl``
+   * - Insertion from the ``CLK`` pad
+     - 3.5 ns
+     - chip and core, flat
+     - func
+     - ``clock_insertion.tcl``
+   * - Hold-buffer area
+     - below 8% of cell area
+     - core
+     - both
+     - ``area_targets.tcl``
+   * - Utilisation
+     - 53%
+     - core
+     - both
+     - ``area_targets.tcl``
+   * - Static IR drop per rail
+     - 2% at 1.25 x power
+     - chip and core
+     - func, shift
+     - ``ir_targets.py``
+   * - Setup and hold slack
+     - 0 ns
+     - chip and core, flat
+     - func, shift
+     - ``flat_timing.tcl``
+
+Skew, insertion and slack are measured at the slow corner (1.08 V, 125 C)
+and at the fast corner (1.32 V, -40 C), each in a session of its own,
+because a session with both corners loaded mixes their generated clocks'
+latencies.
+
+2. Definitions
+==============
+
+2.1 Skew inside a shift group
+-----------------------------
+
+The core database is timed with ``constraints/veneer_core_shift.sdc`` and
+propagated clocks. The sinks of group *g* are the edge-triggered registers
+and SRAM clock pins that ``shift_clk``\ *g* reaches; the clock gates of the
+tree are not sinks. For each sink the rising arrival at its clock pin is
+taken, late and early. The skew of the group is the larger of the spread of
+the late arrivals and the spread of the early arrivals, so the 5% derates
+of the SDC do not count as skew. ``report_clock_skew`` is not used, since on
+this kit it reads a spread several times that of the arrivals.
+
+Parasitics are sign-off's extracted SPEF of the routed core, per corner.
+Before sign-off has run they come from ``write_views.tcl`` (section 3), and
+the figure is then an estimate.
+
+2.2 Clock insertion from the pad
+--------------------------------
+
+The chip netlist and the core netlist are linked flat and timed with
+``constraints/veneer_chip_func.sdc``, each level with its own parasitics.
+``core_clk`` rises at 0 ns at the ``CLK`` port, so the arrival at a
+register's clock pin is its insertion through the driving cell of the SDC,
+the input pad, the chip route, the root multiplexer, the group gate, the
+group tree and any leaf gate. The insertion of a group is the latest late
+arrival over its registers. A register belongs to group *g* when a clock
+generated at the output of ``u_group_gate``\ *g* reaches it. These probe
+clocks are created only after the arrivals have been read. A group that no
+register joins fails the measurement.
+
+2.3 Hold-buffer area
+--------------------
+
+OpenROAD's ``repair_timing -hold`` names every buffer or delay cell that it
+inserts ``hold``\ *N* (the flow logs report them as ``RSZ-0032 Inserted N
+hold buffers``). The figure is the area of the cells with such a name over
+the standard-cell area of the final core database, where the standard cells
+are every row cell except fill, decap and taps. The flow repairs hold once
+with both modes' paths in view (``TEST_MODE`` and ``SCAN_EN`` free), so one
+database covers both modes. Delay cells with other names are listed in the
+report and not counted.
+
+2.4 Utilisation
+---------------
+
+Utilisation is the area of the standard cells (as in 2.3) and the SRAM
+macros over the core area less the keep-out. This follows the specification,
+section 9.1, which sizes the core for cells and SRAM at 53% of the core area
+less the keep-out. The core area is the database's, which is ``CORE_AREA`` of
+``flow/core/config.mk``: rows start 3.78 um inside the north and south edges,
+so it is *E* x (*E* - 7.56) um for a core edge *E*. The keep-out is
+``plan::keepout`` of ``flow/core/plan.tcl`` (*E*/6 on a side, north-east),
+clipped to the core area. Its 10 um placement margin is not part of it. The
+measurement fails if the database has no Metal1 obstruction exactly on the
+keep-out. The report also gives the figure over the whole core area.
+
+2.5 IR drop
+-----------
+
+Sign-off's ``power`` and ``ir`` checks are run on each level in each mode,
+with the level's own configuration and only the database, the power mode and
+the workload changed. The chip counts the core at the power of the core's
+run in the same mode. Static drop is linear in current, so the drop at the
+core's cells is the sum of two parts, each the largest over its nodes:
+
+- the chip's drop from the pads to the core's supply pins (nodes of ``u_core``
+  in the chip's ``ir/NET.voltage.csv``),
+- the core's own drop from its pins to its cells (the core's
+  ``ir/NET.voltage.csv``).
+
+The figure of a rail and mode is 1.25 times that sum, as a share of the
+1.20 V supply of the power corner. Each rail (``VDD``, ``VSS``) in each mode
+(``func``, ``shift``) gets a line. The functional workload is the bench's
+workload run. The shift workload is the bench's ``test=shift`` run, limited
+to its shift part when the window is given (``--shift-window``).
+
+2.6 Flat timing
+---------------
+
+The chip netlist and the core netlist are linked flat in OpenSTA, the chip's
+parasitics are read at the top and the core's with ``read_spef -path
+u_core``, and each mode's chip SDC is read with propagated clocks. Two
+short files in ``scripts/targets/`` follow it, because the chip SDCs are
+written for the core's Liberty view and say nothing about paths inside it:
+
+- ``flat_func.sdc`` repeats the core's crossing exceptions between
+  ``core_clk``, ``samp_clk`` and ``spi_clk`` (a bound of 7.30 ns and no hold
+  relation). In the chip SDC they would match no path at chip level.
+- ``flat_shift.sdc`` stops each group clock at the other three group gates.
+  The chip SDC generates all four group clocks where ``TEST_CLK`` enters the
+  core, so flat they would clock every group.
+
+The figures are the setup and the hold WNS and TNS of each mode at each
+corner, with the number of failing endpoints and the worst one. The report
+holds the worst paths of every path group in both directions, the parasitic
+annotation and ``check_setup``. A negative WNS fails.
+
+3. Running
+==========
+
+The driver runs every measurement on the given databases and writes the
+reports and ``summary.txt`` to its output folder. On the routed design it is
+run with sign-off's folders of both levels:
+
+.. code-block:: sh
+
+   scripts/targets/run_targets.sh \
+     --core-odb build/veneer_core/results/ihp-sg13g2/veneer_core/base/6_final.odb \
+     --core-logs "build/veneer_core/logs/ihp-sg13g2/veneer_core/base/*.log" \
+     --core-signoff build/signoff/veneer_core \
+     --chip-odb build/veneer_chip/results/ihp-sg13g2/veneer_chip/base/6_final.odb \
+     --chip-signoff build/signoff/veneer_chip
+
+Without a sign-off folder, the netlist of a level is written from its
+database by ``write_views.tcl``. Its parasitics are then extracted with the
+flow's rules at nominal RC if the database is routed, and estimated from
+placement if it is not; the same file serves both corners. Sign-off's SPEF
+of a flat layout uses ``|`` as its divider, and the scripts read each SPEF
+with its own divider. Each limit can be given on the command line, and
+``--only`` selects measurements (``skew``, ``insertion``, ``area``, ``flat``,
+``ir``). The driver uses at most two threads.
+
+4. Limitations
+==============
+
+``all_registers -clock`` ignores case analysis, so the scripts keep only the
+clock pins that the clock reaches with the test controls held. The two flops
+of the shift phase counter run on the root clock ahead of the group gates,
+belong to no group and are listed apart in the insertion report.
+
+The bench prints no time for the start and end of shifting in the
+``test=shift`` run. Without ``--shift-window`` the shift power is averaged
+over the whole run, functional start-up included, and the shift IR figure is
+then an estimate.
+
+The 44 signal nets that cross the core's boundary appear in both SPEF files.
+OpenSTA keeps one parasitic network for each, and the core's is read last,
+so the core's wiring from its pin inwards stands for the whole net and the
+chip's route in the ring channel (under 10 fF a net) is left out.
+
+Figures on a database before routing rest on parasitics estimated from
+placement and are estimates.
