@@ -1,0 +1,133 @@
+# ------------------------------------------------------------------
+# netlist_sim_common.sh   Netlist, cell models and Verilator build
+# ------------------------------------------------------------------
+# Sourced by scan_shift_sim.sh and bist_netlist_sim.sh, which set
+# check_name and out_dir first.
+
+fail() {
+  echo "$check_name FAIL: $*"
+  exit 1
+}
+
+need_tools() {
+  local tool
+  for tool in "$@"; do
+    command -v "$tool" > /dev/null || fail "$tool not found"
+  done
+}
+
+need_files() {
+  local file
+  for file in "$@"; do
+    [ -f "$file" ] || fail "$file missing"
+  done
+}
+
+# ------------------------------------------------------------------
+# Kit files
+# ------------------------------------------------------------------
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+liberty=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+sram_models=$kit/sg13g2_sram/verilog
+sram_core_model=$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# ------------------------------------------------------------------
+# Netlist
+# ------------------------------------------------------------------
+# A layout database is written out as Verilog first, without the
+# physical-only cells (fill, taps, decap), which have no function.
+netlist_from() {
+  local source=$1
+  case "$source" in
+    *.v)
+      need_files "$source"
+      netlist=$source
+      ;;
+    *.odb)
+      need_files "$source"
+      need_tools openroad
+      netlist=$out_dir/$(basename "$source" .odb).v
+      cat > "$out_dir/write_netlist.tcl" <<EOF
+read_db $source
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [\$lib getMasters] {
+    set signals 0
+    foreach mterm [\$master getMTerms] {
+      if {[\$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    set type [\$master getType]
+    if {\$signals == 0 || [string match CORE_SPACER \$type] || [string match CORE_WELLTAP \$type]
+        || [string match CORE_ANTENNA* \$type] || [string match ENDCAP* \$type]} {
+      lappend physical [\$master getName]
+    }
+  }
+}
+puts "physical-only masters: \$physical"
+write_verilog -remove_cells \$physical $netlist
+EOF
+      timeout 600 openroad -no_init -no_splash -exit "$out_dir/write_netlist.tcl" \
+        > "$out_dir/write_netlist.log" 2>&1 \
+        || fail "openroad could not write the netlist of $source (see $out_dir/write_netlist.log)"
+      need_files "$netlist"
+      ;;
+    *)
+      fail "netlist $source is neither .v nor .odb"
+      ;;
+  esac
+  grep -q "^module veneer_core" "$netlist" || fail "$netlist holds no module veneer_core"
+}
+
+# ------------------------------------------------------------------
+# Cell models
+# ------------------------------------------------------------------
+# Zero-delay models of every cell come from Liberty through yosys. The
+# clock gate, whose function is a statetable, is tb/sg13g2_slgcp_1.v.
+cell_models() {
+  need_files "$liberty"
+  cells=$out_dir/sg13g2_cells.v
+  yosys -q -l "$out_dir/cell_models.log" \
+    -p "read_liberty -ignore_miss_func $liberty; opt_clean; write_verilog -noattr $cells" \
+    > /dev/null 2>&1 || fail "yosys could not write cell models (see $out_dir/cell_models.log)"
+  grep -q "^module sg13g2_sdfrbpq_1" "$cells" || fail "no scan flop model in $cells"
+}
+
+# ------------------------------------------------------------------
+# Verilator build
+# ------------------------------------------------------------------
+# Two threads at most. Warnings are expected from the kit models and
+# stop nothing; errors do. A build whose sources and options are
+# unchanged is kept, since it takes minutes and a run takes seconds.
+verilate() {
+  local top=$1
+  shift
+  local started=$SECONDS
+  local argument
+  local stamp
+  local options=(--binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style
+                 -Wno-UNOPTFLAT -DFUNCTIONAL --Mdir "$out_dir/obj" --top-module "$top" -o sim)
+  stamp=$( {
+    echo "${options[*]} $* $(verilator --version)"
+    for argument in "$@"; do
+      case "$argument" in
+        -I*) cat "${argument#-I}"/*.svh 2> /dev/null || true ;;
+        *)   [ ! -f "$argument" ] || cat "$argument" ;;
+      esac
+    done
+  } | sha256sum | cut -d' ' -f1 )
+  build_seconds=0
+  if [ -x "$out_dir/obj/sim" ] && [ "$(cat "$out_dir/obj/stamp" 2> /dev/null)" = "$stamp" ]; then
+    echo "simulator in $out_dir/obj is up to date"
+    return
+  fi
+  rm -rf "$out_dir/obj"
+  if ! timeout 3600 verilator "${options[@]}" "$@" > "$out_dir/build.log" 2>&1; then
+    grep -E "^%Error" "$out_dir/build.log" | head -10
+    fail "Verilator could not build $top (see $out_dir/build.log)"
+  fi
+  [ -x "$out_dir/obj/sim" ] || fail "Verilator left no simulator in $out_dir/obj"
+  echo "$stamp" > "$out_dir/obj/stamp"
+  build_seconds=$((SECONDS - started))
+}
