@@ -71,9 +71,9 @@ set_load 0.25 [all_outputs]
 # lies one clock insertion after the clock pin, so a maximum may stand
 # as at the pad (it is then pessimistic), and a minimum falls by the
 # part of the insertion that the chip's clock route does not match.
-# That part was read from the chip's hold slack through the core's
-# views of run core-g: 0.2 ns for the SPI inputs and 2.7 ns for the
-# scan inputs at the slow corner, each taken with a margin. An output
+# That part was read from flat timing of the chip with the routed core
+# of run core-g: 0.6 ns for the SPI inputs and 3.1 ns for the scan
+# inputs at the slow corner, each taken with a margin. An output
 # budget grows by its pad and route, by its clock's pad and route, and
 # by the planned insertion.
 
@@ -82,10 +82,10 @@ set samp_inputs [get_ports {SAMP_I[*] SAMP_Q[*]}]
 set_input_delay {*}[at_mean_arrival samp_clk] -max 7.4 $samp_inputs
 set_input_delay {*}[at_mean_arrival samp_clk] -min 0.5 $samp_inputs
 
-# SPI select and data in: -0.1 to 20 ns at the pads, -0.4 to 20.1 ns at the core
+# SPI select and data in: -0.1 to 20 ns at the pads, -0.8 to 20.1 ns at the core
 set spi_inputs [get_ports {SPI_CS_N SPI_MOSI}]
 set_input_delay {*}[at_mean_arrival spi_clk] -max 20.1 $spi_inputs
-set_input_delay {*}[at_mean_arrival spi_clk] -min -0.4 $spi_inputs
+set_input_delay {*}[at_mean_arrival spi_clk] -min -0.8 $spi_inputs
 
 # MISO: 25 ns at the pad, plus the SPI_SCK pad and route (0.5), the
 # SPI insertion (1.3), the route (0.2) and the pad (4.3)

@@ -58,7 +58,7 @@ the clock that each one uses are listed below. Slice *s* serves channels
      - group 3
      - Loop filter per channel; owns the carrier frequency word
    * - Bank port (``vd_bank_port``)
-     - group 3
+     - group 1
      - Active bank to the product unit, frozen bank to the host
    * - Memory BIST
      - group 3
@@ -781,7 +781,7 @@ macro's clock-to-output is up to 5.4 ns at the slow corner, which leaves about
 1.5 ns of the period. Read data is available two cycles after a granted
 request. In shift the wrapper holds ``A_MEN`` and ``A_BIST_EN`` low. Each
 history SRAM runs on the group clock of its slice, and the product banks run
-on group 3.
+on group 1.
 
 The access order at each SRAM is given below.
 
@@ -1058,22 +1058,22 @@ uses. The groups hold the units below, about 10,500 flops in all.
    * - 0
      - Slice 0 and the history ports of channels 0 and 1; the sample domain
        (which shifts on group 0), FIFO read side, slot frame and distribution
-     - about 2,680
+     - 2,621
    * - 1
-     - Slice 1 and the history ports of channels 2 and 3
-     - about 2,550
+     - Slice 1, the history ports of channels 2 and 3, and the bank port
+     - 2,638
    * - 2
      - Slice 2 and the history ports of channels 4 and 5; reset control
-     - about 2,550
+     - 2,478
    * - 3
-     - Product unit (both its clocks), frequency loop, bank port, BIST,
+     - Product unit (both its clocks), frequency loop, BIST,
        register block, SPI core side and SPI domain (which shifts on
        group 3), IRQ and TPULSE
-     - about 2,730
+     - 2,616
 
 Group sizes are within 7% of each other, and chain lengths within a group
-differ by at most one flop. The largest group gives chains of about 910 flops,
-so one load takes 910 x 40 ns = 36.4 us.
+differ by at most one flop. The chain map of run core-g gives chains of 826
+to 880 flops, so one load takes 880 x 40 ns = 35.2 us.
 
 Chains are stitched by placement. They stay inside their group, start and end
 near their pads, follow the leaf clock nets, and never end on the first stage of

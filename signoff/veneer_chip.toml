@@ -12,7 +12,7 @@ design  = "designs/veneer_chip.json"
 # -D workload=test=shift.
 [vars]
 chip_work    = "build/veneer_chip"
-core_results = "build/veneer_core/results/ihp-sg13g2/veneer_core/eco"
+core_results = "build/veneer_core/results/ihp-sg13g2/veneer_core/base"
 core_slow    = "slow"
 core_fast    = "fast"
 power_mode   = "func"

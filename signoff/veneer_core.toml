@@ -5,6 +5,10 @@
 include = "signoff/veneer_core.limits.toml"
 design  = "designs/veneer_core.json"
 
+# Flow variant of the routed core
+[vars]
+variant = "base"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
@@ -45,7 +49,7 @@ driver   = "sg13g2_buf_4"
 [[timing.port]]
 name     = ["SPI_CS_N", "SPI_MOSI"]
 modes    = ["func"]
-input_ns = [-0.4, 20.1]
+input_ns = [-0.8, 20.1]
 driver   = "sg13g2_buf_4"
 
 [[timing.port]]
@@ -171,5 +175,5 @@ reason = "scan flops replace plain ones after synthesis and the chains are stitc
 # ------------------------------------------------------------------
 [files]
 synth = "build/veneer_core/results/ihp-sg13g2/veneer_core/base/1_2_yosys.v"
-odb   = "build/veneer_core/results/ihp-sg13g2/veneer_core/eco/6_final.odb"
-gds   = "build/veneer_core/results/ihp-sg13g2/veneer_core/eco/6_final.gds"
+odb   = "build/veneer_core/results/ihp-sg13g2/veneer_core/$variant/6_final.odb"
+gds   = "build/veneer_core/results/ihp-sg13g2/veneer_core/$variant/6_final.gds"

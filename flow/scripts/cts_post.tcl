@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] scan_input_hold.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -42,48 +42,12 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+source [file join [file dirname [info script]] scan_input_hold.tcl]
+report_worst_slack -min
+
 repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns 100 -verbose
-
-# Scan inputs: repair_timing leaves them (RSZ-0064), so delay cells go
-# in series at each chain's first scan pin until its hold is met
-proc scan_input_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
-      lappend pins "[$inst getName]/SCD"
-    } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-      set out [$inst findITerm X]
-      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-        lappend pins {*}[scan_input_pins [$out getNet]]
-      }
-    }
-  }
-  return $pins
-}
-
-set chained 0
-foreach bterm [$block getBTerms] {
-  if {![string match "SCAN_IN*" [$bterm getName]]} {
-    continue
-  }
-  foreach name [scan_input_pins [$bterm getNet]] {
-    set pin [get_pins $name]
-    set cells 0
-    while {[get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN) && $cells < 40} {
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin
-      incr cells
-    }
-    puts "eco: $name [get_property $pin slack_min] after $cells delay cells"
-    incr chained $cells
-  }
-}
-puts "eco: $chained delay cells on the scan inputs"
-report_worst_slack -min
 
 # Unchanged cells held in place while the new ones are legalised
 set held {}

@@ -25,11 +25,11 @@ view.clear_layers()
 
 for name, layer, datatype, color in LAYERS:
     props = pya.LayerPropertiesNode()
-    props.source = f"{layer}/{datatype}@1"
+    props.source = f"{layer}/{datatype}"
     props.name = name
     props.fill_color = int(color[1:], 16)
     props.frame_color = int(color[1:], 16)
-    props.dither_pattern = 1
+    props.dither_pattern = 0
     props.width = 0
     view.insert_layer(view.end_layers(), props)
 
