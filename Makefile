@@ -212,8 +212,7 @@ signoff: abstract chip
 	-signoff run signoff/veneer_core.toml
 	-signoff run signoff/veneer_core_shift.toml --only power,ir
 	-signoff run signoff/veneer_chip.toml
-	-signoff run signoff/veneer_chip.toml -D power_mode=shift -D workload=test=shift \
-	  --only power,ir --out build/signoff/veneer_chip_shift
+	-signoff run signoff/veneer_chip_shift.toml --only power,ir
 
 # The project's own targets on the signed-off views, and the gate-level
 # shift and BIST simulations on the routed core

@@ -698,25 +698,26 @@ its bank entry, so a pass with every lag valid takes the cycles below.
    * - History reads (8 current, 32 past)
      - 40
      - Overlapped with the bank cycles
-   * - Bank read-modify-write, 32 products x 2 cycles
-     - 64
+   * - Bank read-modify-write, 32 products x 3 cycles
+     - 96
      -
    * - Pipeline fill from the pass start to the first bank read
      - 11
      - History read, operand register, two multiplier stages, product FIFO
    * - Pass
-     - 75
+     - 107
      -
 
 The multiplier splits each past operand into its signed upper and unsigned
 lower byte. Its first stage registers eight 16x8 partial products of 24 bits,
 its second sums them exactly to 33 bits, and the result is scaled and clamped
 on its way into a four-entry product FIFO. A past read is issued only while a
-FIFO place is reserved for it. The bank takes one product every two cycles.
+FIFO place is reserved for it. The bank takes one product every three cycles
+(read, add and write of one entry).
 
-Six coincident dumps take about 6 x 75 = 450 cycles of passes, plus the dump
-writes and pipeline fill ahead of the first pass, about 464 cycles against
-136,986 cycles in a nominal epoch, so the unit is busy for 0.34% of the epoch.
+Six coincident dumps take about 6 x 107 = 642 cycles of passes, plus the dump
+writes and pipeline fill ahead of the first pass, about 656 cycles against
+136,986 cycles in a nominal epoch, so the unit is busy for 0.48% of the epoch.
 Each history port carries 48 accesses a channel per epoch: 8 dump writes and
 40 product reads.
 
@@ -730,11 +731,11 @@ pass started by one set of dumps ends within one epoch of the slowest channel:
 * A queue of ``NUM_CH`` entries is enough only if no channel dumps twice
   before its pass.
 
-An epoch of 64 chips is 384 samples, or 857 core cycles, against about 464
-cycles for six coincident dumps and their writes, a margin of 46%. At eight
-channels the same case takes 619 cycles, a margin of 28%. The smallest epoch
-that still meets the three needs is about 35 chips at six channels and 47 at
-eight. With a code step above nominal the epoch shortens, so the real minimum
+An epoch of 64 chips is 384 samples, or 857 core cycles, against about 656
+cycles for six coincident dumps and their writes, a margin of 23%. At eight
+channels the same case would take about 870 cycles, more than a 64-chip epoch.
+The smallest epoch that still meets the three needs is about 49 chips at six
+channels. With a code step above nominal the epoch shortens, so the real minimum
 is 384 samples an epoch. Tests use 64 chips or more.
 
 If a channel dumps while its previous dump is still waiting in the queue, the
@@ -1412,5 +1413,5 @@ confirmed by the runs named.
      - 100 mW at eight channels, shift pending
      - Power run on the workloads
    * - Coincident dumps at six channels
-     - about 464 cycles
+     - about 656 cycles
      - Workload run

@@ -6,17 +6,15 @@ include = "signoff/veneer_chip.limits.toml"
 design  = "designs/veneer_chip.json"
 
 # ------------------------------------------------------------------
-# Build folders and the workload for power and IR
+# Build folders
 # ------------------------------------------------------------------
-# The shift mode's drop is taken with -D power_mode=shift
-# -D workload=test=shift.
+# Power and IR drop come from the functional workload here and from
+# the shift workload in veneer_chip_shift.toml.
 [vars]
 chip_work    = "build/veneer_chip"
 core_results = "build/veneer_core/results/ihp-sg13g2/veneer_core/base"
 core_slow    = "slow"
 core_fast    = "fast"
-power_mode   = "func"
-workload     = "test=workload"
 
 # ------------------------------------------------------------------
 # Macros
@@ -145,10 +143,6 @@ reason = "in test mode the pad reset bypasses every synchroniser and is held hig
 # ------------------------------------------------------------------
 # The grid is fed where each core supply pad's strap leaves the pad's
 # own rail.
-[power]
-mode     = "$power_mode"
-workload = "$workload"
-
 [power.sources]
 VDD = [["TopMetal2",  289.00,  667.00], ["TopMetal2",  427.00, 2341.00],
        ["TopMetal2", 1015.00, 2341.00], ["TopMetal2", 2341.00,  589.00],

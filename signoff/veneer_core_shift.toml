@@ -2,7 +2,7 @@
 # veneer_core_shift.toml   Core sign-off with the shift workload
 # ------------------------------------------------------------------
 # The same block and checks as veneer_core.toml; power and IR drop come
-# from continuous shifting of random patterns in shift mode.
+# from the shift burst of random patterns in shift mode.
 
 include = "signoff/veneer_core.toml"
 name    = "veneer_core_shift"
@@ -10,3 +10,5 @@ name    = "veneer_core_shift"
 [power]
 mode     = "shift"
 workload = "test=shift"
+from_ns  = "shift_start_ns"
+to_ns    = "shift_end_ns"

@@ -985,6 +985,26 @@ package bench_model_pkg;
     endfunction
   endclass
 
+  // ----------------------------------------------------------------
+  // SRAM fault injection
+  // ----------------------------------------------------------------
+  // The bench's SRAM models read these. A macro whose instance name
+  // holds sram_fault_site reads bit sram_fault_bit of word
+  // sram_fault_address as 1; an empty site injects nothing.
+  string sram_fault_site    = "";
+  int    sram_fault_address = 0;
+  int    sram_fault_bit     = 0;
+  int    sram_fault_models  = 0;
+
+  function automatic bit sram_fault_at(string path, int address);
+    int length;
+    length = sram_fault_site.len();
+    if (length == 0 || address != sram_fault_address) return 0;
+    for (int k = 0; k + length <= path.len(); k++)
+      if (path.substr(k, k + length - 1) == sram_fault_site) return 1;
+    return 0;
+  endfunction
+
   function automatic logic [3:0] quantise(real value);
     int level;
     level = (value >= 0.0) ? int'($floor(value + 0.5)) : -int'($floor(-value + 0.5));

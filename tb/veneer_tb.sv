@@ -50,6 +50,7 @@ module veneer_tb;
   localparam real CS_HOLD_MIN_NS  = 0.5;
   localparam real CS_HOLD_MAX_NS  = 20.0;
   localparam int  SETTLE_CYCLES   = 2000;
+  localparam int  TPULSE_WIDTH    = 300;
   localparam int  FLUSH_EDGES     = 8;
 
   // ----------------------------------------------------------------
@@ -63,6 +64,7 @@ module veneer_tb;
   real   watchdog_us = 20000.0;
   int    seed        = 1;
   int    num_ch      = 8;
+  bit    sram_faults = 0;
 
   initial begin : settings
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -71,6 +73,7 @@ module veneer_tb;
     if (!$value$plusargs("samp_phase_ns=%f", samp_phase)) samp_phase = 0.0;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 20000.0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    sram_faults = $test$plusargs("sram_faults");
     samp_period = SAMP_NS / (1.0 + samp_ppm * 1.0e-6);
   end
 
@@ -390,6 +393,32 @@ module veneer_tb;
   realtime tpulse_rise [$];
 
   always @(posedge TPULSE) tpulse_rise.push_back($realtime);
+
+  // Edges of the group 3 clock, which runs the time pulse: every CLK
+  // edge outside shift, and TEST_CLK edges 3, 7, 11 ... of a shift.
+  int group3_edges      = 0;
+  int shift_edge        = 0;
+  int tpulse_rise_edges = 0;
+  int tpulse_fall_edges = 0;
+
+  always @(posedge CLK) if (!(TEST_MODE && SCAN_EN)) group3_edges++;
+
+  always @(posedge TEST_CLK) begin
+    if (TEST_MODE && SCAN_EN) begin
+      if (shift_edge % 4 == 3) group3_edges++;
+      shift_edge++;
+    end
+  end
+
+  always @(posedge SCAN_EN) shift_edge = 0;
+
+  always @(posedge TPULSE) tpulse_rise_edges = group3_edges;
+
+  always @(negedge TPULSE) tpulse_fall_edges = group3_edges;
+
+  task automatic wait_tpulse(logic level, int cycles);
+    for (int k = 0; k < cycles && TPULSE !== level; k++) @(posedge CLK);
+  endtask
 
   task automatic check_irq(string what);
     logic [31:0] status;
@@ -1498,6 +1527,32 @@ module veneer_tb;
     read_check(REG_BIST, 1, "BIST result on an idle datapath");
     check_value("BIST result", spi_data[0], 32'h4, 32'h03FF_0007);
     check_status("BIST on an idle datapath");
+
+    // A stuck-at-one cell in the model of one SRAM at a time must set
+    // that SRAM's FAIL bit and no other. This needs the bench's SRAM
+    // models, which take the fault from bench_model_pkg.
+    if (sram_faults) begin
+      step = "BIST with a faulty SRAM";
+      if (sram_fault_models != num_ch + 2)
+        error($sformatf("%0d SRAM models take an injected fault, expected %0d", sram_fault_models, num_ch + 2));
+      for (int k = 0; k < num_ch + 2; k++) begin
+        sram_fault_site = (k < num_ch) ? $sformatf("g_history[%0d].", k) : $sformatf("u_bank%0d.", k - num_ch);
+        sram_fault_address = 16 * k + 5;
+        sram_fault_bit = 5 * k + 3;
+        reg_write(REG_BIST, 32'h1);
+        ref_model.bist_run();
+        polls = 0;
+        do begin
+          reg_read(REG_BIST, value);
+          polls++;
+        end while (!value[2] && polls < 40);
+        check_value($sformatf("BIST result with a fault in %s", sram_fault_site), value,
+                    32'h4 | (32'h1 << (16 + k)), 32'h03FF_0007);
+      end
+      sram_fault_site = "";
+      ref_model.bist_done = 1;
+      check_status("BIST with a faulty SRAM");
+    end
   endtask
 
   // ----------------------------------------------------------------
@@ -1722,6 +1777,54 @@ module veneer_tb;
     pause_at(0, 200);
     for (int c = 0; c < num_ch; c++) check_channel_state(c, "after all resets");
     check_frozen_prompt(8'hFF, "after all resets");
+
+    // RST_N in test mode, where it bypasses every synchronizer, given
+    // with the clocks stopped in the middle of the passes. It must
+    // clear every valid bit of the product pipeline by itself. CTRL is
+    // cleared before test mode ends, so no datapath reset follows, and
+    // the next passes must be exact. Three neighbouring stop cycles
+    // catch the multiplier with a product in each of its stages.
+    for (int trial = 0; trial < 3; trial++) begin
+      step = $sformatf("RST_N in test mode, trial %0d", trial);
+      stream_free();
+      test_mode_reset(length, 200 + trial);
+      bring_up(8'hFF, 64, RESET_LAGS, 32'h44, 32'h0, 32'h0, 1, 0);
+      step = $sformatf("after RST_N in test mode, trial %0d", trial);
+      wait_dumps(0, 3);
+      pause_at(0, 200);
+      check_frozen_prompt(8'hFF, $sformatf("after RST_N in test mode, trial %0d", trial));
+      check_last_dump(5, $sformatf("after RST_N in test mode, trial %0d", trial));
+    end
+  endtask
+
+  // Stop CLK stop_cycles after the FIFO write of an epoch's last
+  // sample, pulse RST_N in test mode and leave test mode with CTRL
+  // cleared by the first frame after the reset. In test mode the frame
+  // reset is RST_N alone, so that frame must be the only one.
+  task automatic test_mode_reset(int length, int stop_cycles);
+    realtime edge_time;
+    wait_dumps(0, ref_model.records[0].dumps + 1);
+    wait_position(0, 60);
+    edge_time = last_edge + real'(length - 60) * samp_period;
+    #(edge_time + real'(stop_cycles) * clk_period - $realtime);
+    @(posedge CLK);
+    clk_hold = 1;
+    feed_model = 0;
+    stream_stop();
+    #(10.0);
+    TEST_MODE = 1'b1;
+    #(10.0);
+    RST_N = 1'b0;
+    ref_model.chip_reset();
+    #(RESET_MIN_NS);
+    RST_N = 1'b1;
+    #(10.0);
+    clk_hold = 0;
+    #(RESET_TO_SPI_NS);
+    reg_write(REG_CTRL, 32'h0);
+    core_cycles(10);
+    TEST_MODE = 1'b0;
+    core_cycles(10);
   endtask
 
   // ----------------------------------------------------------------
@@ -1951,6 +2054,7 @@ module veneer_tb;
     int          tpulse_moves;
     int          miso_moves;
     int          scan_moves;
+    logic        chained;
 
     hooks = 1;
     plan_tracking(seed + 19);
@@ -1964,6 +2068,18 @@ module veneer_tb;
     // logic keeps running on the shift clocks, so IRQ would follow any
     // STATUS bit it sets; every source is masked out first.
     reg_write(REG_IRQ_MASK, 32'h0);
+
+    // TPULSE rises at an epoch end just before the shift and stays high
+    // over it. Its width is counted in group 3 clock edges, which in
+    // shift are every fourth TEST_CLK edge, so the fall after the shift
+    // shows how often group 3 was clocked.
+    step = "TPULSE before shift";
+    reg_write(REG_TPULSE, {16'(TPULSE_WIDTH), 16'h0100});
+    stream_free();
+    wait_tpulse(1'b1, 3000);
+    if (TPULSE !== 1'b1) error("no TPULSE at the epoch end before the shift");
+    stream_stop();
+
     step = "shift";
     pick = new(32'h5CA1_1AB5);
     TEST_MODE = 1'b1;
@@ -1977,6 +2093,7 @@ module veneer_tb;
     irq_at_entry = IRQ;
     tpulse_at_entry = TPULSE;
     miso_at_entry = SPI_MISO;
+    $display("FIGURE shift_start_ns %0d", $rtoi($realtime));
     test_clock_on = 1;
     irq_moves = 0;
     tpulse_moves = 0;
@@ -1990,9 +2107,18 @@ module veneer_tb;
       if (TPULSE !== tpulse_at_entry) tpulse_moves++;
       if (SPI_MISO !== miso_at_entry) miso_moves++;
     end
-    if (scan_moves + irq_moves + tpulse_moves + miso_moves != 0)
-      error($sformatf("outputs not static in shift: SCAN_OUT %0d, IRQ %0d (from %b), TPULSE %0d (from %b), SPI_MISO %0d (from %b) of 400 cycles",
-                      scan_moves, irq_moves, irq_at_entry, tpulse_moves, tpulse_at_entry, miso_moves, miso_at_entry));
+    $display("FIGURE shift_end_ns %0d", $rtoi($realtime));
+
+    // A netlist with scan chains shifts the flops' own contents out on
+    // SCAN_OUT, and the flops behind IRQ, TPULSE and SPI_MISO take scan
+    // data. The outputs then move by design, and the chains are checked
+    // by the gate-level shift simulation instead.
+    chained = (scan_moves != 0);
+    if (chained)
+      $display("veneer_tb: SCAN_OUT moved in %0d of 400 cycles, scan chains present", scan_moves);
+    else if (irq_moves + tpulse_moves + miso_moves != 0)
+      error($sformatf("outputs not static in shift: IRQ %0d (from %b), TPULSE %0d (from %b), SPI_MISO %0d (from %b) of 400 cycles",
+                      irq_moves, irq_at_entry, tpulse_moves, tpulse_at_entry, miso_moves, miso_at_entry));
     test_clock_on = 0;
     clk_hold = 1;
     #(20.0);
@@ -2002,6 +2128,18 @@ module veneer_tb;
     #(20.0);
     TEST_MODE = 1'b0;
     SCAN_IN = 12'd0;
+
+    // TPULSE width in group 3 clock edges, where its counter kept its
+    // functional value over the shift
+    step = "TPULSE after shift";
+    if (!chained) begin
+      wait_tpulse(1'b0, TPULSE_WIDTH);
+      if (TPULSE !== 1'b0)
+        error($sformatf("TPULSE still high %0d core cycles after the shift", TPULSE_WIDTH));
+      else if (tpulse_fall_edges - tpulse_rise_edges != TPULSE_WIDTH)
+        error($sformatf("TPULSE high for %0d group 3 clock edges over a shift of %0d TEST_CLK edges, expected %0d",
+                        tpulse_fall_edges - tpulse_rise_edges, shift_edge, TPULSE_WIDTH));
+    end
 
     // functional again: reset, SRAM contents untouched by shift
     step = "after shift";
