@@ -85,6 +85,12 @@ set spi_inputs [get_ports {SPI_CS_N SPI_MOSI}]
 set_input_delay {*}[at_mean_arrival shift_clk3] -max 2.0 $spi_inputs
 set_input_delay {*}[at_mean_arrival shift_clk3] -min 0.0 $spi_inputs
 
+# Sample and host inputs: every flop takes its scan data while SCAN_EN
+# is high, and in test mode SPI_CS_N selects no reset. The gate-level
+# shift simulation reads every flop at its chain position, which shows
+# that no functional input is captured.
+set_false_path -from [concat $samp_inputs $spi_inputs]
+
 set host_outputs [get_ports {SPI_MISO IRQ TPULSE}]
 set_output_delay {*}[at_mean_arrival shift_clk3] -max 2.0 $host_outputs
 set_output_delay {*}[at_mean_arrival shift_clk3] -min 0.0 $host_outputs
@@ -92,8 +98,6 @@ set_output_delay {*}[at_mean_arrival shift_clk3] -min 0.0 $host_outputs
 # ------------------------------------------------------------------
 # Reset
 # ------------------------------------------------------------------
-# RST_N is held high while shifting and reaches every flop through the
-# test bypass. It keeps the functional mode's bound.
-set_max_delay 7.30 -ignore_clock_latency -from [get_ports RST_N]
-# Asynchronous input: no hold relation to any clock
-set_false_path -hold -from [get_ports RST_N]
+# Shift: the tester holds RST_N high, and in test mode it reaches every
+# flop through the reset bypass
+set_case_analysis 1 [get_ports RST_N]

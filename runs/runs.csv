@@ -1,10 +1,13 @@
 # ------------------------------------------------------------------
 # runs.csv   Flow runs of the core and chip
 # ------------------------------------------------------------------
-# Slack from flow/scripts/report_timing.tcl in the func mode at the
-# slow corner (setup) and the worse of both corners (hold), with
-# placement parasitics and ideal clocks. Area is the design area that
-# the flow reports (cells and macros).
+# Up to core-e, slack from flow/scripts/report_timing.tcl in the func
+# mode at the slow corner (setup) and the worse of both corners (hold),
+# with placement parasitics and ideal clocks. From core-f on, slack at
+# the clock tree and global route is the flow's own (both corners,
+# propagated clocks), and at route it is sign-off's worst over both
+# modes and corners. DRC is the router's marker count. Area is the
+# design area that the flow reports (cells and macros).
 run,level,channels,core_um,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 core-a,core,8,2120,global place,-,-,-,-,-,2054426,core_floorplan.rst
 core-b,core,8,2120,detailed place,-3.51,-3317.72,-0.46,-,-,2162835,core_timing.rst
@@ -12,3 +15,8 @@ core-c,core,6,2120,placement repair,-0.72,-37.32,0.02,-,-,1675894,core_timing.rs
 core-d,core,6,1870,placement repair,-0.70,-7.10,0.00,-,-,1665563,core_timing.rst
 chip-a,chip,6,1870,floorplan,-,-,-,-,-,-,chip_floorplan.rst
 core-e,core,6,1870,placement repair,-0.05,-0.46,0.00,-,-,1681074,core_timing_fix.rst
+core-f,core,6,1870,global route,-0.017,-0.0,0.05,0,-,-,core_route.rst
+core-g,core,6,1870,final,-0.023,-0.0,0.05,0,0,1825549,core_route.rst
+core-g-eco,core,6,1870,ECO detailed route (stopped),-,-,-3.23,-,653469,-,core_route.rst
+core-h,core,6,1870,final and sign-off,-1.906,-399.2,-0.021,0,0,1828256,core_signoff.rst
+chip-b,chip,6,1870,final and sign-off,-,-,-,0,0,-,chip_signoff.rst
