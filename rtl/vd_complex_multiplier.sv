@@ -182,10 +182,10 @@ module vd_complex_multiplier (
                               product_rows(cur_i_for_q, past_q_for_q[7:0],  1'b0, 1'b1),
                               product_rows(cur_q_for_q, past_i_for_q[7:0],  1'b0, 1'b0)};
 
-  logic             stage1_valid;
-  logic [4:0]       stage1_tag;
-  logic [WIDTH-1:0] pair_sum   [PAIRS];
-  logic [WIDTH-1:0] pair_carry [PAIRS];
+  logic                        stage1_valid;
+  logic [4:0]                  stage1_tag;
+  logic [PAIRS-1:0][WIDTH-1:0] pair_sum;
+  logic [PAIRS-1:0][WIDTH-1:0] pair_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -63,8 +63,8 @@ module vd_frequency_loop #(
   logic signed [31:0] error;
   logic               step_valid;
   logic [CH_BITS-1:0] step_channel;
-  logic signed [31:0] step_integral;
-  logic signed [31:0] step_proportional;
+  logic signed [24:0] step_integral;
+  logic signed [24:0] step_proportional;
 
   assign error = capture_negative ? -32'(signed'(capture_imag)) : 32'(signed'(capture_imag));
 
@@ -72,13 +72,13 @@ module vd_frequency_loop #(
     if (!rst_n) begin
       step_valid        <= 1'b0;
       step_channel      <= '0;
-      step_integral     <= 32'd0;
-      step_proportional <= 32'd0;
+      step_integral     <= 25'd0;
+      step_proportional <= 25'd0;
     end else begin
       step_valid        <= capture_valid & ~freq_wr[capture_channel];
       step_channel      <= capture_channel;
-      step_integral     <= error >>> capture_ki;
-      step_proportional <= error >>> capture_kp;
+      step_integral     <= 25'(error >>> capture_ki);
+      step_proportional <= 25'(error >>> capture_kp);
     end
   end
 
@@ -87,20 +87,20 @@ module vd_frequency_loop #(
   // ------------------------------------------------------------------
   logic               gain_valid;
   logic [CH_BITS-1:0] gain_channel;
-  logic [31:0]        gain_integral;
-  logic [31:0]        gain_both;
+  logic signed [24:0] gain_integral;
+  logic signed [25:0] gain_both;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_valid    <= 1'b0;
       gain_channel  <= '0;
-      gain_integral <= 32'd0;
-      gain_both     <= 32'd0;
+      gain_integral <= 25'd0;
+      gain_both     <= 26'd0;
     end else begin
       gain_valid    <= step_valid & ~freq_wr[step_channel];
       gain_channel  <= step_channel;
       gain_integral <= step_integral;
-      gain_both     <= step_integral + step_proportional;
+      gain_both     <= 26'(step_integral) + 26'(step_proportional);
     end
   end
 
@@ -116,8 +116,8 @@ module vd_frequency_loop #(
   logic        reload;
 
   assign integ_now  = loop_integ[gain_channel];
-  assign integ_next = integ_now + gain_integral;
-  assign word_next  = integ_now + gain_both;
+  assign integ_next = integ_now + 32'(gain_integral);
+  assign word_next  = integ_now + 32'(gain_both);
 
   // Set by the datapath reset: the first cycle after its release loads
   // every integrator from its word, which the reset does not clear.

@@ -104,18 +104,18 @@ module vd_register_block #(
   // ------------------------------------------------------------------
   // Register addresses
   // ------------------------------------------------------------------
-  localparam logic [7:0] A_ID        = 8'h00;
-  localparam logic [7:0] A_CTRL      = 8'h01;
-  localparam logic [7:0] A_CH_ENABLE = 8'h02;
-  localparam logic [7:0] A_STATUS    = 8'h03;
-  localparam logic [7:0] A_IRQ_MASK  = 8'h04;
-  localparam logic [7:0] A_LAGS      = 8'h05;
-  localparam logic [7:0] A_PROD_CFG  = 8'h06;
-  localparam logic [7:0] A_BANK      = 8'h07;
-  localparam logic [7:0] A_LOOP_CFG  = 8'h08;
-  localparam logic [7:0] A_EPOCH     = 8'h09;
-  localparam logic [7:0] A_TPULSE    = 8'h0A;
-  localparam logic [7:0] A_BIST      = 8'h0B;
+  localparam int A_ID        = 0;
+  localparam int A_CTRL      = 1;
+  localparam int A_CH_ENABLE = 2;
+  localparam int A_STATUS    = 3;
+  localparam int A_IRQ_MASK  = 4;
+  localparam int A_LAGS      = 5;
+  localparam int A_PROD_CFG  = 6;
+  localparam int A_BANK      = 7;
+  localparam int A_LOOP_CFG  = 8;
+  localparam int A_EPOCH     = 9;
+  localparam int A_TPULSE    = 10;
+  localparam int A_BIST      = 11;
 
   localparam logic [4:0] C_CARR_FREQ  = 5'h00;
   localparam logic [4:0] C_CH_CFG     = 5'h03;
@@ -128,19 +128,17 @@ module vd_register_block #(
   // ------------------------------------------------------------------
   // Address decode
   // ------------------------------------------------------------------
-  logic               datapath_up;
-  logic               sel_global;
-  logic               sel_channel;
-  logic               sel_hist;
-  logic               sel_bank;
-  logic [2:0]         channel_field;
-  logic [3:0]         hist_field;
-  logic [4:0]         offset;
-  logic [CH_BITS-1:0] channel;
-  logic [CH_BITS-1:0] hist_channel;
-  logic               slice_offset;
-  logic               slice_read;
-  logic               slice_write;
+  // The address is decoded in the request cycle into registered selects,
+  // and the access acts in the next cycle. The registers that an access
+  // sets lie across the core next to their loads, so a decode in the
+  // access cycle itself missed the period. The SPI slave holds the
+  // address and data until the access is done.
+  logic                datapath_up;
+  logic [2:0]          channel_field;
+  logic [3:0]          hist_field;
+  logic [4:0]          offset;
+  logic [CH_BITS-1:0]  channel;
+  logic [CH_BITS-1:0]  hist_channel;
 
   // Accesses that reach channels, history or banks are refused while
   // the datapath is in reset. This flop clears with the datapath reset
@@ -160,21 +158,93 @@ module vd_register_block #(
   assign channel       = CH_BITS'(channel_field);
   assign hist_channel  = CH_BITS'(hist_field);
 
-  assign sel_global    = (bus_addr[15:8] == 8'h00);
-  assign sel_channel   = (bus_addr[15:8] == 8'h01) & (32'(channel_field) < NUM_CH) & datapath_up;
-  assign sel_hist      = (bus_addr[15:12] == 4'h1) & (32'(hist_field) < NUM_CH) & datapath_up;
-  assign sel_bank      = (bus_addr[15:9] == 7'h10) & datapath_up;
+  // Request cycle
+  logic [A_BIST:0]   global_hit_next;
+  logic [NUM_CH-1:0] channel_hit_next;
+  logic [NUM_CH-1:0] hist_hit_next;
 
-  assign slice_offset  = (offset >= 5'h01) & (offset <= C_E5BQ_INIT);
-  assign slice_read    = sel_channel & ~bus_write
-                       & (slice_offset | (offset == C_CH_STATUS) | (offset == C_CARR_PHASE));
-  assign slice_write   = sel_channel & bus_write & slice_offset;
+  always_comb begin
+    for (int a = 0; a <= A_BIST; a++) begin
+      global_hit_next[a] = (bus_addr[15:0] == 16'(a));
+    end
+    for (int c = 0; c < NUM_CH; c++) begin
+      channel_hit_next[c] = (bus_addr[15:8] == 8'h01) & (channel_field == 3'(c));
+      hist_hit_next[c]    = (bus_addr[15:12] == 4'h1) & (hist_field == 4'(c));
+    end
+  end
 
+  // Access cycle
+  logic              access;
+  logic              access_write;
+  logic              sel_global;
+  logic              sel_channel;
+  logic              sel_hist;
+  logic              sel_bank;
+  logic [A_BIST:0]   global_hit;
+  logic [NUM_CH-1:0] channel_hit;
+  logic [NUM_CH-1:0] hist_hit;
+  logic              offset_carr_freq;
+  logic              offset_ch_cfg;
+  logic              offset_symbols;
+  logic              offset_ch_status;
+  logic              offset_loop_integ;
+  logic              offset_slice;
+  logic              offset_slice_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access            <= 1'b0;
+      access_write      <= 1'b0;
+      sel_global        <= 1'b0;
+      sel_channel       <= 1'b0;
+      sel_hist          <= 1'b0;
+      sel_bank          <= 1'b0;
+      global_hit        <= '0;
+      channel_hit       <= '0;
+      hist_hit          <= '0;
+      offset_carr_freq  <= 1'b0;
+      offset_ch_cfg     <= 1'b0;
+      offset_symbols    <= 1'b0;
+      offset_ch_status  <= 1'b0;
+      offset_loop_integ <= 1'b0;
+      offset_slice      <= 1'b0;
+      offset_slice_read <= 1'b0;
+    end else begin
+      access            <= bus_req;
+      access_write      <= bus_write;
+      sel_global        <= (bus_addr[15:8] == 8'h00);
+      sel_channel       <= |channel_hit_next;
+      sel_hist          <= |hist_hit_next;
+      sel_bank          <= (bus_addr[15:9] == 7'h10);
+      global_hit        <= global_hit_next;
+      channel_hit       <= channel_hit_next;
+      hist_hit          <= hist_hit_next;
+      offset_carr_freq  <= (offset == C_CARR_FREQ);
+      offset_ch_cfg     <= (offset == C_CH_CFG);
+      offset_symbols    <= (offset == C_SYMBOLS);
+      offset_ch_status  <= (offset == C_CH_STATUS);
+      offset_loop_integ <= (offset == C_LOOP_INTEG);
+      offset_slice      <= (offset >= 5'h01) & (offset <= C_E5BQ_INIT);
+      offset_slice_read <= (offset >= 5'h01) & (offset <= C_E5BQ_INIT)
+                         | (offset == C_CH_STATUS) | (offset == C_CARR_PHASE);
+    end
+  end
+
+  logic channel_up;
+  logic hist_up;
+  logic bank_up;
+  logic slice_read;
+  logic slice_write;
   logic global_write;
   logic channel_write;
 
-  assign global_write  = bus_req & bus_write & sel_global;
-  assign channel_write = bus_req & bus_write & sel_channel;
+  assign channel_up    = sel_channel & datapath_up;
+  assign hist_up       = sel_hist & datapath_up;
+  assign bank_up       = sel_bank & datapath_up;
+  assign slice_read    = channel_up & ~access_write & offset_slice_read;
+  assign slice_write   = channel_up & access_write & offset_slice;
+  assign global_write  = access & access_write & sel_global;
+  assign channel_write = access & access_write & channel_up;
 
   // ------------------------------------------------------------------
   // Global registers
@@ -202,43 +272,39 @@ module vd_register_block #(
       tpulse_every   <= 8'd0;
       tpulse_width   <= 16'd0;
     end else if (global_write) begin
-      case (bus_addr[7:0])
-        A_CTRL: begin
-          dp_reset   <= bus_wdata[0];
-          samp_reset <= bus_wdata[1];
-        end
-        A_CH_ENABLE: begin
-          ch_enable <= bus_wdata[NUM_CH-1:0];
-        end
-        A_IRQ_MASK: begin
-          irq_mask <= bus_wdata & DEFINED_STATUS;
-        end
-        A_LAGS: begin
-          lags[0] <= bus_wdata[4:0];
-          lags[1] <= bus_wdata[12:8];
-          lags[2] <= bus_wdata[20:16];
-          lags[3] <= bus_wdata[28:24];
-        end
-        A_PROD_CFG: begin
-          scale      <= bus_wdata[3:0];
-          prompt_tap <= bus_wdata[6:4];
-        end
-        A_LOOP_CFG: begin
-          kp      <= bus_wdata[4:0];
-          ki      <= bus_wdata[12:8];
-          loop_en <= bus_wdata[16 +: NUM_CH];
-        end
-        A_EPOCH: begin
-          epoch_chips <= bus_wdata[13:0];
-        end
-        A_TPULSE: begin
-          tpulse_channel <= bus_wdata[2:0];
-          tpulse_every   <= bus_wdata[15:8];
-          tpulse_width   <= bus_wdata[31:16];
-        end
-        default: begin
-        end
-      endcase
+      if (global_hit[A_CTRL]) begin
+        dp_reset   <= bus_wdata[0];
+        samp_reset <= bus_wdata[1];
+      end
+      if (global_hit[A_CH_ENABLE]) begin
+        ch_enable <= bus_wdata[NUM_CH-1:0];
+      end
+      if (global_hit[A_IRQ_MASK]) begin
+        irq_mask <= bus_wdata & DEFINED_STATUS;
+      end
+      if (global_hit[A_LAGS]) begin
+        lags[0] <= bus_wdata[4:0];
+        lags[1] <= bus_wdata[12:8];
+        lags[2] <= bus_wdata[20:16];
+        lags[3] <= bus_wdata[28:24];
+      end
+      if (global_hit[A_PROD_CFG]) begin
+        scale      <= bus_wdata[3:0];
+        prompt_tap <= bus_wdata[6:4];
+      end
+      if (global_hit[A_LOOP_CFG]) begin
+        kp      <= bus_wdata[4:0];
+        ki      <= bus_wdata[12:8];
+        loop_en <= bus_wdata[16 +: NUM_CH];
+      end
+      if (global_hit[A_EPOCH]) begin
+        epoch_chips <= bus_wdata[13:0];
+      end
+      if (global_hit[A_TPULSE]) begin
+        tpulse_channel <= bus_wdata[2:0];
+        tpulse_every   <= bus_wdata[15:8];
+        tpulse_width   <= bus_wdata[31:16];
+      end
     end
   end
 
@@ -249,7 +315,7 @@ module vd_register_block #(
   logic [NUM_CH-1:0] sym_ovf_clear_next;
   logic              status_write;
 
-  assign status_write       = global_write & (bus_addr[7:0] == A_STATUS);
+  assign status_write       = global_write & global_hit[A_STATUS];
   assign sat_clear_next     = status_write ? bus_wdata[16 +: NUM_CH] : '0;
   assign sym_ovf_clear_next = status_write ? bus_wdata[24 +: NUM_CH] : '0;
 
@@ -261,9 +327,9 @@ module vd_register_block #(
       sat_clear      <= '0;
       sym_ovf_clear  <= '0;
     end else begin
-      swap_req       <= global_write & (bus_addr[7:0] == A_BANK) & bus_wdata[1];
-      bist_start     <= global_write & (bus_addr[7:0] == A_BIST) & bus_wdata[0];
-      tpulse_restart <= (global_write & (bus_addr[7:0] == A_TPULSE)) | ~datapath_up;
+      swap_req       <= global_write & global_hit[A_BANK] & bus_wdata[1];
+      bist_start     <= global_write & global_hit[A_BIST] & bus_wdata[0];
+      tpulse_restart <= (global_write & global_hit[A_TPULSE]) | ~datapath_up;
       sat_clear      <= sat_clear_next;
       sym_ovf_clear  <= sym_ovf_clear_next;
     end
@@ -335,7 +401,7 @@ module vd_register_block #(
         sym_slot[c]   <= 2'd0;
         sym_len[c]    <= 5'd0;
         sym_offset[c] <= 5'd0;
-      end else if (channel_write && offset == C_CH_CFG && channel == CH_BITS'(c)) begin
+      end else if (channel_write && offset_ch_cfg && channel_hit[c]) begin
         sym_slot[c]   <= bus_wdata[9:8];
         sym_len[c]    <= bus_wdata[16:12];
         sym_offset[c] <= bus_wdata[24:20];
@@ -351,10 +417,7 @@ module vd_register_block #(
     if (!rst_n) begin
       freq_wr <= '0;
     end else begin
-      freq_wr <= '0;
-      if (channel_write && offset == C_CARR_FREQ) begin
-        freq_wr[channel] <= 1'b1;
-      end
+      freq_wr <= channel_hit & {NUM_CH{channel_write & offset_carr_freq}};
     end
   end
 
@@ -377,42 +440,44 @@ module vd_register_block #(
 
   always_comb begin
     global_rdata = 32'd0;
-    case (bus_addr[7:0])
-      A_ID:        global_rdata = ID_VALUE;
-      A_CTRL:      global_rdata = {30'd0, samp_reset, dp_reset};
-      A_CH_ENABLE: global_rdata = 32'(ch_enable);
-      A_STATUS:    global_rdata = status;
-      A_IRQ_MASK:  global_rdata = irq_mask;
-      A_LAGS:      global_rdata = {3'd0, lags[3], 3'd0, lags[2], 3'd0, lags[1], 3'd0, lags[0]};
-      A_PROD_CFG:  global_rdata = {25'd0, prompt_tap, scale};
-      A_BANK:      global_rdata = {31'd0, bank_active};
-      A_LOOP_CFG:  global_rdata = {8'd0, 8'(loop_en), 3'd0, ki, 3'd0, kp};
-      A_EPOCH:     global_rdata = {18'd0, epoch_chips};
-      A_TPULSE:    global_rdata = {tpulse_width, tpulse_every, 5'd0, tpulse_channel};
-      A_BIST:      global_rdata = bist_rdata;
-      default:     global_rdata = 32'd0;
-    endcase
+    if (global_hit[A_ID])        global_rdata = global_rdata | ID_VALUE;
+    if (global_hit[A_CTRL])      global_rdata = global_rdata | {30'd0, samp_reset, dp_reset};
+    if (global_hit[A_CH_ENABLE]) global_rdata = global_rdata | 32'(ch_enable);
+    if (global_hit[A_STATUS])    global_rdata = global_rdata | status;
+    if (global_hit[A_IRQ_MASK])  global_rdata = global_rdata | irq_mask;
+    if (global_hit[A_LAGS])      global_rdata = global_rdata | {3'd0, lags[3], 3'd0, lags[2], 3'd0, lags[1], 3'd0, lags[0]};
+    if (global_hit[A_PROD_CFG])  global_rdata = global_rdata | {25'd0, prompt_tap, scale};
+    if (global_hit[A_BANK])      global_rdata = global_rdata | {31'd0, bank_active};
+    if (global_hit[A_LOOP_CFG])  global_rdata = global_rdata | {8'd0, 8'(loop_en), 3'd0, ki, 3'd0, kp};
+    if (global_hit[A_EPOCH])     global_rdata = global_rdata | {18'd0, epoch_chips};
+    if (global_hit[A_TPULSE])    global_rdata = global_rdata | {tpulse_width, tpulse_every, 5'd0, tpulse_channel};
+    if (global_hit[A_BIST])      global_rdata = global_rdata | bist_rdata;
   end
 
   // CH_STATUS: the slice answers SAT and hist_epoch, this block adds
   // the history count and the symbol flags.
   always_comb begin
     channel_rdata = 32'd0;
-    case (offset)
-      C_CARR_FREQ:  channel_rdata = carr_freq[channel];
-      C_CH_STATUS:  channel_rdata = {21'd0, sym_ovf[channel], sym_full[channel], 3'd0, hist_count[channel]};
-      C_LOOP_INTEG: channel_rdata = loop_integ[channel];
-      default:      channel_rdata = 32'd0;
-    endcase
+    for (int c = 0; c < NUM_CH; c++) begin
+      if (channel_hit[c] && offset_carr_freq) begin
+        channel_rdata = channel_rdata | carr_freq[c];
+      end
+      if (channel_hit[c] && offset_ch_status) begin
+        channel_rdata = channel_rdata | {21'd0, sym_ovf[c], sym_full[c], 3'd0, hist_count[c]};
+      end
+      if (channel_hit[c] && offset_loop_integ) begin
+        channel_rdata = channel_rdata | loop_integ[c];
+      end
+    end
   end
 
   always_comb begin
     local_rdata = 32'd0;
-    if (bus_write) begin
+    if (access_write) begin
       local_rdata = 32'd0;
     end else if (sel_global) begin
       local_rdata = global_rdata;
-    end else if (sel_channel) begin
+    end else if (channel_up) begin
       local_rdata = channel_rdata;
     end
   end
@@ -420,8 +485,8 @@ module vd_register_block #(
   // ------------------------------------------------------------------
   // Access sequencer
   // ------------------------------------------------------------------
-  // Global registers and the product unit's values answer in one
-  // cycle. SYMBOLS is read in the cycle after the request, together
+  // Global registers and the product unit's values answer in the
+  // access cycle. SYMBOLS is read in the cycle after the request, together
   // with the fetch pulse that the symbol unit counts from. Slice
   // registers answer a fixed three cycles after the request, history
   // and bank reads when their arbiter returns data. A datapath reset
@@ -434,6 +499,7 @@ module vd_register_block #(
     S_BANK
   } state_t;
 
+  (* fsm_encoding = "none" *)
   state_t             state;
   logic [1:0]         wait_count;
   logic [10:0]        held_status;
@@ -450,7 +516,7 @@ module vd_register_block #(
     end
   end
 
-  assign symbols_read = sel_channel & ~bus_write & (offset == C_SYMBOLS);
+  assign symbols_read = channel_up & ~access_write & offset_symbols;
 
   assign bank_word = bank_q_half ? {{8{bank_rdata[23]}}, bank_rdata[23:0]}
                                  : {{8{bank_rdata[47]}}, bank_rdata[47:24]};
@@ -480,11 +546,11 @@ module vd_register_block #(
       sym_fetch <= '0;
       case (state)
         S_IDLE: begin
-          if (bus_req) begin
+          if (access) begin
             access_channel <= sel_hist ? hist_channel : channel;
             bank_q_half    <= bus_addr[0];
             held_status    <= channel_rdata[10:0];
-            if (bus_write) begin
+            if (access_write) begin
               cfg_wdata <= bus_wdata;
             end
             if (slice_write) begin
@@ -493,18 +559,18 @@ module vd_register_block #(
               bus_done  <= 1'b1;
               bus_rdata <= 32'd0;
             end else if (symbols_read) begin
-              sym_fetch[channel] <= 1'b1;
-              state              <= S_SYMBOLS;
+              sym_fetch <= channel_hit;
+              state     <= S_SYMBOLS;
             end else if (slice_read) begin
               cfg_re     <= 1'b1;
               cfg_addr   <= bus_addr;
               wait_count <= 2'd2;
               state      <= S_SLICE;
-            end else if (sel_hist && !bus_write) begin
-              hist_req[hist_channel] <= 1'b1;
-              hist_addr              <= bus_addr[7:0];
-              state                  <= S_HIST;
-            end else if (sel_bank && !bus_write) begin
+            end else if (hist_up && !access_write) begin
+              hist_req  <= hist_hit;
+              hist_addr <= bus_addr[7:0];
+              state     <= S_HIST;
+            end else if (bank_up && !access_write) begin
               bank_req  <= 1'b1;
               bank_addr <= bus_addr[8:1];
               state     <= S_BANK;
@@ -589,7 +655,7 @@ module vd_register_block #(
       sym_read        <= '0;
     end else begin
       sym_read <= '0;
-      if (bus_req) begin
+      if (access) begin
         symbols_fetched <= symbols_read;
         symbols_channel <= channel;
       end else if (bus_commit) begin

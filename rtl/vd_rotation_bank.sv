@@ -89,27 +89,24 @@ module vd_rotation_bank (
   // (-8, -8) gives +32 at p = 6 and 14.
   for (genvar m = 0; m < 8; m++) begin : g_rotation
     logic signed [7:0] even_i;
-    logic signed [7:0] even_q;
     logic signed [7:0] odd_i;
-    logic signed [7:0] odd_q;
 
     assign even_i = sample_i * cosine(2*m)   + sample_q * sine(2*m);
-    assign even_q = sample_q * cosine(2*m)   - sample_i * sine(2*m);
     assign odd_i  = sample_i * cosine(2*m+1) + sample_q * sine(2*m+1);
-    assign odd_q  = sample_q * cosine(2*m+1) - sample_i * sine(2*m+1);
 
     always_ff @(posedge bank_clk or negedge rst_n) begin
       if (!rst_n) begin
         rot_i[m] <= '0;
-        rot_q[m] <= '0;
       end else if (parity) begin
         rot_i[m] <= 7'(odd_i >>> 1);
-        rot_q[m] <= 7'(odd_q >>> 1);
       end else begin
         rot_i[m] <= 7'(even_i >>> 1);
-        rot_q[m] <= 7'(even_q >>> 1);
       end
     end
+
+    // The table has quarter-turn symmetry, so the Q part of rotation p
+    // is the I part of rotation p + 4, which is two entries on.
+    assign rot_q[m] = rot_i[(m + 2) % 8];
   end
 
 endmodule

@@ -124,6 +124,10 @@ export FLOW_CHECK_SDC  = $(PROJECT_DIR)/constraints/veneer_core_func.sdc \
 # the tree waits for the constraints to be read again (cts_post.tcl).
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 200
+
+# sg13g2_buf_16 trees took 136,000 um2 and broke the utilisation
+# target (run core-h); sg13g2_buf_8 routed clean at half the area
+export CTS_BUF_LIST           = sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SCRIPT_DIR)/cts_post.tcl
 export FLOW_SDC               = $(SDC_FILE)
@@ -133,7 +137,13 @@ export FLOW_SDC               = $(SDC_FILE)
 # ------------------------------------------------------------------
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN  = 0.08
+export SETUP_SLACK_MARGIN = 0.05
+
+# Routed decode nets came out over the slow corner's slew and load
+# limits that repair had met on estimates (run core-h)
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 export TNS_END_PERCENT   = 100
 export PRE_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/global_route_pre.tcl
 
