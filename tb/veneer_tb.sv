@@ -15,7 +15,10 @@ module veneer_tb;
   logic [3:0]  SAMP_I    = 4'd0;
   logic [3:0]  SAMP_Q    = 4'd0;
   logic        SPI_SCK   = 1'b0;
-  logic        SPI_CS_N  = 1'b1;
+  // Low until the first reset, so that the frame reset (RST_N and not
+  // SPI_CS_N) falls once. RTL flops act on that edge only, and from a
+  // random start would keep their power-up frame state otherwise.
+  logic        SPI_CS_N  = 1'b0;
   logic        SPI_MOSI  = 1'b0;
   wire         SPI_MISO;
   wire         IRQ;
@@ -104,6 +107,14 @@ module veneer_tb;
     else $display("BENCH FAIL %0d errors in test %s", errors, test_name);
     $finish;
   endtask
+
+  // Design assertions judge state that reset sets up, so they are
+  // held off from a random start until RST_N first falls
+  initial begin : assertions_after_reset
+    $assertoff;
+    @(negedge RST_N);
+    $asserton;
+  end
 
   initial begin : watchdog
     #1;
