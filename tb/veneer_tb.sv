@@ -937,6 +937,11 @@ module veneer_tb;
     source = SOURCE_SIGNAL;
     plan_tracking(seed);
 
+    // Channel 0 tracks its E5b-Q component, with bit 3 of the first
+    // start register clear where the reset value has it set.
+    plan_cfg[0][2:0] = 3'(REPLICA_E5BQ);
+    plan_inits[0][3][3] = 1'b0;
+
     // reset values
     step = "reset values";
     chip_reset();
@@ -1511,6 +1516,11 @@ module veneer_tb;
     check_frozen_prompt(8'hFF, "after BIST");
     check_frozen_channel(3, "after BIST");
 
+    // products into the bank made active by the swap above
+    stream_free();
+    wait_dumps(0, ref_model.records[0].dumps + 2);
+    pause_at(0, 200);
+
     // A second run on an idle datapath, timed from the START request to
     // IRQ (BIST_DONE masked in). The March C- run is 2,560 accesses.
     step = "BIST on an idle datapath";
@@ -1538,6 +1548,23 @@ module veneer_tb;
     read_check(REG_BIST, 1, "BIST result on an idle datapath");
     check_value("BIST result", spi_data[0], 32'h4, 32'h03FF_0007);
     check_status("BIST on an idle datapath");
+
+    // SRAM words after a passing run
+    // The last March element reads 0 from every word, so a word that
+    // reads back nonzero was never reached by the run. Both banks held
+    // products before it, and every history SRAM held dumps.
+    step = "SRAM words after BIST";
+    for (int bank = 0; bank < 2; bank++) begin
+      spi_frame(CMD_READ, BANK_BASE + 16'(2 * ((3 << 5) | (ref_model.prompt_tap << 2))), 8);
+      for (int j = 0; j < 8; j++)
+        check_value($sformatf("frozen bank word %0d after BIST, %0d swaps", j, bank), spi_data[j], 32'd0);
+      reg_write(REG_BANK, 32'h2);
+    end
+    for (int c = 0; c < num_ch; c++) begin
+      spi_frame(CMD_READ, HISTORY_BASE + 16'(32'h100 * c), 2);
+      for (int j = 0; j < 2; j++)
+        check_value($sformatf("channel %0d history word %0d after BIST", c, j), spi_data[j], 32'd0);
+    end
 
     // A stuck-at-one cell in the model of one SRAM at a time must set
     // that SRAM's FAIL bit and no other. This needs the bench's SRAM
@@ -1985,6 +2012,17 @@ module veneer_tb;
     end
     read_check(REG_IRQ_MASK, 7, "after ignored commands");
 
+    // unanswered read
+    // With CLK stopped the core cannot answer the fetch of word 0, so
+    // the word shifts out as 0. The request completes once CLK runs.
+    step = "unanswered read";
+    clk_hold = 1;
+    spi_frame(CMD_READ, REG_ID, 1);
+    check_value("ID read with CLK stopped", spi_data[0], 32'd0);
+    clk_hold = 0;
+    core_cycles(40);
+    read_check(REG_ID, 2, "ID after CLK restarts");
+
     // A read word that is fetched but never shifted out has no side
     // effect: a frame ending on E5BQ_INIT prefetches SYMBOLS, and
     // SYM_FULL must survive it.
@@ -2008,6 +2046,90 @@ module veneer_tb;
     cs_hold_ns = 10.0;
     read_check(channel_address(0, CH_STATUS), 1, "SYM_FULL after SYMBOLS was shifted out");
     check_status("after SYMBOLS reads");
+
+    sweep_epoch_loads();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Carrier word loads at the first sample of an epoch
+  // ----------------------------------------------------------------
+  // A CARR_FREQ write is placed delta_cycles core cycles after the
+  // SAMP_CLK edge that delivers an epoch's last sample, on one channel
+  // at a time, over the cycles in which the next epoch latches its
+  // word. The stream then pauses inside that epoch and CARR_PHASE shows
+  // whether the epoch ran on the old word or the new one. A word that
+  // changes after the epoch's first sample gives neither. The model
+  // sees no write, so its dumps are not checked after this step.
+  localparam int SWEEP_FIRST_CYCLE = -3;
+  localparam int SWEEP_CYCLES      = 7;
+  localparam int SWEEP_PAUSE       = 100;
+
+  task automatic sweep_epoch_loads();
+    int          length;
+    int          delta_cycles;
+    int          c;
+    int          position;
+    realtime     edge_time;
+    realtime     frame_start;
+    logic [31:0] written;
+    logic [31:0] step_word;
+    logic [31:0] difference;
+    int          applied_now   [MAX_CH];
+    int          applied_later [MAX_CH];
+
+    plan_tracking(seed + 29);
+    length = epoch_samples(32, NOMINAL_CODE_STEP);
+    bring_up(8'hFF, 32, RESET_LAGS, 32'h44, 32'h0, 32'h0);
+    step = "carrier word at the epoch start";
+    for (int k = 0; k < MAX_CH; k++) begin
+      applied_now[k] = 0;
+      applied_later[k] = 0;
+    end
+
+    for (int trial = 0; trial < SWEEP_CYCLES * num_ch; trial++) begin
+      c = trial % num_ch;
+      delta_cycles = SWEEP_FIRST_CYCLE + trial / num_ch;
+      step_word = hertz(real'(trial % 5 + 1) * 200.0);
+      written = ref_model.records[c].word + step_word;
+
+      wait_position(c, 10);
+      edge_time = last_edge + real'(length - 10) * samp_period;
+      frame_start = edge_time + real'(delta_cycles) * clk_period - (55.0 * SPI_NS + CS_SETUP_NS);
+      if (frame_start > $realtime) #(frame_start - $realtime);
+      else error($sformatf("trial %0d: frame start %0.1f ns late", trial, $realtime - frame_start));
+      hooks = 0;
+      reg_write(channel_address(c, CH_CARR_FREQ), written);
+      hooks = 1;
+
+      pause_at(c, SWEEP_PAUSE, 40);
+      position = ref_model.position(c);
+      spi_frame(CMD_READ, channel_address(c, CH_CARR_PHASE), 1);
+      difference = spi_data[0] - spi_expect[0];
+      if (!spi_known[0]) begin
+        error($sformatf("channel %0d CARR_PHASE not predicted", c));
+      end else if (difference == 32'd0) begin
+        applied_later[c]++;
+      end else if (difference == 32'(position) * step_word) begin
+        applied_now[c]++;
+        ref_model.paths[c].carrier_step = written;
+        ref_model.paths[c].carrier_phase = spi_data[0];
+      end else begin
+        error($sformatf("channel %0d CARR_FREQ write %0d cycles after the epoch's last sample: CARR_PHASE %08h, expected %08h (old word) or %08h (new word from the first sample)",
+                        c, delta_cycles, spi_data[0], spi_expect[0],
+                        spi_expect[0] + 32'(position) * step_word));
+        ref_model.paths[c].carrier_phase = spi_data[0];
+      end
+      ref_model.records[c].word = written;
+      stream_free();
+    end
+
+    for (int k = 0; k < num_ch; k++) begin
+      $display("epoch loads: channel %0d took %0d writes in the epoch they met, %0d in the next",
+               k, applied_now[k], applied_later[k]);
+      if (applied_now[k] == 0 || applied_later[k] == 0)
+        error($sformatf("channel %0d: the sweep did not cross the epoch's first sample", k));
+    end
+    stream_stop();
   endtask
 
   logic [7:0] other_commands [5] = '{8'h00, 8'h01, 8'h0B, 8'h82, 8'hFF};
@@ -2066,6 +2188,8 @@ module veneer_tb;
     int          miso_moves;
     int          scan_moves;
     logic        chained;
+    logic [31:0] words_even;
+    logic [31:0] words_odd;
 
     hooks = 1;
     plan_tracking(seed + 19);
@@ -2165,6 +2289,56 @@ module veneer_tb;
     pause_at(0, 200);
     for (int c = 0; c < num_ch; c++) check_channel_state(c, "after shift");
     check_frozen_prompt(8'hFF, "after shift");
+
+    // carrier words after a datapath reset
+    // The reset clears each channel's latched carrier word, which only a
+    // shift clocks into the phase of a disabled channel. The first shift
+    // edge of a group loads the word, so the phase ends one word short of
+    // the group's edge count. Both channels of a slice share the group
+    // clock and must end on the same number of words.
+    step = "carrier words after a datapath reset";
+    reg_write(REG_CH_ENABLE, 32'h0);
+    for (int c = 0; c < num_ch; c++) reg_write(channel_address(c, CH_CARR_FREQ), 32'(c + 1) << 20);
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_CTRL, 32'h0);
+    core_cycles(20);
+    TEST_MODE = 1'b1;
+    #(20.0);
+    clk_hold = 1;
+    #(20.0);
+    SCAN_EN = 1'b1;
+    #(20.0);
+    clk_hold = 0;
+    #(20.0);
+    test_clock_on = 1;
+    scan_moves = 0;
+    repeat (40) begin
+      @(negedge TEST_CLK);
+      if (SCAN_OUT !== 12'd0) scan_moves++;
+    end
+    test_clock_on = 0;
+    clk_hold = 1;
+    #(20.0);
+    SCAN_EN = 1'b0;
+    #(20.0);
+    clk_hold = 0;
+    #(20.0);
+    TEST_MODE = 1'b0;
+    core_cycles(20);
+    if (chained || scan_moves != 0)
+      $display("veneer_tb: carrier words after a datapath reset not checked, scan chains present");
+    else
+      for (int c = 0; c + 1 < num_ch; c += 2) begin
+        spi_frame(CMD_READ, channel_address(c, CH_CARR_PHASE), 1);
+        words_even = spi_data[0];
+        spi_frame(CMD_READ, channel_address(c + 1, CH_CARR_PHASE), 1);
+        words_odd = spi_data[0];
+        if (words_even % (32'(c + 1) << 20) != 0 || words_odd % (32'(c + 2) << 20) != 0
+            || words_even / (32'(c + 1) << 20) != words_odd / (32'(c + 2) << 20)
+            || words_even / (32'(c + 1) << 20) < 9 || words_even / (32'(c + 1) << 20) > 10)
+          error($sformatf("CARR_PHASE after a shift of 40 edges: channel %0d %08h (word %08h), channel %0d %08h (word %08h), expected 9 or 10 words on both",
+                          c, words_even, 32'(c + 1) << 20, c + 1, words_odd, 32'(c + 2) << 20));
+      end
   endtask
 
   // ----------------------------------------------------------------
