@@ -98,8 +98,10 @@ final: route
 # nets they touch routed again. Its detailed route did not converge on
 # run core-g (runs/core_route.rst), so the views and sign-off read the
 # routed core itself.
+ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/veneer_core/parasitics
 eco: route
-	$(CORE_FLOW) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_BASE=base
+	$(CORE_FLOW) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_BASE=base \
+	  ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 	$(CORE_FLOW) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Views of the core for the chip: the abstract LEF and one Liberty

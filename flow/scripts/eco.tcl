@@ -15,9 +15,18 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
-# Parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Parasitics of the routed wires: sign-off's own extraction per corner
+# where ECO_SPEF_DIR names its folder, else the flow's
+proc eco_parasitics {} {
+  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+    read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  }
+}
+eco_parasitics
 
 puts "eco: before"
 report_worst_slack -max
@@ -32,9 +41,6 @@ source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 remove_fillers
-
-# Guides of the block's own global route
-read_guides $::env(RESULTS_DIR)/../$::env(ECO_BASE)/route.guide
 
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -101,7 +107,7 @@ global_connect
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "eco: after"
+puts "eco: after, flow extraction"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
