@@ -136,6 +136,7 @@ export FLOW_SDC               = $(SDC_FILE)
 # Repair and routing
 # ------------------------------------------------------------------
 export MIN_ROUTING_LAYER = Metal2
+export LAYER_PARASITICS_FILE = $(SCRIPT_DIR)/layer_rc.tcl
 export MAX_ROUTING_LAYER = Metal5
 export HOLD_SLACK_MARGIN  = 0.08
 export SETUP_SLACK_MARGIN = 0.05

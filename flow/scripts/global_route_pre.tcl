@@ -10,6 +10,8 @@
 # The placer read the milder adjustments of fastroute.tcl; global
 # routing takes these, which keep Metal2 free for pin access.
 
+source [file join [file dirname [info script]] clock_fanout.tcl]
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster sg13g2_antennanp]
