@@ -29,6 +29,9 @@ read_db $odb
 if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
   read_parasitics $corner $::env(SKEW_SPEF)
   set parasitics "spef [file tail $::env(SKEW_SPEF)]"
+  if {[check_annotation $::env(SKEW_OUT).annotation 5.0]} {
+    exit 2
+  }
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   set parasitics "estimated from placement"

@@ -23,8 +23,10 @@ set pad_views(fast) $io_lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 # Parasitics
 # ------------------------------------------------------------------
 # Sign-off writes the SPEF of a flat layout with '|' as its divider,
-# since a slash is part of the instance names; the timer must split
-# names on the file's own divider while it reads.
+# since a slash is part of the instance names. OpenROAD on the database
+# reads it with that divider. The timer on a Verilog netlist does not
+# match such names, below a -path prefix least of all, so it reads a
+# copy with each slash escaped and '/' as the divider.
 proc read_parasitics {corner spef args} {
   set divider /
   set stream [open $spef]
@@ -34,7 +36,44 @@ proc read_parasitics {corner spef args} {
     }
   }
   close $stream
-  sta::set_path_divider $divider
-  read_spef -corner $corner {*}$args $spef
-  sta::set_path_divider /
+  if {$divider eq "/"} {
+    read_spef -corner $corner {*}$args $spef
+    return
+  }
+  if {[llength [info commands ::ord::get_db]]} {
+    sta::set_path_divider $divider
+    read_spef -corner $corner {*}$args $spef
+    sta::set_path_divider /
+    return
+  }
+  set tmp [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}]
+  set copy [file join $tmp "parasitics_[pid]_[file tail $spef]"]
+  exec sed -e {/^\*DIVIDER/s/.*/*DIVIDER \//} -e {/^\*DIVIDER/!s#/#\\/#g} $spef > $copy
+  read_spef -corner $corner {*}$args $copy
+  file delete $copy
+}
+
+# Share of driver pins without parasitics, judged after reading both
+# levels: a level whose names failed to match leaves most of its nets
+# bare. The floating outputs of the tree's dummy loads stay bare.
+proc check_annotation {out limit_percent} {
+  set total [llength [get_nets -hierarchical *]]
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> bare]} {
+    puts "annotation: report not understood FAIL"
+    return 1
+  }
+  regexp {Found (\d+) partially unannotated drivers} $text -> partial
+  set share [expr {$total > 0 ? 100.0 * $bare / $total : 100.0}]
+  set verdict [expr {$share <= $limit_percent ? "PASS" : "FAIL"}]
+  set line [format "annotation: %d of %d nets without parasitics (%.2f%%, at most %.1f%%), %s partially, %s" \
+              $bare $total $share $limit_percent $partial $verdict]
+  puts $line
+  set stream [open $out w]
+  puts $stream $line
+  puts $stream $text
+  close $stream
+  return [expr {$verdict eq "FAIL"}]
 }

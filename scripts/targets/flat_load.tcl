@@ -55,6 +55,16 @@ if {$core_instances == 0} {
 read_parasitics $corner $::env(FLAT_CHIP_SPEF)
 read_parasitics $corner $::env(FLAT_CORE_SPEF) -path u_core
 
+if {[info exists ::env(FLAT_OUT)]} {
+  file mkdir [file dirname $::env(FLAT_OUT)]
+  set annotation $::env(FLAT_OUT).annotation
+} else {
+  set annotation /dev/null
+}
+if {[check_annotation $annotation 5.0]} {
+  exit 2
+}
+
 # ------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------

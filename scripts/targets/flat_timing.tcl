@@ -15,13 +15,13 @@ file mkdir [file dirname $out]
 # ------------------------------------------------------------------
 # Annotation and constraint checks
 # ------------------------------------------------------------------
-report_parasitic_annotation > $out.annotation
 check_setup -verbose > $out.check_setup
+
+set failed 0
 
 # ------------------------------------------------------------------
 # Slack
 # ------------------------------------------------------------------
-set failed 0
 set report [open $out w]
 puts $report "Flat timing, mode $mode, corner $corner"
 puts $report "Chip netlist  $::env(FLAT_CHIP_NETLIST)"
