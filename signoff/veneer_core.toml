@@ -155,12 +155,6 @@ from   = ["RST_N"]
 modes  = ["func"]
 reason = "chip reset, asserted at once and released by a synchroniser in each clock domain"
 
-[[crossing]]
-scheme = "other"
-from   = ["RST_N"]
-modes  = ["shift"]
-reason = "in test mode the pad reset bypasses every synchroniser and is held high while shifting"
-
 # ------------------------------------------------------------------
 # Inserted logic
 # ------------------------------------------------------------------
