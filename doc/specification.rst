@@ -1415,3 +1415,13 @@ confirmed by the runs named.
    * - Coincident dumps at six channels
      - about 656 cycles
      - Workload run
+
+13. RTL freeze
+==============
+
+The RTL is frozen at commit d012c6b. On the routed core of runs core-j
+and core-k the netlist matches this RTL register by register, the bench
+passes at the core and chip levels, the benches cover 98.6% of the lines
+and 98.8% of the branches, and both mutant draws meet their bars. A
+later change to the RTL needs a reason from a sign-off report, a design
+review finding or a failing test, and its commit names that reason.

@@ -1,46 +1,59 @@
 .. ------------------------------------------------------------------
-.. chip_signoff.rst   First complete sign-off of the chip
+.. chip_signoff.rst   Sign-off of the chip around the routed core
 .. ------------------------------------------------------------------
 
-First complete sign-off of the chip
-===================================
+Sign-off of the chip around the routed core
+===========================================
 
 1. Result
 ---------
 
-Run chip-b is the chip of commit 7a25e2a around the core of run core-h,
-read as the core's abstract LEF and its Liberty views (one per corner,
-each written in a session of its own). ``signoff run
-signoff/veneer_chip.toml`` on it ended in SIGNOFF FAIL.
+Run chip-b is the chip of commit 7a25e2a around the core of run core-h.
+Run chip-c is the chip of commit 9edf45b around the core of run core-j,
+routed from synthesis with the core's abstract LEF and its Liberty views
+(one per corner, each written in a session of its own), with seal ring
+and fill. Run chip-k is run chip-c with the GDS and views of run core-k:
+the core's pins and obstructions did not change, so the chip's routing
+stands and only the merged GDS, seal ring and fill were made again.
 
-=======================================  =======  ===============================================
-Checks                                   Result   Figure or first miss
-=======================================  =======  ===============================================
-slack through the core's views           PASS     every mode and corner
-electrical, grid, routing, antenna       PASS
-power, ir                                PASS     58.16 mW with the core's own 57.77 mW
-bench, coverage                          PASS
-lvs                                      PASS     in a second run after the core's decks passed
-gatesim                                  FAIL     0 of 24: the first SPI read after reset
-                                                  returns 0 from two random starts
-mutants                                  FAIL     24 of 30 against the chip's own draw
-drc, levels                              FAIL     in the second run; the DRC report was not read
-                                                  before the machine stopped
-=======================================  =======  ===============================================
+The table lists each check group of the three runs.
+
+=====================================  ===========  ==============  ==============
+Checks                                 chip-b       chip-c          chip-k
+=====================================  ===========  ==============  ==============
+slack through the core's views         PASS         PASS            see below
+electrical, grid, routing, antenna     PASS         PASS            see below
+power, ir                              PASS         PASS            see below
+bench, coverage, design                PASS         PASS            see below
+gatesim                                FAIL, 0/24   PASS, 24/24     see below
+mutants                                FAIL, 24/30  PASS, 27/30     see below
+                                                    and 20/20
+structure, crossings, equiv, rtl       PASS         PASS            see below
+lvs                                    PASS         not finished    see below
+drc                                    FAIL         not finished    see below
+=====================================  ===========  ==============  ==============
 
 2. Gate simulation from random starts
 -------------------------------------
 
-From the all-ones start the RTL assertion ``a_bist_en_guard`` fires before
-reset, and from the two random starts the first register read over SPI
-returns zero. The core's own gate simulation passes all 24 runs; the
-difference lies in the pad ring's reset and SPI path from an unknown
-start. The cause was traced in the simulation folder but no change was
-committed before the machine stopped; the next layout carries the fix.
+On run chip-b every run failed from random starts. The chip's gate
+simulation models the core block by its RTL, whose flops act only on the
+edge of their asynchronous reset. The bench started with ``SPI_CS_N``
+high, so the SPI frame reset (``RST_N`` and not ``SPI_CS_N``) was low
+from time 0 with no falling edge, and the frame counters kept their
+random start (from seed 2, ``edge_count`` started at 4, the read was
+framed four edges early and returned 0). On silicon that reset is
+level-sensitive. The bench now starts ``SPI_CS_N`` low, so the first
+reset gives the frame reset an edge, and holds the design's assertions
+off until ``RST_N`` first falls, since from all ones ``a_bist_en_guard``
+judged the power-up state. Run chip-c passes 24 of 24.
 
 3. Not run or not closed
 ------------------------
 
+* The chip's DRC (the kit's main and extra rules over the 2.63 mm die)
+  had run for over two hours on run chip-c when the records were
+  written, so drc, lvs and levels of runs chip-c and chip-k have no
+  result here.
 * The chip's shift-mode power and IR with the core's shift workload.
-* The DRC report of the second run.
 * ``record``: ``runs/signoff.csv`` is not yet written.

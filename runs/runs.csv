@@ -20,3 +20,8 @@ core-g,core,6,1870,final,-0.023,-0.0,0.05,0,0,1825549,core_route.rst
 core-g-eco,core,6,1870,ECO detailed route (stopped),-,-,-3.23,-,653469,-,core_route.rst
 core-h,core,6,1870,final and sign-off,-1.906,-399.2,-0.021,0,0,1828256,core_signoff.rst
 chip-b,chip,6,1870,final and sign-off,-,-,-,0,0,-,chip_signoff.rst
+core-i,core,6,1870,detailed route (sg13g2_buf_8 trees),0.004,-,-,0,0,-,core_closure.rst
+core-j,core,6,1870,final and sign-off,-1.347,-202.4,-0.022,0,0,1781797,core_closure.rst
+chip-c,chip,6,1870,final and sign-off,-,-,-,0,0,-,chip_signoff.rst
+core-k,core,6,1870,final and sign-off,-0.720,-31.3,-0.123,0,0,1785302,core_closure.rst
+chip-k,chip,6,1870,GDS merge and sign-off,-,-,-,0,0,-,chip_signoff.rst

@@ -143,10 +143,10 @@ reason = "in test mode the pad reset bypasses every synchroniser and is held hig
 # ------------------------------------------------------------------
 # The grid is fed where each core supply pad's strap leaves the pad's
 # own rail.
-# The core block draws its own run's functional power (run core-h,
-# 57.77 mW), also in the shift variant, where its shift power is lower
+# The core block draws its own run's functional power (run core-k,
+# 44.12 mW), also in the shift variant, where its shift power is lower
 [power]
-macro_mw.veneer_core = 57.77
+macro_mw.veneer_core = 44.12
 
 [power.sources]
 VDD = [["TopMetal2",  289.00,  667.00], ["TopMetal2",  427.00, 2341.00],

@@ -52,8 +52,14 @@ global_route -start_incremental
 source [file join [file dirname [info script]] scan_input_hold.tcl]
 report_worst_slack -min
 
-repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+# Sizing and pin swaps only: buffer removal crashed in stitchTrees, and
+# buffering stopped with RSZ-0074 (no global route to build its tree
+# from), both on run core-k
+repair_timing -setup -setup_margin 0 -sequence "SizeUpMove SwapPinsMove" \
   -repair_tns 100 -verbose
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose} message]} {
+  puts "eco: hold repair stopped: $message"
+}
 
 # Unchanged cells held in place while the new ones are legalised
 set held {}

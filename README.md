@@ -14,73 +14,68 @@ about 32,000 instances (eight channels synthesized to about 96,000 cells).
 
 ![Routed core](runs/veneer_core.png)
 
-The picture shows the routed core of run core-h: history SRAMs in the north
+The picture shows the routed core of run core-k: history SRAMs in the north
 and south rows beside the central channel, the two product banks with the
 product unit between them, and the keep-out in the north-east corner.
 
 **The design is not signed off.** Both levels are routed to GDS and have a
-complete `signoff run`. The core ends in SIGNOFF FAIL on timing, electrical
-limits, clock slew and the netlist-to-RTL comparison; the chip on its gate
-simulation from random starts and its mutant score. `signoff/pending` lists
-each miss with its figure. RTL freeze is not declared yet, because these
-runs call for RTL changes (section on open items).
+complete `signoff run`. The core ends in SIGNOFF FAIL on setup and hold at
+the slow and fast corners and on a few slew and load limits; the chip around
+it passes its timing through the core's views. `signoff/pending` lists each
+miss with its figure.
+
+**RTL freeze.** The RTL is frozen at commit d012c6b. On the routed core the
+netlist matches it register by register (`rtl` passes), the bench passes at
+both levels, and coverage and both mutant draws meet their bars. A later
+change to `rtl/` needs a reason from a sign-off report, a design review
+finding or a failing test, named in its commit.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured, with the run and the commit. Run core-h is the routed core of
-commit fa62568 (RTL of commit 266a978); its sign-off used the bench of
-commit 48c836b and, for timing, the constraints of commit 7a25e2a. Run
-chip-b is the chip around that core.
+measured, with the run and the commit. Run core-k is the core of commit
+d012c6b (RTL and flow to the clock tree) routed again with the wire
+estimates of commit 12b2434, and signed off with the configuration of
+commit 262eefe. Run chip-k is the chip of run chip-c with the GDS and
+views of run core-k merged in (`runs/chip_signoff.rst`).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sample throughput | at least 61.38 Msps | 61.39 Msps | core-h sign-off, bench | 48c836b |
-| Bench runs, core and chip | all pass | 12 of 12 at both levels | core-h, chip-b sign-off | 48c836b |
-| Mutants caught, core | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | core-h sign-off | 48c836b |
-| Mutants caught, chip | 85% of 30, 70% of 20 | 80% (24 of 30), missed | chip-b sign-off | 48c836b |
-| Coverage, lines and branches | 90% | 98.5% and 98.6% | `signoff --only coverage` | 48c836b |
-| Gate simulation, core | all runs, all starts | 24 of 24 | core-h sign-off | 48c836b |
-| Gate simulation, chip | all runs, all starts | 0 of 24 (first read after reset from two random starts) | chip-b sign-off | 48c836b |
-| Setup, all modes and corners | 0 ns | -1.906 ns, func slow (core register decode) | core-h sign-off | 7a25e2a |
-| Hold, all modes and corners | 0 ns | -0.021 ns func fast, -0.020 ns shift fast | core-h sign-off | 7a25e2a |
-| Chip slack through the core's views | 0 ns | met in both modes at three corners | chip-b sign-off | 48c836b |
-| Flat timing, chip with the core | 0 ns | hold -1.09 ns func slow; see open items | `scripts/targets` on core-h, chip-b | 7a25e2a |
-| Clock insertion from the CLK pad | at most 3.5 ns | 2.87 to 3.06 ns slow, 1.24 to 1.39 ns fast | `scripts/targets` on core-h, chip-b | 7a25e2a |
-| Skew within each shift group | at most 0.6 ns | 0.43, 0.63, 0.51, 0.53 ns slow (group 1 missed); at most 0.34 ns fast | `scripts/targets` on core-h | 7a25e2a |
-| Hold buffers, both modes | under 8% of cell area | 0.71% (603 cells) | `scripts/targets` on core-h | 7a25e2a |
-| Utilisation over the core less the keep-out | 53% | 54.06%, missed | `scripts/targets` on core-h | 7a25e2a |
-| Static IR drop, core's share | 1.0% (2% at 1.25 x shared with the chip) | 0.21% func (57.8 mW), 0.06% shift (45.1 mW) | core-h sign-off | 48c836b |
-| DRC and LVS, core | clean | clean | core-h sign-off | 48c836b |
-| LVS, chip | clean | clean | chip-b sign-off | 48c836b |
-| Scan shift through all 12 chains, final netlist | every bit | 10,974 bits and 10,353 flop positions, no error | `scripts/scan_shift_sim.sh` on core-h | 7a25e2a |
-| Memory BIST on the final netlist | passes, names a faulty SRAM | passes; 8 of 8 injected faults flagged alone | `scripts/bist_netlist_sim.sh` on core-h | 7a25e2a |
-| Cells (synthesis) | 64,000 planned (96,000 bar) | 70,001 (10,355 flops) | core-h | 266a978 |
+| Sample throughput | at least 61.38 Msps | 61.39 Msps | core-k sign-off, bench | 37477f8 |
+| Bench runs, core and chip | all pass | 18 of 18 items at both levels | core-k, chip-c sign-off | 37477f8 |
+| Mutants caught, core | 85% of 30, 70% of 20 | 87% (26 of 30), 95% (19 of 20) | core-k sign-off | 37477f8 |
+| Mutants caught, chip | 85% of 30, 70% of 20 | 90% (27 of 30), 100% (20 of 20) | chip-c sign-off | 37477f8 |
+| Coverage, lines and branches | 90% | 98.6% and 98.8% | `signoff --only coverage` | 37477f8 |
+| Gate simulation, core and chip | all runs, all starts | 24 of 24 at both levels | core-k, chip-c sign-off | 4b31404 |
+| Netlist against the RTL | every register | matched, `rtl` passes | core-j, core-k sign-off | d012c6b |
+| Setup, all modes and corners | 0 ns | -0.720 ns func slow (143 endpoints) | core-k sign-off | 262eefe |
+| Hold, all modes and corners | 0 ns | -0.123 ns func fast (7 endpoints, `SPI_MOSI`) | core-k sign-off | 262eefe |
+| Chip slack through the core's views | 0 ns | met in both modes at three corners | chip-c sign-off | 9edf45b |
+| Flat timing, chip with the core | 0 ns | see `build/targets/final/summary.txt`, runs/chip_signoff.rst | `scripts/targets` on core-k, chip-k | 0bae166 |
+| Clock insertion from the CLK pad | at most 3.5 ns | see runs/chip_signoff.rst | `scripts/targets` on core-k, chip-k | 0bae166 |
+| Skew within each shift group | at most 0.6 ns | 0.56, 0.83, 0.71, 0.74 ns slow (three groups missed) | `scripts/targets` on core-j | 0bae166 |
+| Hold buffers, both modes | under 8% of cell area | 1.15% (948 cells) | `scripts/targets` on core-k | 0bae166 |
+| Utilisation over the core less the keep-out | 53% | 52.79% | `scripts/targets` on core-k | 0bae166 |
+| DRC and LVS, core | clean | LVS clean; DRC see runs/core_closure.rst | core-k sign-off | 262eefe |
+| Scan shift through all 12 chains, final netlist | every bit | 10,993 bits and 10,382 flop positions, no error | `scripts/scan_shift_sim.sh` on core-j and core-k | 0bae166 |
+| Memory BIST on the final netlist | passes, names a faulty SRAM | passes; 8 of 8 injected faults flagged alone | `scripts/bist_netlist_sim.sh` on core-j | 0bae166 |
+| Cells (synthesis) | 64,000 planned (96,000 bar) | 70,460 (10,384 flops after layout) | core-j | d012c6b |
 
 Slack of the chip through the core's views leaves out the paths inside
 the block; the core's own sign-off and the flat run cover them.
 
 ## Open items
 
-- Core setup: the register read decode from the SPI address to `bus_rdata`
-  routes far longer than global routing estimated (-1.9 ns, 718 endpoints),
-  with the slew and capacitance misses on the same nets. No repair runs
-  after detailed routing yet: the ECO stage (`make eco`) did not converge.
-- The `rtl` check cannot pair 1,960 registers: synthesis recodes the
-  register block's state machine, renames the multiplier's unpacked arrays
-  and merges equal registers. The RTL changes that keep the names
-  (`fsm_encoding = "none"`, packed arrays, no duplicate `rot_q`) need a new
-  synthesis and layout.
-- Chip gate simulation fails from two random starts at the first SPI read
-  after reset, and the RTL assertion `a_bist_en_guard` fires from the all-ones
-  start before reset.
-- Chip mutants: 24 of 30 against the chip's own draw.
-- Utilisation: the clock tree's `sg13g2_buf_16` take 136,000 um2. A tree of
-  `sg13g2_buf_8` (run core-i, routed with no marker) brings the estimate
-  to about 52%; it is not signed off.
-- Skew of shift group 1 (0.63 ns) and the flat timing script, whose hold and
-  setup figures disagree with the core's own sign-off; the core's parasitics
-  may not be annotated there.
+- Core setup: after extraction, channel 2's symbol decision logic misses
+  by 0.72 ns, because the placer spreads it up to 600 um from its flops.
+  The flow's Metal5 estimate was half of the extracted capacitance until
+  commit 12b2434, which took the miss from -1.35 ns to -0.72 ns. A timing
+  ECO on the routed core with sign-off's parasitics (`make eco`) is the
+  next step; its first attempt crashed in buffer removal.
+- Core hold at `SPI_MOSI` (-0.12 ns fast) and four slew and three SRAM
+  output load misses at the slow corner.
+- Skew inside the shift groups, 0.56 to 0.83 ns against 0.6 ns, since the
+  clock trees use `sg13g2_buf_8` to meet the utilisation target.
 - `runs/signoff.csv` (the `record` check) is written once the core closes.
 
 ## Tools
