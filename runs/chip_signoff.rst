@@ -21,16 +21,16 @@ The table lists each check group of the three runs.
 =====================================  ===========  ==============  ==============
 Checks                                 chip-b       chip-c          chip-k
 =====================================  ===========  ==============  ==============
-slack through the core's views         PASS         PASS            see below
-electrical, grid, routing, antenna     PASS         PASS            see below
-power, ir                              PASS         PASS            see below
-bench, coverage, design                PASS         PASS            see below
-gatesim                                FAIL, 0/24   PASS, 24/24     see below
-mutants                                FAIL, 24/30  PASS, 27/30     see below
-                                                    and 20/20
-structure, crossings, equiv, rtl       PASS         PASS            see below
-lvs                                    PASS         not finished    see below
-drc                                    FAIL         not finished    see below
+slack through the core's views         PASS         PASS            PASS
+electrical, grid, routing, antenna     PASS         PASS            PASS
+power, ir                              PASS         PASS            PASS, 44.12 mW core
+bench, coverage, design                PASS         PASS            PASS
+gatesim                                FAIL, 0/24   PASS, 24/24     PASS, 24/24
+mutants                                FAIL, 24/30  PASS, 27/30     PASS, 27/30
+                                                    and 20/20       and 20/20
+structure, crossings, equiv, rtl       PASS         PASS            PASS
+lvs                                    PASS         not finished    not finished
+drc                                    FAIL         not finished    not finished
 =====================================  ===========  ==============  ==============
 
 2. Gate simulation from random starts
@@ -48,7 +48,29 @@ reset gives the frame reset an edge, and holds the design's assertions
 off until ``RST_N`` first falls, since from all ones ``a_bist_en_guard``
 judged the power-up state. Run chip-c passes 24 of 24.
 
-3. Not run or not closed
+3. Flat timing and clock insertion
+----------------------------------
+
+The target scripts read the chip of run chip-k and the core of run
+core-k flat, each with its own sign-off parasitics. The table gives the
+figures.
+
+=====================================  ==============  ==============
+Figure                                 slow            fast
+=====================================  ==============  ==============
+Setup, func (ns)                       -0.720 (143)    +4.085
+Setup, shift (ns)                      -0.126 (2)      +4.628
+Hold, func (ns)                        +0.020          -0.016 (3)
+Hold, shift (ns)                       +0.178          +0.029
+Insertion from ``CLK``, per group (ns) 3.28 to 3.66    1.33 to 1.52
+=====================================  ==============  ==============
+
+Flat setup equals the core's own sign-off. Until commit 0bae166 the flat
+run did not match the core's parasitic names, so 73,362 drivers had no
+parasitics and setup read +0.85 ns on the core of run core-j; the script
+now stops when more than 5% of the nets are bare.
+
+4. Not run or not closed
 ------------------------
 
 * The chip's DRC (the kit's main and extra rules over the 2.63 mm die)

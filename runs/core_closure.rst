@@ -110,6 +110,9 @@ Utilisation (core less keep-out)       52.68%             52.79%
 Hold buffers (share of cell area)      1.12%              1.15%
 Scan shift, 12 chains                  PASS               PASS
 Memory BIST, 8 faults                  PASS               PASS
+Shift group skew, slow (ns)            0.56 to 0.83       0.58 to 0.89
+Insertion from the CLK pad, slow (ns)  not measured       3.28 to 3.66
+LVS                                    not finished       PASS
 =====================================  =================  ==================
 
 The remaining setup miss lies in channel 2's symbol decision logic,
@@ -120,6 +123,12 @@ same -0.720 ns. Its first attempt crashed in buffer removal
 (``Resizer::stitchTrees``, signal 11), and its second stopped at
 RSZ-0074 (no global route for a buffer tree on an untouched net) after
 sizing and pin swaps had brought the slack to -0.445 ns. A third
-attempt with sizing and pin swaps alone was running when these records
-were written. The core's DRC of run core-k, with the kit's extra
-rules, had not finished either.
+attempt, with sizing and pin swaps alone, was running when these records
+were written. The core's DRC of run core-k, with the kit's extra rules,
+had not finished either.
+
+The smaller clock buffers and the split roots lengthened the trees: at
+the slow corner groups 1 and 3 arrive 3.54 and 3.66 ns after the ``CLK``
+pad, against 3.5 ns, and the arrivals inside three shift groups spread
+over more than 0.6 ns. Both are open. The fast corner meets both
+limits.

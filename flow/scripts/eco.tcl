@@ -52,10 +52,10 @@ global_route -start_incremental
 source [file join [file dirname [info script]] scan_input_hold.tcl]
 report_worst_slack -min
 
-# Sizing and pin swaps only: buffer removal crashed in stitchTrees, and
+# Sizing and pin swaps: buffer removal crashed in stitchTrees, and
 # buffering stopped with RSZ-0074 (no global route to build its tree
 # from), both on run core-k
-repair_timing -setup -setup_margin 0 -sequence "SizeUpMove SwapPinsMove" \
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
   -repair_tns 100 -verbose
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose} message]} {
   puts "eco: hold repair stopped: $message"

@@ -50,15 +50,15 @@ views of run core-k merged in (`runs/chip_signoff.rst`).
 | Netlist against the RTL | every register | matched, `rtl` passes | core-j, core-k sign-off | d012c6b |
 | Setup, all modes and corners | 0 ns | -0.720 ns func slow (143 endpoints) | core-k sign-off | 262eefe |
 | Hold, all modes and corners | 0 ns | -0.123 ns func fast (7 endpoints, `SPI_MOSI`) | core-k sign-off | 262eefe |
-| Chip slack through the core's views | 0 ns | met in both modes at three corners | chip-c sign-off | 9edf45b |
-| Flat timing, chip with the core | 0 ns | see `build/targets/final/summary.txt`, runs/chip_signoff.rst | `scripts/targets` on core-k, chip-k | 0bae166 |
-| Clock insertion from the CLK pad | at most 3.5 ns | see runs/chip_signoff.rst | `scripts/targets` on core-k, chip-k | 0bae166 |
-| Skew within each shift group | at most 0.6 ns | 0.56, 0.83, 0.71, 0.74 ns slow (three groups missed) | `scripts/targets` on core-j | 0bae166 |
+| Chip slack through the core's views | 0 ns | met in both modes at three corners | chip-c, chip-k sign-off | 65e9e29 |
+| Flat timing, chip with the core | 0 ns | setup -0.720 ns func slow, -0.126 ns shift slow; hold -0.016 ns func fast | `scripts/targets` on core-k, chip-k | 0bae166 |
+| Clock insertion from the CLK pad | at most 3.5 ns | 3.28 to 3.66 ns slow (groups 1 and 3 missed), 1.33 to 1.52 ns fast | `scripts/targets` on core-k, chip-k | 0bae166 |
+| Skew within each shift group | at most 0.6 ns | 0.58, 0.89, 0.70, 0.81 ns slow (three groups missed); at most 0.37 ns fast | `scripts/targets` on core-k | 0bae166 |
 | Hold buffers, both modes | under 8% of cell area | 1.15% (948 cells) | `scripts/targets` on core-k | 0bae166 |
 | Utilisation over the core less the keep-out | 53% | 52.79% | `scripts/targets` on core-k | 0bae166 |
 | DRC and LVS, core | clean | LVS clean; DRC see runs/core_closure.rst | core-k sign-off | 262eefe |
 | Scan shift through all 12 chains, final netlist | every bit | 10,993 bits and 10,382 flop positions, no error | `scripts/scan_shift_sim.sh` on core-j and core-k | 0bae166 |
-| Memory BIST on the final netlist | passes, names a faulty SRAM | passes; 8 of 8 injected faults flagged alone | `scripts/bist_netlist_sim.sh` on core-j | 0bae166 |
+| Memory BIST on the final netlist | passes, names a faulty SRAM | passes; 8 of 8 injected faults flagged alone | `scripts/bist_netlist_sim.sh` on core-j and core-k | 0bae166 |
 | Cells (synthesis) | 64,000 planned (96,000 bar) | 70,460 (10,384 flops after layout) | core-j | d012c6b |
 
 Slack of the chip through the core's views leaves out the paths inside
@@ -74,8 +74,13 @@ the block; the core's own sign-off and the flat run cover them.
   next step; its first attempt crashed in buffer removal.
 - Core hold at `SPI_MOSI` (-0.12 ns fast) and four slew and three SRAM
   output load misses at the slow corner.
-- Skew inside the shift groups, 0.56 to 0.83 ns against 0.6 ns, since the
-  clock trees use `sg13g2_buf_8` to meet the utilisation target.
+- Skew inside the shift groups (0.58 to 0.89 ns against 0.6 ns) and the
+  insertion of groups 1 and 3 (3.54 and 3.66 ns against 3.5 ns) at the
+  slow corner, since the clock trees use `sg13g2_buf_8` to meet the
+  utilisation target.
+- Flat timing of the chip with the core adds a shift-mode setup miss at an
+  accumulate clock gate (-0.126 ns) and func hold at three SRAM inputs at
+  the fast corner (-0.016 ns) to the core's own misses.
 - `runs/signoff.csv` (the `record` check) is written once the core closes.
 
 ## Tools
