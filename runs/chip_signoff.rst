@@ -29,8 +29,8 @@ gatesim                                FAIL, 0/24   PASS, 24/24     PASS, 24/24
 mutants                                FAIL, 24/30  PASS, 27/30     PASS, 27/30
                                                     and 20/20       and 20/20
 structure, crossings, equiv, rtl       PASS         PASS            PASS
-lvs                                    PASS         not finished    not finished
-drc                                    FAIL         not finished    not finished
+lvs                                    PASS         ERROR, core     not finished
+drc                                    FAIL         ERROR, extra    not finished
 =====================================  ===========  ==============  ==============
 
 2. Gate simulation from random starts
@@ -73,9 +73,14 @@ now stops when more than 5% of the nets are bare.
 4. Not run or not closed
 ------------------------
 
-* The chip's DRC (the kit's main and extra rules over the 2.63 mm die)
-  had run for over two hours on run chip-c when the records were
-  written, so drc, lvs and levels of runs chip-c and chip-k have no
-  result here.
-* The chip's shift-mode power and IR with the core's shift workload.
+* Run chip-c: the DRC's main and density rules passed, and one deck of
+  the extra rules was killed by the kernel for lack of memory after
+  two hours (``klayout exited with -9``), while the core's and the
+  chip's other runs shared the machine. LVS passed 24 of 25 items; the
+  core block counts as unproven because the core's own sign-off of run
+  core-j was stopped before its DRC ended, and ``levels`` fails for the
+  same reason. Run chip-k's drc and lvs had not finished when the
+  records were written.
+* Run chip-k's shift-mode power and IR pass; the core's shift-mode power
+  passes on run core-k, and its IR had not finished.
 * ``record``: ``runs/signoff.csv`` is not yet written.
