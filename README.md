@@ -81,6 +81,10 @@ the block; the core's own sign-off and the flat run cover them.
 - Flat timing of the chip with the core adds a shift-mode setup miss at an
   accumulate clock gate (-0.126 ns) and func hold at three SRAM inputs at
   the fast corner (-0.016 ns) to the core's own misses.
+- DRC with the kit's extra rules has no result on this session's runs: on
+  run chip-c one deck was killed for lack of memory after two hours, and
+  the DRC of runs core-k and chip-k had not finished when these records
+  were written (`runs/chip_signoff.rst`).
 - `runs/signoff.csv` (the `record` check) is written once the core closes.
 
 ## Tools
