@@ -123,9 +123,21 @@ same -0.720 ns. Its first attempt crashed in buffer removal
 (``Resizer::stitchTrees``, signal 11), and its second stopped at
 RSZ-0074 (no global route for a buffer tree on an untouched net) after
 sizing and pin swaps had brought the slack to -0.445 ns. A third
-attempt, with sizing and pin swaps alone, was running when these records
-were written. The core's DRC of run core-k, with the kit's extra rules,
-had not finished either.
+attempt (variant ``eco``), with sizing and pin swaps for setup and
+buffers for hold, resized 21 cells, swapped pins on 20 and inserted 43
+hold buffers, and its detailed route of the 1,396 touched nets ended
+with no marker. Sign-off's timing checks on it read::
+
+    fail setup/func/slow_1p08V_125C: -0.50657 ns, u_bank_port/pb_return_bank
+         to u_product_unit/u_bank_update/entry_q[0][3]; 51 of 21601 endpoints miss
+    fail rules/Min_Area/Metal2: 15889 (Metal3 2250, Metal4 586), Metal_Spacing/Metal2: 21
+
+Hold is met there, but the router's own check of sign-off finds minimum
+area faults on nets the ECO did not touch, such as ``CLK``, and seven
+``SCAN_OUT`` ports lost their buffer, so the variant is not used. The
+views and sign-off stay on run core-k. The core's DRC of run core-k,
+with the kit's extra rules, had not finished when these records were
+written.
 
 The smaller clock buffers and the split roots lengthened the trees: at
 the slow corner groups 1 and 3 arrive 3.54 and 3.66 ns after the ``CLK``

@@ -25,3 +25,4 @@ core-j,core,6,1870,final and sign-off,-1.347,-202.4,-0.022,0,0,1781797,core_clos
 chip-c,chip,6,1870,final and sign-off,-,-,-,0,0,-,chip_signoff.rst
 core-k,core,6,1870,final and sign-off,-0.720,-31.3,-0.123,0,0,1785302,core_closure.rst
 chip-k,chip,6,1870,GDS merge and sign-off,-,-,-,0,0,-,chip_signoff.rst
+core-k-eco,core,6,1870,ECO sizing and hold buffers (not used),-0.507,-18.0,met,-,18725,-,core_closure.rst

@@ -71,7 +71,9 @@ the block; the core's own sign-off and the flat run cover them.
   The flow's Metal5 estimate was half of the extracted capacitance until
   commit 12b2434, which took the miss from -1.35 ns to -0.72 ns. A timing
   ECO on the routed core with sign-off's parasitics (`make eco`) is the
-  next step; its first attempt crashed in buffer removal.
+  next step. Its third attempt met hold and took setup to -0.51 ns, but
+  left 18,700 minimum-area faults on untouched nets and seven `SCAN_OUT`
+  ports without their buffer, so it is not used.
 - Core hold at `SPI_MOSI` (-0.12 ns fast) and four slew and three SRAM
   output load misses at the slow corner.
 - Skew inside the shift groups (0.58 to 0.89 ns against 0.6 ns) and the
