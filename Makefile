@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_COR
 # ------------------------------------------------------------------
 CORE_WORK    = $(CURDIR)/build/veneer_core
 CORE_RESULTS = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/base
-CORE_FINAL   = $(CORE_RESULTS)
+CORE_FINAL   = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/eco
 CORE_FLOW    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/core/config.mk WORK_HOME=$(CORE_WORK)
 
 CHIP_WORK    = $(CURDIR)/build/veneer_chip
@@ -43,7 +43,7 @@ CORE_PLACE_INPUTS     = flow/scripts/global_place_post.tcl flow/scripts/scan_ord
 CHIP_FLOORPLAN_INPUTS = flow/chip/config.mk flow/chip/floorplan.tcl flow/chip/pdn.tcl \
                         flow/scripts/make_tracks.tcl
 
-.PHONY: targets all synth floorplan place global-place place-repair cts route final eco abstract abstract-early timing pictures \
+.PHONY: targets all synth floorplan place global-place place-repair cts route base-final final eco abstract abstract-early timing pictures \
         chip chip-synth chip-floorplan chip-route chip-final ci ci-flow check-floorplan early signoff \
         clean-core clean-chip
 
@@ -90,18 +90,26 @@ cts: place
 route: cts
 	$(CORE_FLOW) route
 
-final: route
+final: eco
+
+# Timing ECO on the routed core, into the flow variant 'eco', which is
+# the final core: sign-off's own parasitics of the routed base variant
+# (one --only parasitics run), then sizing and pin swaps for setup
+# (buffering too with ECO_BUFFERING=1), hold buffers, buffers on the scan
+# outputs, and the touched nets routed again (flow/scripts/eco.tcl).
+ECO_BUFFERING ?= 0
+ECO_SIGNOFF    = $(CURDIR)/build/signoff/veneer_core_base
+BASE_RESULTS   = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/base
+
+base-final: route
 	$(CORE_FLOW) finish
 
-# Timing ECO on the routed core with the constraints of this commit,
-# into the flow variant 'eco': new and resized cells only, and the
-# nets they touch routed again. Its detailed route did not converge on
-# run core-g (runs/core_route.rst), so the views and sign-off read the
-# routed core itself.
-ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/veneer_core/parasitics
-eco: route
+$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef: base-final
+	signoff run signoff/veneer_core.toml -D variant=base --only parasitics --out $(ECO_SIGNOFF)
+
+eco: $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 	$(CORE_FLOW) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_BASE=base \
-	  ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+	  ECO_BUFFERING=$(ECO_BUFFERING) ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics
 	$(CORE_FLOW) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Views of the core for the chip: the abstract LEF and one Liberty
@@ -223,7 +231,7 @@ targets: signoff
 	-scripts/targets/run_targets.sh --core-odb $(CORE_FINAL)/6_final.odb \
 	  --core-signoff build/signoff/veneer_core --chip-odb $(CHIP_FINAL)/6_final.odb \
 	  --chip-signoff build/signoff/veneer_chip --core-logs "$(wildcard $(CORE_WORK)/logs/ihp-sg13g2/veneer_core/base/*.log)"
-	-scripts/scan_shift_sim.sh --netlist $(CORE_FINAL)/6_final.v --chains $(CORE_FINAL)/scan_chains.tsv
+	-scripts/scan_shift_sim.sh --netlist $(CORE_FINAL)/6_final.v --chains $(CORE_RESULTS)/scan_chains.tsv
 	-scripts/bist_netlist_sim.sh --netlist $(CORE_FINAL)/6_final.v --fault all
 
 clean-core:

@@ -5,7 +5,7 @@
 export CHIP_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 export PROJECT_DIR := $(abspath $(CHIP_DIR)/../..)
 SCRIPT_DIR         := $(PROJECT_DIR)/flow/scripts
-CORE_RESULTS       ?= $(PROJECT_DIR)/build/veneer_core/results/ihp-sg13g2/veneer_core/base
+CORE_RESULTS       ?= $(PROJECT_DIR)/build/veneer_core/results/ihp-sg13g2/veneer_core/eco
 CORE_VIEW          ?= $(PROJECT_DIR)/build/veneer_chip/core_view
 
 export PLATFORM        = ihp-sg13g2

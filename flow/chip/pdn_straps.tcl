@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 # ORFS sources this hook inside a procedure
-global block dbu top1 top2 via2 clearance shapes swires
+global block dbu top1 top2 via2 clearance shapes swires via_boxes
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -72,9 +72,20 @@ proc add_metal {net layer box} {
   lappend shapes [list $net [$layer getName] $box]
 }
 
-# TopVia2 array centred in a box, as many cuts as the enclosure allows
+# TopVia2 array centred in a box, as many cuts as the enclosure allows.
+# A box that meets an array of its net already placed gets none: a core
+# block join inside a pad strap's crossing had put a second array over
+# the first (run chip-k: 230 TV2.a and 250 TV2.b faults).
+set via_boxes {}
 proc add_vias {net box} {
-  global swires block top1 top2 via2
+  global swires block top1 top2 via2 via_boxes
+  foreach placed $via_boxes {
+    lassign $placed placed_net placed_box
+    if {$placed_net eq $net && [overlap $placed_box $box] ne {}} {
+      return 0
+    }
+  }
+  lappend via_boxes [list $net $box]
   lassign $box x0 y0 x1 y1
   set cut 900
   set space 1060
@@ -112,6 +123,25 @@ proc add_vias {net box} {
   set x [expr {$x0 + $margin_x + $array_x / 2}]
   set y [expr {$y0 + $margin_y + $array_y / 2}]
   odb::dbSBox_create $swires($net) $via $x $y STRIPE
+  return 1
+}
+
+# A span split into strips of at most 25 um with 8 um between them:
+# TopMetal wider than 30 um needs slits (Slt.c.TM1, Slt.c.TM2), which
+# the 70 um pad straps of run chip-k lacked.
+proc strips {low high} {
+  global dbu
+  set widest [expr {round(25.0 * $dbu)}]
+  set gap    [expr {round(8.0 * $dbu)}]
+  set span   [expr {$high - $low}]
+  set count  [expr {int(ceil(double($span + $gap) / ($widest + $gap)))}]
+  set width  [expr {(($span - ($count - 1) * $gap) / $count / 10) * 10}]
+  set pieces {}
+  for {set i 0} {$i < $count} {incr i} {
+    set start [expr {$low + $i * ($width + $gap)}]
+    lappend pieces [list $start [expr {$start + $width}]]
+  }
+  return $pieces
 }
 
 # ------------------------------------------------------------------
@@ -222,24 +252,31 @@ foreach inst [$block getInsts] {
   if {$side in {s n}} {
     set low  [expr {max($rx0, [$pad_box xMin] + $inset, [lindex $ring(VDD,w) 1 2] + $clearance)}]
     set high [expr {min($rx1, [$pad_box xMax] - $inset, [lindex $ring(VDD,e) 1 0] - $clearance)}]
-    set strap [expr {$side eq "s" ? [list $low $ry0 $high $gy1] : [list $low $gy0 $high $ry1]}]
   } else {
     set low  [expr {max($ry0, [$pad_box yMin] + $inset, [lindex $ring(VDD,s) 1 3] + $clearance)}]
     set high [expr {min($ry1, [$pad_box yMax] - $inset, [lindex $ring(VDD,n) 1 1] - $clearance)}]
-    set strap [expr {$side eq "w" ? [list $rx0 $low $gx1 $high] : [list $gx0 $low $rx1 $high]}]
   }
-  if {![is_free $net_name [$layer getName] $strap]} {
-    utl::error FLW 953 "[$inst getName]: strap $strap meets another net"
-  }
-  add_metal $net_name $layer $strap
-  lassign [overlap $strap $rail] fx0 fy0 fx1 fy1
-  utl::info FLW 958 [format "%s feeds %s on %s at %.2f %.2f um" [$inst getName] $net_name \
-    [$layer getName] [expr {($fx0 + $fx1) / 2.0 / $dbu}] [expr {($fy0 + $fy1) / 2.0 / $dbu}]]
-  if {[$layer getName] ne [$ring_layer getName]} {
-    add_vias $net_name [overlap $strap $ring_box]
-  }
-  if {[$layer getName] ne [$rail_layer getName]} {
-    add_vias $net_name [overlap $strap $rail]
+  foreach piece [strips $low $high] {
+    lassign $piece low high
+    switch $side {
+      s { set strap [list $low $ry0 $high $gy1] }
+      n { set strap [list $low $gy0 $high $ry1] }
+      w { set strap [list $rx0 $low $gx1 $high] }
+      e { set strap [list $gx0 $low $rx1 $high] }
+    }
+    if {![is_free $net_name [$layer getName] $strap]} {
+      utl::error FLW 953 "[$inst getName]: strap $strap meets another net"
+    }
+    add_metal $net_name $layer $strap
+    lassign [overlap $strap $rail] fx0 fy0 fx1 fy1
+    utl::info FLW 958 [format "%s feeds %s on %s at %.2f %.2f um" [$inst getName] $net_name \
+      [$layer getName] [expr {($fx0 + $fx1) / 2.0 / $dbu}] [expr {($fy0 + $fy1) / 2.0 / $dbu}]]
+    if {[$layer getName] ne [$ring_layer getName]} {
+      add_vias $net_name [overlap $strap $ring_box]
+    }
+    if {[$layer getName] ne [$rail_layer getName]} {
+      add_vias $net_name [overlap $strap $rail]
+    }
   }
   incr pad_straps
 }
@@ -288,7 +325,9 @@ foreach net_name {VDD VSS} {
       continue
     }
     add_metal $net_name $layer $stub
-    add_vias $net_name [overlap $stub $ring_box]
+    if {![add_vias $net_name [overlap $stub $ring_box]]} {
+      utl::info FLW 959 "$net_name join at $side [expr {$low / $dbu}] um lies in a pad strap's crossing"
+    }
     incr joins
   }
 }

@@ -151,6 +151,17 @@ export PRE_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/global_route_pre.tcl
 # Filler only after routing; decap cells are left out of the fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
+# Metal fill of the block, Metal1 to Metal5 (fill.json): the chip's
+# density rules fail without it over the core (run chip-k: Metal2 to
+# Metal5 under 25% in 800 um windows, Metal2 under 35% over the die).
+# Shapes of 1 to 5 um, 0.42 um apart and from other metal; Metal5 in
+# 2 um squares 1.2 um apart, which keeps it under the 60% global limit.
+# The platform names its own rules after this file is read, so they
+# come in through a hook.
+export USE_FILL             = 1
+export CORE_FILL_CONFIG     = $(CORE_DIR)/fill.json
+export PRE_DENSITY_FILL_TCL = $(SCRIPT_DIR)/density_fill_pre.tcl
+
 # The test mode input selects the clock ahead of the port budgets'
 # reference pins, where the stock metrics' path reports do not end
 export SKIP_REPORT_METRICS = 1

@@ -11,6 +11,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../$::env(ECO_BASE)/5_route.odb ../$::env(ECO_BASE)/5_route.sdc
 set block [ord::get_db_block]
 
+
 # Constraints of this commit
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -37,6 +38,9 @@ report_tns
 # Repair
 # ------------------------------------------------------------------
 set_dont_use $::env(DONT_USE_CELLS)
+# Hold is judged on sign-off's own parasitics here, so the margin that
+# covers the flow's estimates is not needed
+set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
 source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
@@ -47,7 +51,43 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# With ECO_BUFFERING = 1, repair may also insert buffers. It needs a
+# global route of every net to build its trees from (RSZ-0074 on run
+# core-k without one), so the routed nets are routed globally first.
+set eco_buffering [expr {[info exists ::env(ECO_BUFFERING)] && $::env(ECO_BUFFERING)}]
+if {$eco_buffering} {
+  global_route -allow_congestion
+}
 global_route -start_incremental
+
+# A scan output that meets the last flop's functional loads gets a port
+# buffer of its own, beside the port (run core-k: 7 of 12 had none)
+foreach bterm [$block getBTerms] {
+  if {![string match "SCAN_OUT*" [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {[llength [$net getITerms]] < 2} {
+    continue
+  }
+  set name "scan_out_buffer_[regsub -all {[^0-9]} [$bterm getName] {}]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set port_net [odb::dbNet_create $block "${name}_net"]
+  $bterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+  $bterm connect $port_net
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [$pin_box xMin]
+  set y [$pin_box yMin]
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 10000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  puts "eco: port buffer $name on [$bterm getName]"
+}
 
 source [file join [file dirname [info script]] scan_input_hold.tcl]
 report_worst_slack -min
@@ -55,9 +95,14 @@ report_worst_slack -min
 # Sizing and pin swaps: buffer removal crashed in stitchTrees, and
 # buffering stopped with RSZ-0074 (no global route to build its tree
 # from), both on run core-k
-repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
-  -repair_tns 100 -verbose
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose} message]} {
+if {$eco_buffering} {
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning \
+    -repair_tns 100 -verbose
+} else {
+  repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+    -repair_tns 100 -verbose
+}
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -verbose} message]} {
   puts "eco: hold repair stopped: $message"
 }
 
@@ -111,12 +156,15 @@ check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+# Written ahead of the extraction below, which drops the router's
+# minimum-area patches from the wires (run core-k's ECO: 18,725 minimum
+# area faults in sign-off's routing check)
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 puts "eco: after, flow extraction"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

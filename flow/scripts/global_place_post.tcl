@@ -132,11 +132,31 @@ proc remove_dead_drivers {net} {
 }
 
 # A scan output port is tied low in the RTL; the chain's last flop
-# takes it over and the tie goes.
+# takes it over through a port buffer of its own, and the tie goes.
+# The flow's port buffers came before the chains, and without one the
+# port met the flop's functional loads directly (run core-k: sign-off's
+# port_buffers failed on 7 of 12 scan outputs).
 proc drive_port {port net} {
+  set block [ord::get_db_block]
   set old [$port getNet]
   $port disconnect
-  $port connect $net
+  set name "scan_out_buffer_[regsub -all {[^0-9]} [$port getName] {}]"
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set buffer [odb::dbInst_create $block $master $name]
+  set port_net [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+  $port connect $port_net
+  # At the flop, legalised by the detailed placement that follows
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  # Kept through timing repair, whose buffer removal would drop it
+  $buffer setDoNotTouch 1
   remove_dead_drivers $old
 }
 
