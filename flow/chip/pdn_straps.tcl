@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 # ORFS sources this hook inside a procedure
-global block dbu top1 top2 via2 clearance shapes swires via_boxes
+global block dbu top1 top2 via2 clearance shapes swires via_boxes strap_boxes
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -144,6 +144,24 @@ proc strips {low high} {
   return $pieces
 }
 
+# A join stub that comes within the clearance of a pad strap of its net
+# without meeting it leaves a notch (run chip-l: TopMetal2 0.12 um from
+# a strap, TM2.b); the strap joins the ring there already.
+proc beside_strap {net layer box} {
+  global strap_boxes clearance
+  lassign $box x0 y0 x1 y1
+  set grown [list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] \
+                  [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]]
+  foreach strap $strap_boxes {
+    lassign $strap strap_net strap_layer strap_box
+    if {$strap_net eq $net && $strap_layer eq $layer &&
+        [overlap $grown $strap_box] ne {} && [overlap $box $strap_box] eq {}} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # ------------------------------------------------------------------
 # Core ring, as drawn by pdngen
 # ------------------------------------------------------------------
@@ -174,6 +192,9 @@ foreach net_name {VDD VSS} {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
+        # pdngen's own arrays, at the ring's corners, take no second one
+        # (run chip-l: 80 TV2.a and 70 TV2.b where pad straps met them)
+        lappend via_boxes [list $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
         continue
       }
       set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -205,6 +226,7 @@ foreach net_name {VDD VSS} {
 # crosses the outer VDD ring on the layer that the VDD ring does not use
 # on that side.
 set pad_straps 0
+set strap_boxes {}
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
     sg13g2_IOPadVdd { set net_name VDD; set pin vdd; set layer $top2 }
@@ -268,6 +290,7 @@ foreach inst [$block getInsts] {
       utl::error FLW 953 "[$inst getName]: strap $strap meets another net"
     }
     add_metal $net_name $layer $strap
+    lappend strap_boxes [list $net_name [$layer getName] $strap]
     lassign [overlap $strap $rail] fx0 fy0 fx1 fy1
     utl::info FLW 958 [format "%s feeds %s on %s at %.2f %.2f um" [$inst getName] $net_name \
       [$layer getName] [expr {($fx0 + $fx1) / 2.0 / $dbu}] [expr {($fy0 + $fy1) / 2.0 / $dbu}]]
@@ -320,7 +343,7 @@ foreach net_name {VDD VSS} {
       s { set stub [list $low $gy0 $high [expr {$cy0 + $reach}]]; set layer $top1 }
       n { set stub [list $low [expr {$cy1 - $reach}] $high $gy1]; set layer $top1 }
     }
-    if {![is_free $net_name [$layer getName] $stub]} {
+    if {![is_free $net_name [$layer getName] $stub] || [beside_strap $net_name [$layer getName] $stub]} {
       incr refused
       continue
     }

@@ -155,7 +155,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # density rules fail without it over the core (run chip-k: Metal2 to
 # Metal5 under 25% in 800 um windows, Metal2 under 35% over the die).
 # Shapes of 1 to 5 um, 0.42 um apart and from other metal; Metal5 in
-# 2 um squares 1.2 um apart, which keeps it under the 60% global limit.
+# 2 um squares 0.8 um apart, under the 60% global limit (1.2 um apart
+# left one 800 um window at 23.8%, run chip-l). Fill keeps 1 um from
+# the block's edge, where the chip's wires meet its pins (M3Fil.c).
 # The platform names its own rules after this file is read, so they
 # come in through a hook.
 export USE_FILL             = 1

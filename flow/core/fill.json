@@ -4,7 +4,7 @@
       "layer": 8,
       "datatype": 0,
       "name": "Metal1",
-      "space_to_outline": 0,
+      "space_to_outline": 1.0,
       "non-opc": {
         "datatype": 22,
         "width": [
@@ -27,7 +27,7 @@
       "layer": 10,
       "datatype": 0,
       "name": "Metal2",
-      "space_to_outline": 0,
+      "space_to_outline": 1.0,
       "non-opc": {
         "datatype": 22,
         "width": [
@@ -50,7 +50,7 @@
       "layer": 30,
       "datatype": 0,
       "name": "Metal3",
-      "space_to_outline": 0,
+      "space_to_outline": 1.0,
       "non-opc": {
         "datatype": 22,
         "width": [
@@ -73,7 +73,7 @@
       "layer": 50,
       "datatype": 0,
       "name": "Metal4",
-      "space_to_outline": 0,
+      "space_to_outline": 1.0,
       "non-opc": {
         "datatype": 22,
         "width": [
@@ -96,7 +96,7 @@
       "layer": 67,
       "datatype": 0,
       "name": "Metal5",
-      "space_to_outline": 0,
+      "space_to_outline": 1.0,
       "non-opc": {
         "datatype": 22,
         "width": [
@@ -105,7 +105,7 @@
         "height": [
           2.0
         ],
-        "space_to_fill": 1.2,
+        "space_to_fill": 0.8,
         "space_to_non_fill": 0.42
       }
     }

@@ -34,6 +34,18 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+proc eco_antennas {} {
+  for {set round 1} {$round <= 4} {incr round} {
+    if {![repair_antennas]} {
+      break
+    }
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  }
+  if {[check_antennas] > 0} {
+    utl::error FLW 962 "eco: antenna faults remain after $round rounds"
+  }
+}
+
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
@@ -60,6 +72,13 @@ if {$eco_buffering} {
 }
 global_route -start_incremental
 
+# With ECO_REPAIR_DESIGN = 1, slew and load limits are repaired first,
+# on the global route's estimate
+if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+  repair_design -verbose
+  eco_parasitics
+}
+
 # A scan output that meets the last flop's functional loads gets a port
 # buffer of its own, beside the port (run core-k: 7 of 12 had none)
 foreach bterm [$block getBTerms] {
@@ -70,13 +89,18 @@ foreach bterm [$block getBTerms] {
   if {[llength [$net getITerms]] < 2} {
     continue
   }
+  # The port keeps its net, whose name may be the port's own; the
+  # driver and the loads move to a new net ahead of the buffer (a port
+  # cut off from a net of its name fails equivalence, run core-l)
   set name "scan_out_buffer_[regsub -all {[^0-9]} [$bterm getName] {}]"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-  set port_net [odb::dbNet_create $block "${name}_net"]
-  $bterm disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $port_net
-  $bterm connect $port_net
+  set inner_net [odb::dbNet_create $block "${name}_in"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  [$buffer findITerm A] connect $inner_net
+  [$buffer findITerm X] connect $net
   set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set x [$pin_box xMin]
   set y [$pin_box yMin]
@@ -148,10 +172,9 @@ global_route -end_incremental -allow_congestion
 # Routing
 # ------------------------------------------------------------------
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-if {[repair_antennas]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-}
-check_antennas
+# Antenna repair and routing again until no net breaks a rule (one net
+# was left after a single round, run core-l)
+eco_antennas
 
 filler_placement $::env(FILL_CELLS)
 global_connect
