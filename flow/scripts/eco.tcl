@@ -109,6 +109,14 @@ foreach bterm [$block getBTerms] {
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - 10000)}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  # Supply pins by name: the grid's connection rules are not in this
+  # session (flow check: 24 supply pins on no supply net)
+  foreach supply [$buffer getITerms] {
+    switch [[$supply getMTerm] getSigType] {
+      POWER  { $supply connect [$block findNet VDD] }
+      GROUND { $supply connect [$block findNet VSS] }
+    }
+  }
   $buffer setDoNotTouch 1
   puts "eco: port buffer $name on [$bterm getName]"
 }

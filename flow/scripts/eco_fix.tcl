@@ -8,9 +8,10 @@
 #   name (SCAN_OUT[8]), so the written netlist joined it to the port:
 #   sign-off read a loop, fighting drivers and a changed register;
 # - one net (hrd_addr[5]) kept an antenna fault after a single round of
-#   antenna repair.
-# Such a net is renamed, and antenna repair and routing alternate until
-# no net breaks a rule.
+#   antenna repair;
+# - the port buffers' supply pins were on no net.
+# Such a net is renamed, supply pins are tied, and antenna repair and
+# routing alternate until no net breaks a rule.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -31,6 +32,28 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 964 "$renamed nets renamed"
+
+# Supply pins left on no net (the ECO's port buffers: the grid's
+# connection rules are not in an ECO session)
+set tied 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      continue
+    }
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} {
+      continue
+    }
+    # A port buffer is dont_touch, which refuses the connection
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect [$block findNet [expr {$kind eq "POWER" ? "VDD" : "VSS"}]]
+    $inst setDoNotTouch $held
+    incr tied
+  }
+}
+utl::info FLW 967 "$tied supply pins tied to VDD and VSS"
 
 remove_fillers
 set round 0

@@ -155,6 +155,14 @@ proc drive_port {port net} {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  # Supply pins by name: the grid's connection rules are not in this
+  # session (flow check: 24 supply pins on no supply net)
+  foreach supply [$buffer getITerms] {
+    switch [[$supply getMTerm] getSigType] {
+      POWER  { $supply connect [$block findNet VDD] }
+      GROUND { $supply connect [$block findNet VSS] }
+    }
+  }
   # Kept through timing repair, whose buffer removal would drop it
   $buffer setDoNotTouch 1
   remove_dead_drivers $old
