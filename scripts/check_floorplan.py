@@ -178,7 +178,16 @@ def trace_chain(block, chain):
         net = flop.findITerm("Q").getNet()
         if net is None:
             return flops, f"{flop.getName()} has no Q net"
-    if end_net is None or net.getName() != end_net.getName():
+    # The scan output may stand behind its port buffer (or a chain of
+    # buffers); the chain ends on the net that feeds them
+    ends = set()
+    while end_net is not None and end_net.getName() not in ends:
+        ends.add(end_net.getName())
+        drivers = [t for t in end_net.getITerms() if t.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("sg13g2_buf"):
+            break
+        end_net = drivers[0].getInst().findITerm("A").getNet()
+    if end_net is None or net.getName() not in ends:
         return flops, "chain does not reach its scan output"
     return flops, ""
 
