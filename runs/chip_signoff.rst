@@ -84,3 +84,61 @@ now stops when more than 5% of the nets are bare.
 * Run chip-k's shift-mode power and IR pass; the core's shift-mode power
   passes on run core-k, and its IR had not finished.
 * ``record``: ``runs/signoff.csv`` is not yet written.
+
+5. DRC of the chip: density, TopMetal slits and TopVia2
+-------------------------------------------------------
+
+With the core's own sign-off of run core-k complete (its DRC with the
+extra rules passed), a run of chip-k's ``drc``, ``lvs`` and ``levels``
+(``--only``, 36 minutes with six cores) read: LVS 24 of 24 items, the
+core block taken as proven by its own run; ``levels`` fails because that
+run ends in SIGNOFF FAIL; and the DRC failed on rules of the chip's own
+making:
+
+==============================  =========  ===========================================
+Rule                            Markers    Cause
+==============================  =========  ===========================================
+M1Fil.h to M5Fil.h, M2.j        1 to 11    no metal fill in the core block; the
+                                windows    kit's filler.py adds little between its
+                                           wires (Metal2 11.6% over the core)
+Slt.c.TM1, Slt.c.TM2            2, 10      pad straps 70 um wide on TopMetal1 and 2
+TV2.a, TV2.b                    230, 250   a block join's TopVia2 array over a pad
+                                           strap's array at the same ring crossing
+==============================  =========  ===========================================
+
+The fixes (commits d63da40 and a330527): the core gets its own Metal1 to
+Metal5 fill (``flow/core/fill.json``, 1 to 5 um shapes 0.42 um apart),
+pad straps are cut into strips of at most 25 um, and a TopVia2 array is
+placed only where no array of its net (pdngen's ring corners included)
+lies. Run chip-l is the chip flow from the floorplan with these straps
+(one minute), merged with the core of run core-k's ECO and filled. Its
+DRC, stopped after 2 h 45 min with one extra-rules deck unfinished, read
+on the finished decks:
+
+* density: only M5Fil.h, in two 800 um windows (23.8% against 25%); the
+  Metal5 fill is now denser (squares 0.8 um apart, not 1.2);
+* Slt.c: none; the TopVia2 faults moved to the ring corners (80 TV2.a,
+  70 TV2.b) and a join stub sat 0.12 um from a strap (2 TM2.b), both
+  removed in commit a330527 (no TopVia2 array within 2 um of another,
+  every VDD and VSS shape connected);
+* M3Fil.c at ten places on the core's west edge, where the chip's wires
+  meet the core's pins: the core's fill now keeps 1 um from its edge;
+* Metal2 to Metal4 minimum area (67,280, 9,761 and 3,039 markers) inside
+  the core of that ECO, whose patches the flow's extraction had dropped
+  (``runs/core_eco.rst``).
+* the main deck also held 303 M1.b markers at one place inside an SRAM's
+  outline (x 856 um) and 6 M2.b markers of 0.005 um inside the core; run
+  chip-k2's one M1.b marker at that place was not counted by sign-off.
+  The final run decides whether these count.
+
+6. Final chip
+-------------
+
+Run chip-l with the strap changes of commit a330527 (flow from the
+floorplan, one minute) was merged with the final core (run core-l's ECO
+after ``eco_fix.tcl``), sealed and filled. Its full ``signoff run`` was
+running when these records were written; the checks that had ended
+(lock, size, structure, equiv, placement, crossings, antenna,
+parasitics, grid, clocks, constrained, rtl, sdc, slack, electrical,
+exceptions, corners, macros, routing, design) all pass. DRC, LVS,
+levels, power, IR, gate simulation and mutants had not ended.

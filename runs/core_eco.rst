@@ -74,9 +74,30 @@ Three faults of earlier ECO attempts were found and fixed:
   ``flow/scripts/eco_fix.tcl`` makes both fixes on the routed ECO of
   run core-l.
 
-4. Open
+4. Final core
+-------------
+
+``eco_fix.tcl`` on the routed ECO renamed the one net, tied the 16
+supply pins of the port buffers to VDD and VSS, and cleared the antenna
+fault in one round; the block was then filled and streamed, and its
+views written one corner a session. The full ``signoff run`` on it
+(commit f2806b2 configuration) was still running when these records
+were written. The checks that had ended read:
+
+===========================================  =======  ==========================================
+Checks                                       Result   Figure or first miss
+===========================================  =======  ==========================================
+lock, design, size, structure, equiv         PASS     equivalence with SCAN_EN = 0, 10,387 registers
+antenna, placement, grid, crossings          PASS
+bench, coverage, corners, parasitics         PASS     18 of 18 bench items
+slack                                        OPEN     setup -0.051 ns func slow (10 endpoints,
+                                                      -0.217 ns TNS); hold met everywhere
+electrical                                   OPEN     4 slew pins on one frequency-loop net
+===========================================  =======  ==========================================
+
+5. Open
 -------
 
-* Setup -0.059 ns at 15 endpoints (bank port to bank update).
+* Setup -0.051 ns at 10 endpoints (bank port to bank update), full run.
 * Four pins over the slow corner's slew limit on one frequency-loop net
   with an antenna diode (3.265 ns against 2.507 ns).

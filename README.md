@@ -14,15 +14,22 @@ about 32,000 instances (eight channels synthesized to about 96,000 cells).
 
 ![Routed core](runs/veneer_core.png)
 
-The picture shows the routed core of run core-k: history SRAMs in the north
-and south rows beside the central channel, the two product banks with the
-product unit between them, and the keep-out in the north-east corner.
+The picture shows the routed core of run core-l after its ECO (variant
+`eco`): history SRAMs in the north and south rows beside the central
+channel, the two product banks with the product unit between them, and the
+keep-out in the north-east corner; the block's metal fill covers the rest.
 
-**The design is not signed off.** Both levels are routed to GDS and have a
-complete `signoff run`. The core ends in SIGNOFF FAIL on setup and hold at
-the slow and fast corners and on a few slew and load limits; the chip around
-it passes its timing through the core's views. `signoff/pending` lists each
-miss with its figure.
+**The design is not signed off.** The complete `signoff run` on record is
+that of run core-k (SIGNOFF FAIL on setup -0.720 ns and hold -0.123 ns,
+with DRC, LVS, power and IR passing) and the chip around it (run chip-k:
+LVS passes, DRC failed on metal density, TopMetal slits and doubled
+TopVia2 arrays, all changed since). The final core is run core-l, placed
+again with the fitted wire estimates, with a timing ECO on sign-off's own
+parasitics: its sign-off timing reads setup -0.051 ns at 10 endpoints and
+hold met in every mode and corner, with four pins over the slew limit
+(`runs/core_eco.rst`). The full sign-off of that core and of the chip
+around it were started at the commit of these records and had not ended
+when they were written. `signoff/pending` lists each miss with its figure.
 
 **RTL freeze.** The RTL is frozen at commit d012c6b. On the routed core the
 netlist matches it register by register (`rtl` passes), the bench passes at
@@ -37,7 +44,11 @@ measured, with the run and the commit. Run core-k is the core of commit
 d012c6b (RTL and flow to the clock tree) routed again with the wire
 estimates of commit 12b2434, and signed off with the configuration of
 commit 262eefe. Run chip-k is the chip of run chip-c with the GDS and
-views of run core-k merged in (`runs/chip_signoff.rst`).
+views of run core-k merged in (`runs/chip_signoff.rst`). Run core-l is the
+same synthesis from the floorplan on with the fitted estimates, and its ECO
+(variant `eco`, with `flow/scripts/eco_fix.tcl`) the final core
+(`runs/core_eco.rst`); its figures come from the checks of its full
+sign-off that had ended when these records were written.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -48,15 +59,17 @@ views of run core-k merged in (`runs/chip_signoff.rst`).
 | Coverage, lines and branches | 90% | 98.6% and 98.8% | `signoff --only coverage` | 37477f8 |
 | Gate simulation, core and chip | all runs, all starts | 24 of 24 at both levels | core-k, chip-c sign-off | 4b31404 |
 | Netlist against the RTL | every register | matched, `rtl` passes | core-j, core-k sign-off | d012c6b |
-| Setup, all modes and corners | 0 ns | -0.720 ns func slow (143 endpoints) | core-k sign-off | 262eefe |
-| Hold, all modes and corners | 0 ns | -0.123 ns func fast (7 endpoints, `SPI_MOSI`) | core-k sign-off | 262eefe |
+| Setup, all modes and corners | 0 ns | -0.051 ns func slow (10 endpoints); -0.720 ns on core-k | core-l ECO sign-off (full run, timing part) | f2806b2 |
+| Hold, all modes and corners | 0 ns | met in both modes at three corners; -0.123 ns on core-k | core-l ECO sign-off (full run, timing part) | f2806b2 |
+| Slew, load, fanout limits | none over | 4 slew pins on one net (3.265 ns against 2.507 ns); load and port buffers pass | core-l ECO sign-off (full run) | f2806b2 |
 | Chip slack through the core's views | 0 ns | met in both modes at three corners | chip-c, chip-k sign-off | 65e9e29 |
 | Flat timing, chip with the core | 0 ns | setup -0.720 ns func slow, -0.126 ns shift slow; hold -0.016 ns func fast | `scripts/targets` on core-k, chip-k | 0bae166 |
 | Clock insertion from the CLK pad | at most 3.5 ns | 3.28 to 3.66 ns slow (groups 1 and 3 missed), 1.33 to 1.52 ns fast | `scripts/targets` on core-k, chip-k | 0bae166 |
 | Skew within each shift group | at most 0.6 ns | 0.58, 0.89, 0.70, 0.81 ns slow (three groups missed); at most 0.37 ns fast | `scripts/targets` on core-k | 0bae166 |
 | Hold buffers, both modes | under 8% of cell area | 1.15% (948 cells) | `scripts/targets` on core-k | 0bae166 |
 | Utilisation over the core less the keep-out | 53% | 52.79% | `scripts/targets` on core-k | 0bae166 |
-| DRC and LVS, core | clean | LVS clean; DRC see runs/core_closure.rst | core-k sign-off | 262eefe |
+| DRC and LVS, core | clean | clean on core-k (extra rules included); the final core's run had not ended | core-k sign-off | 262eefe |
+| DRC and LVS, chip | clean | LVS clean; DRC: density, slits and TopVia2 faults on chip-k, fixed since, final run not ended | chip-k2, chip-l | a330527 |
 | Scan shift through all 12 chains, final netlist | every bit | 10,993 bits and 10,382 flop positions, no error | `scripts/scan_shift_sim.sh` on core-j and core-k | 0bae166 |
 | Memory BIST on the final netlist | passes, names a faulty SRAM | passes; 8 of 8 injected faults flagged alone | `scripts/bist_netlist_sim.sh` on core-j and core-k | 0bae166 |
 | Cells (synthesis) | 64,000 planned (96,000 bar) | 70,460 (10,384 flops after layout) | core-j | d012c6b |
@@ -66,28 +79,26 @@ the block; the core's own sign-off and the flat run cover them.
 
 ## Open items
 
-- Core setup: after extraction, channel 2's symbol decision logic misses
-  by 0.72 ns, because the placer spreads it up to 600 um from its flops.
-  The flow's Metal5 estimate was half of the extracted capacitance until
-  commit 12b2434, which took the miss from -1.35 ns to -0.72 ns. A timing
-  ECO on the routed core with sign-off's parasitics (`make eco`) is the
-  next step. Its third attempt met hold and took setup to -0.51 ns, but
-  left 18,700 minimum-area faults on untouched nets and seven `SCAN_OUT`
-  ports without their buffer, so it is not used.
-- Core hold at `SPI_MOSI` (-0.12 ns fast) and four slew and three SRAM
-  output load misses at the slow corner.
+- Core setup: -0.051 ns at 10 endpoints (bank port to bank update) on the
+  ECO of run core-l; the ECO's sizing met it in the timer on sign-off's
+  parasitics (+0.006 ns) and the rerouted nets lost it. A second ECO round
+  is the next step.
+- Four pins over the slow corner's slew limit on one frequency-loop net
+  with an antenna diode.
+- The full sign-off of the final core and of the chip around it: started
+  at the commit of these records, not ended when they were written. The
+  core's DRC now reads the block's metal fill; the chip's DRC last ran on
+  run chip-l, whose open faults (TopVia2 at the ring corners, a TopMetal2
+  notch, Metal5 density in two windows) are changed in the flow but not
+  yet checked (`runs/chip_signoff.rst`).
 - Skew inside the shift groups (0.58 to 0.89 ns against 0.6 ns) and the
   insertion of groups 1 and 3 (3.54 and 3.66 ns against 3.5 ns) at the
-  slow corner, since the clock trees use `sg13g2_buf_8` to meet the
-  utilisation target.
-- Flat timing of the chip with the core adds a shift-mode setup miss at an
-  accumulate clock gate (-0.126 ns) and func hold at three SRAM inputs at
-  the fast corner (-0.016 ns) to the core's own misses.
-- DRC with the kit's extra rules has no result on this session's runs: on
-  run chip-c one deck was killed for lack of memory after two hours, and
-  the DRC of runs core-k and chip-k had not finished when these records
-  were written (`runs/chip_signoff.rst`).
-- `runs/signoff.csv` (the `record` check) is written once the core closes.
+  slow corner, measured on run core-k, since the clock trees use
+  `sg13g2_buf_8` to meet the utilisation target. The target scripts,
+  flat timing and the netlist shift and BIST simulations have not yet run
+  on the final core.
+- `runs/signoff.csv` (the `record` check) is written with the first
+  sign-off that closes each level.
 
 ## Tools
 
