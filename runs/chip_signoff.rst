@@ -140,5 +140,11 @@ after ``eco_fix.tcl``), sealed and filled. Its full ``signoff run`` was
 running when these records were written; the checks that had ended
 (lock, size, structure, equiv, placement, crossings, antenna,
 parasitics, grid, clocks, constrained, rtl, sdc, slack, electrical,
-exceptions, corners, macros, routing, design) all pass. DRC, LVS,
-levels, power, IR, gate simulation and mutants had not ended.
+exceptions, corners, macros, routing, design) all pass, and so do
+power, IR, coverage, bench and gate simulation (24 of 24). Its density
+deck passes now (Metal1 to Metal5 windows and global densities), as do
+the extra-rules decks that had ended; the main deck and two extra decks
+had not ended. LVS read the core's sign-off report while the core's own
+run was still going and its folder empty, so it counted the block as
+unproven (``inside/veneer_core``); ``lvs`` and ``levels`` are to be run
+again once the core's run has ended.

@@ -93,7 +93,23 @@ bench, coverage, corners, parasitics         PASS     18 of 18 bench items
 slack                                        OPEN     setup -0.051 ns func slow (10 endpoints,
                                                       -0.217 ns TNS); hold met everywhere
 electrical                                   OPEN     4 slew pins on one frequency-loop net
+power, ir, lvs, macros, routing, rtl         PASS     rtl: every register matched to the RTL
+gatesim, mutants, sdc, constrained           PASS     gatesim 24 of 24
+clocks                                       FAIL     2 clock pins at 209 ps, typical corner
+                                                      (150 ps), ``u_register_block/sym_read[4]``
 ===========================================  =======  ==========================================
+
+Its DRC decks that had ended read 11 M3Fil.c markers: fill 0.37 um from
+the block's Metal3 pins on its west and east edges. The flow's fill keeps
+its distance from wires and cells but not from the block's own pin
+shapes; removing fill within 1 um of each pin after ``density_fill`` is
+the next step. The deck's 303 M1.b and 6 NW.b1 markers stand at the same
+places as on run core-k, whose DRC passed with them. The shift workload's
+power and IR pass (39.65 mW). The memory BIST on the final netlist
+passes (8 of 8 injected faults flagged alone, none without a fault); the
+scan shift simulation could not be built, its compiler killed for lack
+of memory while both sign-off runs shared the machine, and has not run
+on the final netlist.
 
 5. Open
 -------
@@ -101,3 +117,6 @@ electrical                                   OPEN     4 slew pins on one frequen
 * Setup -0.051 ns at 10 endpoints (bank port to bank update), full run.
 * Four pins over the slow corner's slew limit on one frequency-loop net
   with an antenna diode (3.265 ns against 2.507 ns).
+* Clock slew at two pins (209 ps against 150 ps, typical corner).
+* Fill near the block's Metal3 pins (11 M3Fil.c markers).
+* Scan shift simulation on the final netlist.

@@ -27,9 +27,12 @@ TopVia2 arrays, all changed since). The final core is run core-l, placed
 again with the fitted wire estimates, with a timing ECO on sign-off's own
 parasitics: its sign-off timing reads setup -0.051 ns at 10 endpoints and
 hold met in every mode and corner, with four pins over the slew limit
-(`runs/core_eco.rst`). The full sign-off of that core and of the chip
-around it were started at the commit of these records and had not ended
-when they were written. `signoff/pending` lists each miss with its figure.
+(`runs/core_eco.rst`). Its full sign-off, still in DRC when these records
+were written, passes function, equivalence, `rtl`, LVS, routing, power, IR,
+gate simulation and mutants, and fails on that setup, the slew pins, clock
+slew at two pins, and fill too near the block's edge pins. The chip around
+it passes timing through the core's views, electrical, density, routing,
+power, IR and gate simulation; its DRC had not ended. `signoff/pending` lists each miss with its figure.
 
 **RTL freeze.** The RTL is frozen at commit d012c6b. On the routed core the
 netlist matches it register by register (`rtl` passes), the bench passes at
@@ -85,12 +88,14 @@ the block; the core's own sign-off and the flat run cover them.
   is the next step.
 - Four pins over the slow corner's slew limit on one frequency-loop net
   with an antenna diode.
-- The full sign-off of the final core and of the chip around it: started
-  at the commit of these records, not ended when they were written. The
-  core's DRC now reads the block's metal fill; the chip's DRC last ran on
-  run chip-l, whose open faults (TopVia2 at the ring corners, a TopMetal2
-  notch, Metal5 density in two windows) are changed in the flow but not
-  yet checked (`runs/chip_signoff.rst`).
+- Clock slew of 209 ps at two register clock pins (typical corner), and
+  fill 0.37 um from the block's Metal3 edge pins (11 M3Fil.c markers):
+  fill near the pins is to be removed after the flow's fill.
+- The chip's DRC on the final core had not ended (its density rules pass
+  now); its LVS read the core's report before the core's run had written
+  it, so the chip's `lvs` and `levels` are to be run again.
+- The scan shift simulation on the final netlist: its build was killed
+  for lack of memory while both sign-offs ran (BIST passes on it).
 - Skew inside the shift groups (0.58 to 0.89 ns against 0.6 ns) and the
   insertion of groups 1 and 3 (3.54 and 3.66 ns against 3.5 ns) at the
   slow corner, measured on run core-k, since the clock trees use
