@@ -146,5 +146,7 @@ deck passes now (Metal1 to Metal5 windows and global densities), as do
 the extra-rules decks that had ended; the main deck and two extra decks
 had not ended. LVS read the core's sign-off report while the core's own
 run was still going and its folder empty, so it counted the block as
-unproven (``inside/veneer_core``); ``lvs`` and ``levels`` are to be run
-again once the core's run has ended.
+unproven (``inside/veneer_core``). Run again after the core's run had
+ended (``--only lvs,levels``), LVS passed 24 of 25 items and the block
+still counts as unproven, since the core's own DRC fails (11 M3Fil.c
+markers); ``levels`` fails because the core's run ends in SIGNOFF FAIL.

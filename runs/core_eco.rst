@@ -81,8 +81,8 @@ Three faults of earlier ECO attempts were found and fixed:
 supply pins of the port buffers to VDD and VSS, and cleared the antenna
 fault in one round; the block was then filled and streamed, and its
 views written one corner a session. The full ``signoff run`` on it
-(commit f2806b2 configuration) was still running when these records
-were written. The checks that had ended read:
+(commit f2806b2 configuration) ended in SIGNOFF FAIL with 25 checks
+passing; the table lists them by group.
 
 ===========================================  =======  ==========================================
 Checks                                       Result   Figure or first miss
@@ -97,9 +97,11 @@ power, ir, lvs, macros, routing, rtl         PASS     rtl: every register matche
 gatesim, mutants, sdc, constrained           PASS     gatesim 24 of 24
 clocks                                       FAIL     2 clock pins at 209 ps, typical corner
                                                       (150 ps), ``u_register_block/sym_read[4]``
+drc                                          FAIL     11 M3Fil.c markers, nothing else
+record                                       OPEN     no runs/signoff.csv row yet
 ===========================================  =======  ==========================================
 
-Its DRC decks that had ended read 11 M3Fil.c markers: fill 0.37 um from
+Its DRC (main and extra rules) failed only on 11 M3Fil.c markers: fill 0.37 um from
 the block's Metal3 pins on its west and east edges. The flow's fill keeps
 its distance from wires and cells but not from the block's own pin
 shapes; removing fill within 1 um of each pin after ``density_fill`` is

@@ -31,4 +31,4 @@ core-k-eco2,core,6,1870,ECO sizing and hold buffers (wires read back),-0.498,-,0
 core-l,core,6,1870,final and sign-off of timing,-0.370,-8.78,-0.100,0,0,-,core_eco.rst
 core-l-eco,core,6,1870,ECO sizing and hold buffers,-0.059,-0.318,0.020,0,-,-,core_eco.rst
 chip-l,chip,6,1870,flow and DRC (stopped; deck faults in the record),-,-,-,0,0,-,chip_signoff.rst
-core-l-eco-fix,core,6,1870,eco_fix and full sign-off (running at landing),-0.051,-0.217,met,0,0,-,core_eco.rst
+core-l-eco-fix,core,6,1870,eco_fix and full sign-off,-0.051,-0.217,met,0,0,-,core_eco.rst

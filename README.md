@@ -27,10 +27,10 @@ TopVia2 arrays, all changed since). The final core is run core-l, placed
 again with the fitted wire estimates, with a timing ECO on sign-off's own
 parasitics: its sign-off timing reads setup -0.051 ns at 10 endpoints and
 hold met in every mode and corner, with four pins over the slew limit
-(`runs/core_eco.rst`). Its full sign-off, still in DRC when these records
-were written, passes function, equivalence, `rtl`, LVS, routing, power, IR,
+(`runs/core_eco.rst`). Its full sign-off passes function, equivalence, `rtl`, LVS, routing, power, IR,
 gate simulation and mutants, and fails on that setup, the slew pins, clock
-slew at two pins, and fill too near the block's edge pins. The chip around
+slew at two pins, and fill too near the block's edge pins (its only DRC
+fault; SIGNOFF FAIL, 25 checks passed). The chip around
 it passes timing through the core's views, electrical, density, routing,
 power, IR and gate simulation; its DRC had not ended. `signoff/pending` lists each miss with its figure.
 
@@ -92,8 +92,9 @@ the block; the core's own sign-off and the flat run cover them.
   fill 0.37 um from the block's Metal3 edge pins (11 M3Fil.c markers):
   fill near the pins is to be removed after the flow's fill.
 - The chip's DRC on the final core had not ended (its density rules pass
-  now); its LVS read the core's report before the core's run had written
-  it, so the chip's `lvs` and `levels` are to be run again.
+  now). Its LVS passes 24 of 25 items: the core block counts as unproven
+  inside it while the core's own DRC fails (the fill markers above), and
+  `levels` fails while the core's run ends in SIGNOFF FAIL.
 - The scan shift simulation on the final netlist: its build was killed
   for lack of memory while both sign-offs ran (BIST passes on it).
 - Skew inside the shift groups (0.58 to 0.89 ns against 0.6 ns) and the
