@@ -108,10 +108,11 @@ shapes; removing fill within 1 um of each pin after ``density_fill`` is
 the next step. The deck's 303 M1.b and 6 NW.b1 markers stand at the same
 places as on run core-k, whose DRC passed with them. The shift workload's
 power and IR pass (39.65 mW). The memory BIST on the final netlist
-passes (8 of 8 injected faults flagged alone, none without a fault); the
-scan shift simulation could not be built, its compiler killed for lack
-of memory while both sign-off runs shared the machine, and has not run
-on the final netlist.
+passes (8 of 8 injected faults flagged alone, none without a fault). The
+scan shift simulation's first build was killed for lack of memory while
+both sign-off runs shared the machine; run again alone, it passes: 12
+chains of 826 to 882 flops, 10,993 bits compared, 10,382 flop positions
+probed, no error.
 
 5. Open
 -------
@@ -121,4 +122,3 @@ on the final netlist.
   with an antenna diode (3.265 ns against 2.507 ns).
 * Clock slew at two pins (209 ps against 150 ps, typical corner).
 * Fill near the block's Metal3 pins (11 M3Fil.c markers).
-* Scan shift simulation on the final netlist.

@@ -73,8 +73,8 @@ sign-off that had ended when these records were written.
 | Utilisation over the core less the keep-out | 53% | 52.79% | `scripts/targets` on core-k | 0bae166 |
 | DRC and LVS, core | clean | clean on core-k (extra rules included); the final core's run had not ended | core-k sign-off | 262eefe |
 | DRC and LVS, chip | clean | LVS clean; DRC: density, slits and TopVia2 faults on chip-k, fixed since, final run not ended | chip-k2, chip-l | a330527 |
-| Scan shift through all 12 chains, final netlist | every bit | 10,993 bits and 10,382 flop positions, no error | `scripts/scan_shift_sim.sh` on core-j and core-k | 0bae166 |
-| Memory BIST on the final netlist | passes, names a faulty SRAM | passes; 8 of 8 injected faults flagged alone | `scripts/bist_netlist_sim.sh` on core-j and core-k | 0bae166 |
+| Scan shift through all 12 chains, final netlist | every bit | 10,993 bits and 10,382 flop positions, no error | `scripts/scan_shift_sim.sh` on core-k and the final core (core-l ECO) | f2806b2 |
+| Memory BIST on the final netlist | passes, names a faulty SRAM | passes; 8 of 8 injected faults flagged alone | `scripts/bist_netlist_sim.sh` on core-k and the final core (core-l ECO) | f2806b2 |
 | Cells (synthesis) | 64,000 planned (96,000 bar) | 70,460 (10,384 flops after layout) | core-j | d012c6b |
 
 Slack of the chip through the core's views leaves out the paths inside
@@ -95,14 +95,11 @@ the block; the core's own sign-off and the flat run cover them.
   now). Its LVS passes 24 of 25 items: the core block counts as unproven
   inside it while the core's own DRC fails (the fill markers above), and
   `levels` fails while the core's run ends in SIGNOFF FAIL.
-- The scan shift simulation on the final netlist: its build was killed
-  for lack of memory while both sign-offs ran (BIST passes on it).
 - Skew inside the shift groups (0.58 to 0.89 ns against 0.6 ns) and the
   insertion of groups 1 and 3 (3.54 and 3.66 ns against 3.5 ns) at the
   slow corner, measured on run core-k, since the clock trees use
-  `sg13g2_buf_8` to meet the utilisation target. The target scripts,
-  flat timing and the netlist shift and BIST simulations have not yet run
-  on the final core.
+  `sg13g2_buf_8` to meet the utilisation target. The target scripts and
+  flat timing have not yet run on the final core.
 - `runs/signoff.csv` (the `record` check) is written with the first
   sign-off that closes each level.
 
