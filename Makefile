@@ -94,10 +94,15 @@ final: eco
 
 # Timing ECO on the routed core, into the flow variant 'eco', which is
 # the final core: sign-off's own parasitics of the routed base variant
-# (one --only parasitics run), then sizing and pin swaps for setup
-# (buffering too with ECO_BUFFERING=1), hold buffers, buffers on the scan
-# outputs, and the touched nets routed again (flow/scripts/eco.tcl).
-ECO_BUFFERING ?= 0
+# (one --only parasitics run); buffers after weak drivers of long nets
+# and on the scan outputs, built in the database (flow/scripts/eco_edit.tcl,
+# variant eco_edit); then slew and load repair, sizing, pin swaps and
+# buffering for setup with a margin, hold buffers, and the touched nets
+# routed again (flow/scripts/eco.tcl).
+# Sizing and swaps alone left -0.051 ns and four slew pins on run core-l.
+ECO_BUFFERING     ?= 1
+ECO_REPAIR_DESIGN ?= 1
+ECO_SETUP_MARGIN  ?= 0.1
 ECO_SIGNOFF    = $(CURDIR)/build/signoff/veneer_core_base
 BASE_RESULTS   = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/base
 
@@ -108,8 +113,11 @@ $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef: base-final
 	signoff run signoff/veneer_core.toml -D variant=base --only parasitics --out $(ECO_SIGNOFF)
 
 eco: $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
-	$(CORE_FLOW) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_BASE=base \
-	  ECO_BUFFERING=$(ECO_BUFFERING) ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics
+	$(CORE_FLOW) run FLOW_VARIANT=eco_edit RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_edit.tcl ECO_BASE=base \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics
+	$(CORE_FLOW) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_BASE=eco_edit \
+	  ECO_BUFFERING=$(ECO_BUFFERING) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics
 	$(CORE_FLOW) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Views of the core for the chip: the abstract LEF and one Liberty

@@ -50,9 +50,11 @@ proc eco_antennas {} {
 # Repair
 # ------------------------------------------------------------------
 set_dont_use $::env(DONT_USE_CELLS)
-# Hold is judged on sign-off's own parasitics here, so the margin that
-# covers the flow's estimates is not needed
-set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
+# Hold: 0.03 ns on sign-off's own parasitics left nothing at sign-off
+# (run core-l ECO); on the global route's estimate (with buffering) the
+# margin is 0.06 ns
+set eco_buffering_on [expr {[info exists ::env(ECO_BUFFERING)] && $::env(ECO_BUFFERING)}]
+set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : ($eco_buffering_on ? 0.06 : 0.03)}]
 source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
@@ -63,62 +65,36 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# With ECO_BUFFERING = 1, repair may also insert buffers. It needs a
-# global route of every net to build its trees from (RSZ-0074 on run
-# core-k without one), so the routed nets are routed globally first.
-set eco_buffering [expr {[info exists ::env(ECO_BUFFERING)] && $::env(ECO_BUFFERING)}]
-if {$eco_buffering} {
-  global_route -allow_congestion
-}
-global_route -start_incremental
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.1}]
 
-# With ECO_REPAIR_DESIGN = 1, slew and load limits are repaired first,
-# on the global route's estimate
+# A global route of every net first: repair's buffer trees are built
+# from it (RSZ-0074 on run core-k without one), and the incremental
+# route of the touched nets at the end starts from it. With
+# ECO_BUFFERING = 1 the repair works on the global route's own
+# estimates: with sign-off's parasitics loaded, every new buffer tree
+# failed (RSZ-0075, first ECO of run core-m), and an edited net's
+# parasitics stay with its old driver pin. The estimate read -1.13 ns
+# where sign-off read -1.02 ns (run core-m base). Without buffering the
+# repair keeps sign-off's parasitics. As in the stock global route
+# stage, the resizer's repairs run outside the incremental global route,
+# which wraps only the legalisation.
+# The buffers after weak drivers of long nets and on the scan outputs
+# come from flow/scripts/eco_edit.tcl, in a session of its own.
+set eco_buffering [expr {[info exists ::env(ECO_BUFFERING)] && $::env(ECO_BUFFERING)}]
+global_route -allow_congestion
+if {$eco_buffering} {
+  estimate_parasitics -global_routing
+  puts "eco: on the global route's estimate"
+  report_worst_slack -max
+  report_tns
+}
+
+# With ECO_REPAIR_DESIGN = 1, slew and load limits are repaired first
 if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
   repair_design -verbose
-  eco_parasitics
-}
-
-# A scan output that meets the last flop's functional loads gets a port
-# buffer of its own, beside the port (run core-k: 7 of 12 had none)
-foreach bterm [$block getBTerms] {
-  if {![string match "SCAN_OUT*" [$bterm getName]]} {
-    continue
+  if {!$eco_buffering} {
+    eco_parasitics
   }
-  set net [$bterm getNet]
-  if {[llength [$net getITerms]] < 2} {
-    continue
-  }
-  # The port keeps its net, whose name may be the port's own; the
-  # driver and the loads move to a new net ahead of the buffer (a port
-  # cut off from a net of its name fails equivalence, run core-l)
-  set name "scan_out_buffer_[regsub -all {[^0-9]} [$bterm getName] {}]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-  set inner_net [odb::dbNet_create $block "${name}_in"]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $inner_net
-  }
-  [$buffer findITerm A] connect $inner_net
-  [$buffer findITerm X] connect $net
-  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  set x [$pin_box xMin]
-  set y [$pin_box yMin]
-  set core [$block getCoreArea]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 10000)}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 10000)}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  # Supply pins by name: the grid's connection rules are not in this
-  # session (flow check: 24 supply pins on no supply net)
-  foreach supply [$buffer getITerms] {
-    switch [[$supply getMTerm] getSigType] {
-      POWER  { $supply connect [$block findNet VDD] }
-      GROUND { $supply connect [$block findNet VSS] }
-    }
-  }
-  $buffer setDoNotTouch 1
-  puts "eco: port buffer $name on [$bterm getName]"
 }
 
 source [file join [file dirname [info script]] scan_input_hold.tcl]
@@ -127,12 +103,15 @@ report_worst_slack -min
 # Sizing and pin swaps: buffer removal crashed in stitchTrees, and
 # buffering stopped with RSZ-0074 (no global route to build its tree
 # from), both on run core-k
+# The margin (ECO_SETUP_MARGIN, above) covers what the rerouted nets
+# lose against the timer's estimate (run core-l ECO: +0.006 ns in the
+# timer, -0.051 ns at sign-off after routing)
 if {$eco_buffering} {
-  repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning \
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_gate_cloning \
     -repair_tns 100 -verbose
 } else {
-  repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
-    -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -repair_tns 100 -verbose
 }
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -verbose} message]} {
   puts "eco: hold repair stopped: $message"
@@ -149,6 +128,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $held] cells held, [expr {[llength [$block getInsts]] - [llength $held]}] free"
+global_route -start_incremental
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -186,6 +166,37 @@ eco_antennas
 
 filler_placement $::env(FILL_CELLS)
 global_connect
+
+# Supply pins on no net are tied by name: the grid's connection rules
+# are not in this session (run core-l ECO: 16 supply pins of new cells
+# were left open), and a dont_touch cell refuses the connection
+set tied 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      continue
+    }
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} {
+      continue
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect [$block findNet [expr {$kind eq "POWER" ? "VDD" : "VSS"}]]
+    $inst setDoNotTouch $held
+    incr tied
+  }
+}
+puts "eco: $tied supply pins tied to VDD and VSS"
+
+# A net that bears a port's name must carry that port: the written
+# netlist would join the two (run core-l's first ECO, SCAN_OUT[8])
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && [$bterm getNet] ne $net} {
+    utl::error FLW 963 "eco: net [$net getName] bears the name of a port that it does not carry"
+  }
+}
 
 # Written ahead of the extraction below, which drops the router's
 # minimum-area patches from the wires (run core-k's ECO: 18,725 minimum

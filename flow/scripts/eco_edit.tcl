@@ -1,0 +1,219 @@
+# ------------------------------------------------------------------
+# eco_edit.tcl   Database edits ahead of the timing ECO
+# ------------------------------------------------------------------
+# Run through ORFS 'run' with FLOW_VARIANT=eco_edit and ECO_BASE naming
+# the routed variant; eco.tcl then starts from this variant's
+# 5_route.odb. Buffers after weak drivers of long nets and on the scan
+# outputs are built in the database here, in a session of their own:
+# made in the repair session, they left the resizer's estimates near
+# zero wire load (ahead of the global route) or stopped it with EST-0104,
+# inconsistent parasitics (after it), in trials on run core-m base. The
+# new cells are legalised with every other cell held, and the nets they
+# touch are routed again here.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../$::env(ECO_BASE)/5_route.odb ../$::env(ECO_BASE)/5_route.sdc
+set block [ord::get_db_block]
+
+
+# Constraints of this commit
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# Parasitics of the routed wires: sign-off's own extraction per corner
+# where ECO_SPEF_DIR names its folder, else the flow's
+proc eco_parasitics {} {
+  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+    read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  }
+}
+eco_parasitics
+
+puts "eco_edit: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+remove_fillers
+global_route -start_incremental
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Weak drivers on long nets, picked on sign-off's parasitics: output
+# pins on paths within the setup margin whose slew exceeds
+# ECO_LONG_NET_SLEW (0.8 ns). On run core-m base, single-size cells
+# (o21ai_1, nand3_1) drove 0.1 to 0.2 pF at up to 3.2 ns of slew, and
+# sizing alone left -0.149 ns in the timer (first ECO of run core-m).
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.1}]
+set eco_long_slew [expr {[info exists ::env(ECO_LONG_NET_SLEW)] ? $::env(ECO_LONG_NET_SLEW) : 0.8}]
+set long_drivers [dict create]
+if {$eco_long_slew > 0} {
+  set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 3 \
+              -slack_max $eco_setup_margin]
+  foreach path_end $ends {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      if {[get_property $pin slew_max] <= $eco_long_slew} {
+        continue
+      }
+      set name [get_full_name $pin]
+      if {![dict exists $long_drivers $name]} {
+        dict set long_drivers $name [get_property $pin slew_max]
+      }
+    }
+  }
+}
+puts "eco: [dict size $long_drivers] driver pins over $eco_long_slew ns of slew on paths within $eco_setup_margin ns"
+
+# A buffer beside each weak driver picked above takes the long net.
+# Edits made ahead of the first global route left every estimate near
+# zero wire load (trials on run core-m base); made after it, inside an
+# incremental round and estimated again, they read right.
+set n_long 0
+if {$eco_long_slew > 0} {
+  dict for {name slew} $long_drivers {
+    set pin [get_pins $name]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    # Buffers and inverters come in larger sizes: sizing serves them
+    if {$inst eq "NULL" || [$inst isDoNotTouch]
+        || [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    # Built in the database, like the port buffers below: the resizer's
+    # insert_buffer stopped with a floating point exception in the
+    # detailed placer's legalCellPos (first try of this ECO)
+    set iterm [$inst findITerm [lindex [split $name /] end]]
+    set old_net [$iterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_long_$n_long]
+    set drv_net [odb::dbNet_create $block eco_long_net_$n_long]
+    $iterm disconnect
+    $iterm connect $drv_net
+    [$buffer findITerm A] connect $drv_net
+    [$buffer findITerm X] connect $old_net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: long net buffer after $name (slew [format %.3f $slew] ns)"
+    incr n_long
+  }
+}
+puts "eco: $n_long long net buffers"
+
+
+# A scan output that meets the last flop's functional loads gets a port
+# buffer of its own, beside the port (run core-k: 7 of 12 had none)
+foreach bterm [$block getBTerms] {
+  if {![string match "SCAN_OUT*" [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {[llength [$net getITerms]] < 2} {
+    continue
+  }
+  # The port keeps its net, whose name may be the port's own; the
+  # driver and the loads move to a new net ahead of the buffer (a port
+  # cut off from a net of its name fails equivalence, run core-l)
+  set name "scan_out_buffer_[regsub -all {[^0-9]} [$bterm getName] {}]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set inner_net [odb::dbNet_create $block "${name}_in"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  [$buffer findITerm A] connect $inner_net
+  [$buffer findITerm X] connect $net
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [$pin_box xMin]
+  set y [$pin_box yMin]
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 10000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  # Supply pins by name: the grid's connection rules are not in this
+  # session (flow check: 24 supply pins on no supply net)
+  foreach supply [$buffer getITerms] {
+    switch [[$supply getMTerm] getSigType] {
+      POWER  { $supply connect [$block findNet VDD] }
+      GROUND { $supply connect [$block findNet VSS] }
+    }
+  }
+  $buffer setDoNotTouch 1
+  puts "eco: port buffer $name on [$bterm getName]"
+}
+
+
+# New cells legalised, every other cell held
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set rerouted 0
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+puts "eco_edit: [expr {[llength [$block getInsts]] - [llength $held]}] new cells, $rerouted nets lose their wires"
+# The new nets are routed here: a global route of a database with
+# unrouted nets gave the repair session broken estimates (every wire
+# near zero load, RSZ-0074 on untouched nets; run core-m)
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_edit_route_drc.rpt -verbose 1
+for {set round 1} {$round <= 4} {incr round} {
+  if {![repair_antennas]} {
+    break
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_edit_route_drc.rpt -verbose 1
+}
+if {[check_antennas] > 0} {
+  utl::error FLW 965 "eco_edit: antenna faults remain after $round rounds"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+set tied 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      continue
+    }
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} {
+      continue
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect [$block findNet [expr {$kind eq "POWER" ? "VDD" : "VSS"}]]
+    $inst setDoNotTouch $held
+    incr tied
+  }
+}
+puts "eco_edit: $tied supply pins tied to VDD and VSS"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
