@@ -35,10 +35,13 @@ report_worst_slack -min
 report_tns
 
 proc eco_antennas {} {
+  # repair_antennas returns no count: the detailed router's own check
+  # ends the loop (run core-m ECO ran all four rounds with none found)
   for {set round 1} {$round <= 4} {incr round} {
-    if {![repair_antennas]} {
+    if {[check_antennas] == 0} {
       break
     }
+    repair_antennas
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
   }
   if {[check_antennas] > 0} {

@@ -187,9 +187,10 @@ puts "eco_edit: [expr {[llength [$block getInsts]] - [llength $held]}] new cells
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_edit_route_drc.rpt -verbose 1
 for {set round 1} {$round <= 4} {incr round} {
-  if {![repair_antennas]} {
+  if {[check_antennas] == 0} {
     break
   }
+  repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_edit_route_drc.rpt -verbose 1
 }
 if {[check_antennas] > 0} {
