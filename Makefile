@@ -106,13 +106,23 @@ ECO_SETUP_MARGIN  ?= 0.1
 ECO_SIGNOFF    = $(CURDIR)/build/signoff/veneer_core_base
 BASE_RESULTS   = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/base
 
-base-final: route
+ECO_SCRIPTS    = flow/scripts/eco.tcl flow/scripts/eco_edit.tcl flow/scripts/scan_input_hold.tcl \
+                 flow/scripts/density_fill_pre.tcl flow/scripts/density_fill_post.tcl
+
+# File targets from here on: the ECO and sign-off's extraction run again
+# only when the routed base or the ECO's scripts change (route is phony,
+# and ORFS itself leaves an unchanged result's date alone)
+base-final: $(BASE_RESULTS)/6_final.odb
+
+$(BASE_RESULTS)/6_final.odb: route
 	$(CORE_FLOW) finish
 
-$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef: base-final
+$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef: $(BASE_RESULTS)/6_final.odb
 	signoff run signoff/veneer_core.toml -D variant=base --only parasitics --out $(ECO_SIGNOFF)
 
-eco: $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+eco: $(CORE_FINAL)/6_final.gds
+
+$(CORE_FINAL)/6_final.gds: $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_SCRIPTS)
 	$(CORE_FLOW) run FLOW_VARIANT=eco_edit RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_edit.tcl ECO_BASE=base \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics
 	$(CORE_FLOW) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_BASE=eco_edit \
