@@ -141,6 +141,10 @@ views() {
 if wants flat || wants insertion; then
   views core "$CORE_ODB" "$CORE_SIGNOFF"
   views chip "$CHIP_ODB" "$CHIP_SIGNOFF"
+elif [ -n "$CORE_SIGNOFF" ]; then
+  # skew alone reads the sign-off folder's parasitics too (it fell back
+  # to placement estimates with --only skew before)
+  views core "" "$CORE_SIGNOFF"
 fi
 
 # ------------------------------------------------------------------
