@@ -32,3 +32,6 @@ core-l,core,6,1870,final and sign-off of timing,-0.370,-8.78,-0.100,0,0,-,core_e
 core-l-eco,core,6,1870,ECO sizing and hold buffers,-0.059,-0.318,0.020,0,-,-,core_eco.rst
 chip-l,chip,6,1870,flow and DRC (stopped; deck faults in the record),-,-,-,0,0,-,chip_signoff.rst
 core-l-eco-fix,core,6,1870,eco_fix and full sign-off,-0.051,-0.217,met,0,0,-,core_eco.rst
+core-m,core,6,1870,route (new machine; base of the ECO; sign-off's SPEF in the ECO session),-1.02,-33.5,-0.11,0,0,1784602,core_rebuild.rst
+core-m-eco,core,6,1870,ECO (eco_edit and eco) and full sign-off,-0.236,-7.25,-0.093,0,0,-,core_rebuild.rst
+chip-m,chip,6,1870,GDS with the core-m ECO and full sign-off,-,-,-,0,0,-,chip_signoff.rst

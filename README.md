@@ -14,25 +14,30 @@ about 32,000 instances (eight channels synthesized to about 96,000 cells).
 
 ![Routed core](runs/veneer_core.png)
 
-The picture shows the routed core of run core-l after its ECO (variant
+The picture shows the routed core of run core-m after its ECO (variant
 `eco`): history SRAMs in the north and south rows beside the central
 channel, the two product banks with the product unit between them, and the
 keep-out in the north-east corner; the block's metal fill covers the rest.
 
-**The design is not signed off.** The complete `signoff run` on record is
-that of run core-k (SIGNOFF FAIL on setup -0.720 ns and hold -0.123 ns,
-with DRC, LVS, power and IR passing) and the chip around it (run chip-k:
-LVS passes, DRC failed on metal density, TopMetal slits and doubled
-TopVia2 arrays, all changed since). The final core is run core-l, placed
-again with the fitted wire estimates, with a timing ECO on sign-off's own
-parasitics: its sign-off timing reads setup -0.051 ns at 10 endpoints and
-hold met in every mode and corner, with four pins over the slew limit
-(`runs/core_eco.rst`). Its full sign-off passes function, equivalence, `rtl`, LVS, routing, power, IR,
-gate simulation and mutants, and fails on that setup, the slew pins, clock
-slew at two pins, and fill too near the block's edge pins (its only DRC
-fault; SIGNOFF FAIL, 25 checks passed). The chip around
-it passes timing through the core's views, electrical, density, routing,
-power, IR and gate simulation; its DRC had not ended. `signoff/pending` lists each miss with its figure.
+![Chip](runs/veneer_chip.png)
+
+The chip (run chip-m): 66 pads with corners, fill and bond pads, the core
+ring and pad straps, the core block in the middle.
+
+**The design is not signed off.** The final core is run core-m: the core
+built again from the committed files on a new machine (`make route`), with
+a timing ECO in two sessions on sign-off's own parasitics
+(`runs/core_rebuild.rst`). Its full `signoff run` ends in SIGNOFF FAIL
+with 25 checks passing, DRC (extra rules included) and LVS among them. It
+misses setup by 0.236 ns at 49 endpoints (bank port to bank update, against
+0.58 ns of clock skew between two group branches), hold by 0.093 ns at six
+SPI input endpoints (fast corner), the slew limit at six pins of one net
+and the load limit at one buffer, and clock slew at one pin (179 ps against
+150 ps); `record` stays open. The chip around it (run chip-m) passes
+timing through the core's views, electrical, routing, power, IR and gate
+simulation; its LVS counts the core as unproven until the core's own run
+passes (`runs/chip_signoff.rst`). `signoff/pending` lists each miss with
+its figure.
 
 **RTL freeze.** The RTL is frozen at commit d012c6b. On the routed core the
 netlist matches it register by register (`rtl` passes), the bench passes at
@@ -43,39 +48,37 @@ finding or a failing test, named in its commit.
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured, with the run and the commit. Run core-k is the core of commit
-d012c6b (RTL and flow to the clock tree) routed again with the wire
-estimates of commit 12b2434, and signed off with the configuration of
-commit 262eefe. Run chip-k is the chip of run chip-c with the GDS and
-views of run core-k merged in (`runs/chip_signoff.rst`). Run core-l is the
-same synthesis from the floorplan on with the fitted estimates, and its ECO
-(variant `eco`, with `flow/scripts/eco_fix.tcl`) the final core
-(`runs/core_eco.rst`); its figures come from the checks of its full
-sign-off that had ended when these records were written.
+measured, with the run and the commit. Run core-m is the core of the frozen
+RTL (commit d012c6b) built from synthesis to the routed database with the
+flow of commit ecf0926 on a new machine, and its ECO with the scripts of
+commit e53a77a and the fill of commit bcc6acf; its full `signoff run` used
+the configuration of commit c42d9f7 (`runs/core_rebuild.rst`). Run chip-m
+is the chip built around the views and GDS of run core-m
+(`runs/chip_signoff.rst`). Runs core-k and chip-k are the earlier records.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sample throughput | at least 61.38 Msps | 61.39 Msps | core-k sign-off, bench | 37477f8 |
-| Bench runs, core and chip | all pass | 18 of 18 items at both levels | core-k, chip-c sign-off | 37477f8 |
-| Mutants caught, core | 85% of 30, 70% of 20 | 87% (26 of 30), 95% (19 of 20) | core-k sign-off | 37477f8 |
+| Sample throughput | at least 61.38 Msps | 61.386 Msps | core-m ECO sign-off, bench | c42d9f7 |
+| Bench runs, core and chip | all pass | 18 of 18 items at both levels | core-m ECO, chip-m sign-off | c42d9f7 |
+| Mutants caught, core | 85% of 30, 70% of 20 | 87% (26 of 30), 95% (19 of 20) | core-m ECO sign-off | c42d9f7 |
 | Mutants caught, chip | 85% of 30, 70% of 20 | 90% (27 of 30), 100% (20 of 20) | chip-c sign-off | 37477f8 |
-| Coverage, lines and branches | 90% | 98.6% and 98.8% | `signoff --only coverage` | 37477f8 |
-| Gate simulation, core and chip | all runs, all starts | 24 of 24 at both levels | core-k, chip-c sign-off | 4b31404 |
-| Netlist against the RTL | every register | matched, `rtl` passes | core-j, core-k sign-off | d012c6b |
-| Setup, all modes and corners | 0 ns | -0.051 ns func slow (10 endpoints); -0.720 ns on core-k | core-l ECO sign-off (full run, timing part) | f2806b2 |
-| Hold, all modes and corners | 0 ns | met in both modes at three corners; -0.123 ns on core-k | core-l ECO sign-off (full run, timing part) | f2806b2 |
-| Slew, load, fanout limits | none over | 4 slew pins on one net (3.265 ns against 2.507 ns); load and port buffers pass | core-l ECO sign-off (full run) | f2806b2 |
+| Coverage, lines and branches | 90% | 98.6% and 98.8% | core-m ECO sign-off | c42d9f7 |
+| Gate simulation, core and chip | all runs, all starts | 24 of 24 at both levels | core-m ECO, chip-m sign-off | c42d9f7 |
+| Netlist against the RTL | every register | matched, `rtl` passes (10,384 registers) | core-m ECO sign-off | c42d9f7 |
+| Setup, all modes and corners | 0 ns | -0.236 ns func slow (49 endpoints, TNS -7.25 ns); shift +2.226 ns | core-m ECO sign-off | c42d9f7 |
+| Hold, all modes and corners | 0 ns | -0.093 ns func fast (6 SPI input endpoints); shift met at all corners | core-m ECO sign-off | c42d9f7 |
+| Slew, load, fanout limits | none over | 6 slew pins on one net (2.795 ns against 2.507 ns), 1 buffer at 329 fF against 300 fF | core-m ECO sign-off | c42d9f7 |
 | Chip slack through the core's views | 0 ns | met in both modes at three corners | chip-c, chip-k sign-off | 65e9e29 |
-| Flat timing, chip with the core | 0 ns | setup -0.720 ns func slow, -0.126 ns shift slow; hold -0.016 ns func fast | `scripts/targets` on core-k, chip-k | 0bae166 |
-| Clock insertion from the CLK pad | at most 3.5 ns | 3.28 to 3.66 ns slow (groups 1 and 3 missed), 1.33 to 1.52 ns fast | `scripts/targets` on core-k, chip-k | 0bae166 |
-| Skew within each shift group | at most 0.6 ns | 0.58, 0.89, 0.70, 0.81 ns slow (three groups missed); at most 0.37 ns fast | `scripts/targets` on core-k | 0bae166 |
-| Hold buffers, both modes | under 8% of cell area | 1.15% (948 cells) | `scripts/targets` on core-k | 0bae166 |
-| Utilisation over the core less the keep-out | 53% | 52.79% | `scripts/targets` on core-k | 0bae166 |
-| DRC and LVS, core | clean | clean on core-k (extra rules included); the final core's run had not ended | core-k sign-off | 262eefe |
+| Flat timing, chip with the core | 0 ns | setup -0.236 ns func slow (the core's own miss), shift met; hold -0.017 ns func fast (2 endpoints, bank SRAM A_DIN), shift met | `scripts/targets` on core-m ECO, chip-m | 43aa622 |
+| Clock insertion from the CLK pad | at most 3.5 ns | 3.29 to 3.40 ns slow, 1.34 to 1.42 ns fast, every group | `scripts/targets` on core-m ECO, chip-m | 43aa622 |
+| Skew within each shift group | at most 0.6 ns | 0.554, 0.645, 0.616, 0.646 ns slow (three groups missed); at most 0.307 ns fast | `scripts/targets` on core-m ECO | 43aa622 |
+| Hold buffers, both modes | under 8% of cell area | 1.18% (976 cells) | `scripts/targets` on core-m ECO | 43aa622 |
+| Utilisation over the core less the keep-out | 53% | 52.81% | `scripts/targets` on core-m ECO | 43aa622 |
+| DRC and LVS, core | clean | clean, the kit's extra rules included (0 markers) | core-m ECO sign-off | c42d9f7 |
 | DRC and LVS, chip | clean | LVS clean; DRC: density, slits and TopVia2 faults on chip-k, fixed since, final run not ended | chip-k2, chip-l | a330527 |
-| Scan shift through all 12 chains, final netlist | every bit | 10,993 bits and 10,382 flop positions, no error | `scripts/scan_shift_sim.sh` on core-k and the final core (core-l ECO) | f2806b2 |
+| Scan shift through all 12 chains, final netlist | every bit | 10,993 bits and 10,382 flop positions, no error | `scripts/scan_shift_sim.sh` on core-m ECO | c42d9f7 |
 | Memory BIST on the final netlist | passes, names a faulty SRAM | passes; 8 of 8 injected faults flagged alone | `scripts/bist_netlist_sim.sh` on core-k and the final core (core-l ECO) | f2806b2 |
-| Cells (synthesis) | 64,000 planned (96,000 bar) | 70,460 (10,384 flops after layout) | core-j | d012c6b |
+| Cells (synthesis) | 64,000 planned (96,000 bar) | 70,452 (82,812 placed, 10,384 registers) | core-m | ecf0926 |
 
 Slack of the chip through the core's views leaves out the paths inside
 the block; the core's own sign-off and the flat run cover them.
