@@ -164,3 +164,5 @@ miss in three groups at the slow corner. The same script with
 before commit 43aa622. The scan shift simulation on the ECO's netlist
 passes: 12 chains of 826 to 882 flops, 10,993 bits compared, 10,382
 flop positions probed, no error.
+The memory BIST on the ECO's netlist passes: no SRAM flagged without a
+fault, and each of 8 injected faults flagged alone, naming its SRAM.

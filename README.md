@@ -77,7 +77,7 @@ is the chip built around the views and GDS of run core-m
 | DRC and LVS, core | clean | clean, the kit's extra rules included (0 markers) | core-m ECO sign-off | c42d9f7 |
 | DRC and LVS, chip | clean | LVS clean; DRC: density, slits and TopVia2 faults on chip-k, fixed since, final run not ended | chip-k2, chip-l | a330527 |
 | Scan shift through all 12 chains, final netlist | every bit | 10,993 bits and 10,382 flop positions, no error | `scripts/scan_shift_sim.sh` on core-m ECO | c42d9f7 |
-| Memory BIST on the final netlist | passes, names a faulty SRAM | passes; 8 of 8 injected faults flagged alone | `scripts/bist_netlist_sim.sh` on core-k and the final core (core-l ECO) | f2806b2 |
+| Memory BIST on the final netlist | passes, names a faulty SRAM | passes with no fault; 8 of 8 injected faults flagged alone | `scripts/bist_netlist_sim.sh` on core-m ECO | c42d9f7 |
 | Cells (synthesis) | 64,000 planned (96,000 bar) | 70,452 (82,812 placed, 10,384 registers) | core-m | ecf0926 |
 
 Slack of the chip through the core's views leaves out the paths inside
@@ -85,24 +85,24 @@ the block; the core's own sign-off and the flat run cover them.
 
 ## Open items
 
-- Core setup: -0.051 ns at 10 endpoints (bank port to bank update) on the
-  ECO of run core-l; the ECO's sizing met it in the timer on sign-off's
-  parasitics (+0.006 ns) and the rerouted nets lost it. A second ECO round
-  is the next step.
-- Four pins over the slow corner's slew limit on one frequency-loop net
-  with an antenna diode.
-- Clock slew of 209 ps at two register clock pins (typical corner), and
-  fill 0.37 um from the block's Metal3 edge pins (11 M3Fil.c markers):
-  fill near the pins is to be removed after the flow's fill.
-- The chip's DRC on the final core had not ended (its density rules pass
-  now). Its LVS passes 24 of 25 items: the core block counts as unproven
-  inside it while the core's own DRC fails (the fill markers above), and
-  `levels` fails while the core's run ends in SIGNOFF FAIL.
-- Skew inside the shift groups (0.58 to 0.89 ns against 0.6 ns) and the
-  insertion of groups 1 and 3 (3.54 and 3.66 ns against 3.5 ns) at the
-  slow corner, measured on run core-k, since the clock trees use
-  `sg13g2_buf_8` to meet the utilisation target. The target scripts and
-  flat timing have not yet run on the final core.
+- Core setup: -0.236 ns at 49 endpoints (bank port to bank update) on
+  run core-m's ECO. The path is a 20-stage chain launched on group 1's
+  register branch, which the tree builder delayed by six balancing
+  buffers, 0.58 ns after the capture flop's group 3 branch; making that
+  branch earlier costs hold inside group 1 (about 0.09 ns per buffer, an
+  OpenSTA what-if on the base). A balanced tree across the groups, with
+  hold buffers, is the next step.
+- Core hold: -0.093 ns at six SPI input endpoints (fast corner); the
+  ECO repaired hold on the global route's estimate and found none.
+- Six pins over the slow corner's slew limit on one symbol decision net,
+  one buffer over its load limit, and one clock pin at 179 ps (typical
+  corner) on a 1,076 um branch net of the clock tree.
+- The chip's LVS counts the core block as unproven, and `levels` fails,
+  until the core's own run passes.
+- Skew inside the shift groups: 0.554 to 0.646 ns against 0.6 ns at the
+  slow corner (three of four groups), with the `sg13g2_buf_8` trees.
+- Flat hold: -0.017 ns at two bank SRAM data inputs, fast corner, in the
+  chip with the core.
 - `runs/signoff.csv` (the `record` check) is written with the first
   sign-off that closes each level.
 
