@@ -70,12 +70,89 @@ if {$eco_long_slew > 0} {
       }
       set name [get_full_name $pin]
       if {![dict exists $long_drivers $name]} {
-        dict set long_drivers $name [get_property $pin slew_max]
+        dict set long_drivers $name [list $pin [get_property $pin slew_max]]
       }
     }
   }
 }
 puts "eco: [dict size $long_drivers] driver pins over $eco_long_slew ns of slew on paths within $eco_setup_margin ns"
+
+# Pins over the slow corner's slew or load limit anywhere (sign-off's
+# electrical check: run core-m ECO left 6 slew pins on one symbol
+# decision net and one buffer at 329 fF against 300): their drivers
+# join the list
+set eco_limit_fix [expr {[info exists ::env(ECO_LIMIT_FIX)] ? $::env(ECO_LIMIT_FIX) : 1}]
+if {$eco_limit_fix} {
+  set text [sta::with_output_to_variable out {
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+  }]
+  set n_limit 0
+  foreach line [split $out "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      set pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $pin] != 1} {
+        continue
+      }
+    }
+    set name [get_full_name $pin]
+    if {![dict exists $long_drivers $name]} {
+      dict set long_drivers $name [list $pin [get_property $pin slew_max]]
+      incr n_limit
+    }
+  }
+  puts "eco: $n_limit more drivers from the slew and load limits"
+}
+
+# Clock nets whose sinks see more slew than ECO_CLOCK_SLEW at the slow
+# corner (0.21 ns; sign-off allows 150 ps at the typical corner): the
+# tree builder hung a flop on a branch net of 1,076 um (run core-m:
+# u_bank_port/u_bank1/men_s1 at 179 ps, typical corner). Their clock
+# buffer goes one size up.
+set eco_clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.21}]
+set clock_drivers [dict create]
+if {$eco_clock_slew > 0} {
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $eco_clock_slew} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      dict set clock_drivers [get_full_name $driver] [list $driver [get_property $pin slew_max]]
+    }
+  }
+}
+set n_clock 0
+# Pins are kept as objects: a name with a bus index does not survive
+# get_pins as a pattern (clkbuf_4_12_0_clk_group[1]_regs was not found)
+dict for {name entry} $clock_drivers {
+  lassign $entry pin slew
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {$inst eq "NULL" || ![regexp {^(sg13g2_buf)_([0-9]+)$} [[$inst getMaster] getName] -> base size]
+      || $size >= 16} {
+    puts "eco: clock driver $name left as it is (slew [format %.3f $slew] ns at a sink)"
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster ${base}_[expr {$size * 2}]]
+  dict unset masters [$inst getName]
+  puts "eco: clock driver $name resized to ${base}_[expr {$size * 2}] (slew [format %.3f $slew] ns at a sink)"
+  incr n_clock
+}
+puts "eco: $n_clock clock buffers resized"
 
 # A buffer beside each weak driver picked above takes the long net.
 # Edits made ahead of the first global route left every estimate near
@@ -83,12 +160,21 @@ puts "eco: [dict size $long_drivers] driver pins over $eco_long_slew ns of slew 
 # incremental round and estimated again, they read right.
 set n_long 0
 if {$eco_long_slew > 0} {
-  dict for {name slew} $long_drivers {
-    set pin [get_pins $name]
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    # Buffers and inverters come in larger sizes: sizing serves them
-    if {$inst eq "NULL" || [$inst isDoNotTouch]
-        || [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+  dict for {name entry} $long_drivers {
+    lassign $entry pin slew
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+      continue
+    }
+    # Buffers and inverters come in larger sizes: one size up, and the
+    # cell is legalised and its nets routed again like a new one
+    if {[regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} [[$inst getMaster] getName] -> base size]} {
+      set bigger [[ord::get_db] findMaster ${base}_[expr {$size * 2}]]
+      if {$size < 16 && $bigger ne "NULL"} {
+        $inst swapMaster $bigger
+        dict unset masters [$inst getName]
+        puts "eco: $name resized to [$bigger getName] (slew [format %.3f $slew] ns)"
+      }
       continue
     }
     # Built in the database, like the port buffers below: the resizer's
@@ -96,8 +182,13 @@ if {$eco_long_slew > 0} {
     # detailed placer's legalCellPos (first try of this ECO)
     set iterm [$inst findITerm [lindex [split $name /] end]]
     set old_net [$iterm getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_long_$n_long]
-    set drv_net [odb::dbNet_create $block eco_long_net_$n_long]
+    # Names carry the variant: a second ECO round meets the first's
+    set tag "$::env(FLOW_VARIANT)_$n_long"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_long_$tag]
+    set drv_net [odb::dbNet_create $block eco_long_net_$tag]
+    if {$buffer eq "NULL" || $drv_net eq "NULL"} {
+      utl::error FLW 966 "eco_edit: eco_long_$tag exists already"
+    }
     $iterm disconnect
     $iterm connect $drv_net
     [$buffer findITerm A] connect $drv_net
