@@ -166,3 +166,35 @@ passes: 12 chains of 826 to 882 flops, 10,993 bits compared, 10,382
 flop positions probed, no error.
 The memory BIST on the ECO's netlist passes: no SRAM flagged without a
 fault, and each of 8 injected faults flagged alone, naming its SRAM.
+
+7. A second ECO round (trial eco2)
+----------------------------------
+
+A second round on the final core (variants ``eco2_edit`` and ``eco2``,
+scripts of commit e53a77a with the additions of commit 07243bb except
+the pin-object fix, run from a frozen copy) read the final core's own
+sign-off SPEF. ``eco_edit.tcl`` put buffers after 8 more weak drivers
+and moved 6 buffers and inverters one size up (the drivers of the slew
+and load faults among them); ``eco.tcl`` without buffering (sizing and
+pin swaps on sign-off's SPEF, hold buffers) resized 6 cells, swapped
+pins on 17, inserted 3 hold buffers, and routed 1,395 nets again with no
+marker. Its clock step found the buffer of the slow clock pin by a name
+with a bus index and left it (fixed since by keeping pin objects).
+Sign-off ``--only parasitics,slack,electrical,clocks`` on it
+(``build/signoff/veneer_core_eco2``):
+
+=====================================  ================  ==================
+Figure                                 core-m ECO        trial eco2
+=====================================  ================  ==================
+Setup, func slow (ns)                  -0.236 (49)       -0.208 (46)
+Setup TNS, func slow (ns)              -7.25             -5.72
+Hold, worst mode and corner (ns)       -0.093 (6)        +0.025
+Slew and load faults (pins)            6 and 1           none
+Clock slew over 150 ps, typical        1 pin, 179 ps     1 pin, 179 ps
+=====================================  ================  ==================
+
+The flow's own extraction after the round read -0.04 ns; sign-off's
+slow corner scales the extracted capacitance by 1.12, which the flow's
+nominal extraction does not. The setup miss stays on the path of
+section 4, which only the clock tree can move. A full sign-off of the
+trial was started after these records.
