@@ -150,3 +150,30 @@ unproven (``inside/veneer_core``). Run again after the core's run had
 ended (``--only lvs,levels``), LVS passed 24 of 25 items and the block
 still counts as unproven, since the core's own DRC fails (11 M3Fil.c
 markers); ``levels`` fails because the core's run ends in SIGNOFF FAIL.
+
+7. Run chip-m
+-------------
+
+Run chip-m is the chip built from the repository on a new machine around
+run core-m's ECO (``make chip``: chip flow from synthesis with the core's
+views, one corner a session, seal ring and fill; 10 minutes at four
+threads). Before the core was routed, the same chip flow around the
+globally placed core's views (empty core cell) went through the kit's
+DRC deck on its own (``run_drc.py``, no density): outside the core it
+showed only the kit's recommended pad rules (``Pad.*R``), Metal1 pin
+off-grid markers, and two Metal4 minimum-area stubs where the chip's
+wires end on the core's pins, which the core's own pin shapes cover in
+the merged GDS. No TopVia2, TopMetal spacing or slit fault remained.
+
+The full ``signoff run`` of chip-m (configuration of commit c42d9f7,
+started 00:17) passed size, lock, structure, placement, equiv, antenna,
+crossings, parasitics, rtl, grid, clocks, constrained, slack (through
+the core's views, both modes, three corners), sdc, electrical,
+exceptions, corners, macros, routing, design, power, coverage, IR,
+bench (18 of 18), gate simulation (24 of 24) and mutants. LVS passes 24
+of 25 items: the core block counts as unproven until the core's own run
+passes (``inside/veneer_core``). Its density deck and the extra-rules
+decks 1 to 5, the front-end and well decks had ended with no marker;
+the back-end deck held 303 M1.b markers at the one place inside an
+SRAM's outline seen on runs chip-k2 and chip-l, the recommended pad
+rules and Metal1 pin off-grid markers.

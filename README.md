@@ -74,6 +74,7 @@ is the chip built around the views and GDS of run core-m
 | Skew within each shift group | at most 0.6 ns | 0.554, 0.645, 0.616, 0.646 ns slow (three groups missed); at most 0.307 ns fast | `scripts/targets` on core-m ECO | 43aa622 |
 | Hold buffers, both modes | under 8% of cell area | 1.18% (976 cells) | `scripts/targets` on core-m ECO | 43aa622 |
 | Utilisation over the core less the keep-out | 53% | 52.81% | `scripts/targets` on core-m ECO | 43aa622 |
+| IR drop of each rail in each mode, at 1.25 times the power, chip and core | 2% | VDD 0.250%, VSS 0.180% (func); VDD 0.241%, VSS 0.177% (shift) | `scripts/targets` on core-m ECO, chip-m | 43aa622 |
 | DRC and LVS, core | clean | clean, the kit's extra rules included (0 markers) | core-m ECO sign-off | c42d9f7 |
 | DRC and LVS, chip | clean | LVS clean; DRC: density, slits and TopVia2 faults on chip-k, fixed since, final run not ended | chip-k2, chip-l | a330527 |
 | Scan shift through all 12 chains, final netlist | every bit | 10,993 bits and 10,382 flop positions, no error | `scripts/scan_shift_sim.sh` on core-m ECO | c42d9f7 |
