@@ -177,3 +177,23 @@ decks 1 to 5, the front-end and well decks had ended with no marker;
 the back-end deck held 303 M1.b markers at the one place inside an
 SRAM's outline seen on runs chip-k2 and chip-l, the recommended pad
 rules and Metal1 pin off-grid markers.
+
+The run ended after 102 minutes in SIGNOFF FAIL with 27 checks passing
+(mutants 90% and 100%, power 44.5 mW, IR drop 0.05%, slack through the
+core's views +2.594 ns setup and +0.340 ns hold); ``levels`` and ``lvs``
+stay open on the core's verdict, ``record`` open, and ``drc`` fails on
+two rules:
+
+* M1.b, 303 markers at chip x 856.36 um, y 2213 to 2219 um: core x
+  476.36 um, where the north history SRAMs 4 and 5 stand edge to edge
+  (the floorplan places each pair of history SRAMs side by side with no
+  gap, ``flow/core/plan.tcl``). The core's own run lists the kit's SRAMs
+  as black boxes and does not count markers inside their outlines, so it
+  passed; the chip's run sees the SRAMs only inside the core and counts
+  them. The fault is real: the pairs need a gap. The south pairs, placed
+  mirrored, show no marker.
+* metal1_pin_Offgrid, 4,608 markers inside the core block (first at chip
+  x 1406.47, y 1404.82 um), which the core's own DRC did not report. Not
+  yet traced.
+
+The shift workload's power and IR on the chip pass (44.2 mW).

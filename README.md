@@ -35,8 +35,10 @@ SPI input endpoints (fast corner), the slew limit at six pins of one net
 and the load limit at one buffer, and clock slew at one pin (179 ps against
 150 ps); `record` stays open. The chip around it (run chip-m) passes
 timing through the core's views, electrical, routing, power, IR and gate
-simulation; its LVS counts the core as unproven until the core's own run
-passes (`runs/chip_signoff.rst`). `signoff/pending` lists each miss with
+simulation (SIGNOFF FAIL, 27 checks passed); its DRC fails where two of
+the core's SRAMs abut and on Metal1 pin off-grid markers inside the core,
+and its LVS counts the core as unproven until the core's own run passes
+(`runs/chip_signoff.rst`). `signoff/pending` lists each miss with
 its figure.
 
 **RTL freeze.** The RTL is frozen at commit d012c6b. On the routed core the
@@ -61,14 +63,14 @@ is the chip built around the views and GDS of run core-m
 | Sample throughput | at least 61.38 Msps | 61.386 Msps | core-m ECO sign-off, bench | c42d9f7 |
 | Bench runs, core and chip | all pass | 18 of 18 items at both levels | core-m ECO, chip-m sign-off | c42d9f7 |
 | Mutants caught, core | 85% of 30, 70% of 20 | 87% (26 of 30), 95% (19 of 20) | core-m ECO sign-off | c42d9f7 |
-| Mutants caught, chip | 85% of 30, 70% of 20 | 90% (27 of 30), 100% (20 of 20) | chip-c sign-off | 37477f8 |
+| Mutants caught, chip | 85% of 30, 70% of 20 | 90% (27 of 30), 100% (20 of 20) | chip-m sign-off | c42d9f7 |
 | Coverage, lines and branches | 90% | 98.6% and 98.8% | core-m ECO sign-off | c42d9f7 |
 | Gate simulation, core and chip | all runs, all starts | 24 of 24 at both levels | core-m ECO, chip-m sign-off | c42d9f7 |
 | Netlist against the RTL | every register | matched, `rtl` passes (10,384 registers) | core-m ECO sign-off | c42d9f7 |
 | Setup, all modes and corners | 0 ns | -0.236 ns func slow (49 endpoints, TNS -7.25 ns); shift +2.226 ns | core-m ECO sign-off | c42d9f7 |
 | Hold, all modes and corners | 0 ns | -0.093 ns func fast (6 SPI input endpoints); shift met at all corners | core-m ECO sign-off | c42d9f7 |
 | Slew, load, fanout limits | none over | 6 slew pins on one net (2.795 ns against 2.507 ns), 1 buffer at 329 fF against 300 fF | core-m ECO sign-off | c42d9f7 |
-| Chip slack through the core's views | 0 ns | met in both modes at three corners | chip-c, chip-k sign-off | 65e9e29 |
+| Chip slack through the core's views | 0 ns | met in both modes at three corners (+2.594 ns setup, +0.340 ns hold) | chip-m sign-off | c42d9f7 |
 | Flat timing, chip with the core | 0 ns | setup -0.236 ns func slow (the core's own miss), shift met; hold -0.017 ns func fast (2 endpoints, bank SRAM A_DIN), shift met | `scripts/targets` on core-m ECO, chip-m | 43aa622 |
 | Clock insertion from the CLK pad | at most 3.5 ns | 3.29 to 3.40 ns slow, 1.34 to 1.42 ns fast, every group | `scripts/targets` on core-m ECO, chip-m | 43aa622 |
 | Skew within each shift group | at most 0.6 ns | 0.554, 0.645, 0.616, 0.646 ns slow (three groups missed); at most 0.307 ns fast | `scripts/targets` on core-m ECO | 43aa622 |
@@ -76,7 +78,7 @@ is the chip built around the views and GDS of run core-m
 | Utilisation over the core less the keep-out | 53% | 52.81% | `scripts/targets` on core-m ECO | 43aa622 |
 | IR drop of each rail in each mode, at 1.25 times the power, chip and core | 2% | VDD 0.250%, VSS 0.180% (func); VDD 0.241%, VSS 0.177% (shift) | `scripts/targets` on core-m ECO, chip-m | 43aa622 |
 | DRC and LVS, core | clean | clean, the kit's extra rules included (0 markers) | core-m ECO sign-off | c42d9f7 |
-| DRC and LVS, chip | clean | LVS clean; DRC: density, slits and TopVia2 faults on chip-k, fixed since, final run not ended | chip-k2, chip-l | a330527 |
+| DRC and LVS, chip | clean | DRC: 303 M1.b markers where two history SRAMs abut inside the core, 4,608 Metal1 pin off-grid markers inside the core; LVS 24 of 25 items, the core block unproven until its own run passes | chip-m sign-off | c42d9f7 |
 | Scan shift through all 12 chains, final netlist | every bit | 10,993 bits and 10,382 flop positions, no error | `scripts/scan_shift_sim.sh` on core-m ECO | c42d9f7 |
 | Memory BIST on the final netlist | passes, names a faulty SRAM | passes with no fault; 8 of 8 injected faults flagged alone | `scripts/bist_netlist_sim.sh` on core-m ECO | c42d9f7 |
 | Cells (synthesis) | 64,000 planned (96,000 bar) | 70,452 (82,812 placed, 10,384 registers) | core-m | ecf0926 |
@@ -98,6 +100,10 @@ the block; the core's own sign-off and the flat run cover them.
 - Six pins over the slow corner's slew limit on one symbol decision net,
   one buffer over its load limit, and one clock pin at 179 ps (typical
   corner) on a 1,076 um branch net of the clock tree.
+- The chip's DRC: 303 M1.b markers where the core's north history SRAMs
+  4 and 5 stand edge to edge (the core's own run does not count markers
+  inside the SRAMs' outlines; the pairs need a gap in the floorplan), and
+  4,608 Metal1 pin off-grid markers inside the core, not yet traced.
 - The chip's LVS counts the core block as unproven, and `levels` fails,
   until the core's own run passes.
 - Skew inside the shift groups: 0.554 to 0.646 ns against 0.6 ns at the
