@@ -193,7 +193,11 @@ two rules:
   them. The fault is real: the pairs need a gap. The south pairs, placed
   mirrored, show no marker.
 * metal1_pin_Offgrid, 4,608 markers inside the core block (first at chip
-  x 1406.47, y 1404.82 um), which the core's own DRC did not report. Not
-  yet traced.
+  x 1406.47, y 1404.82 um), which the core's own DRC did not report. All
+  4,608 lie inside the outlines of the kit's SRAMs (the SRAM boxes of the
+  core's database, shifted by the core's place in the chip): the kit's
+  own cell data, which the core's run lists as black boxes and the chip's
+  run checks once nested. The SRAMs stand on the 5 nm grid (x and y of
+  each a multiple of 5 nm).
 
 The shift workload's power and IR on the chip pass (44.2 mW).

@@ -103,7 +103,13 @@ the block; the core's own sign-off and the flat run cover them.
 - The chip's DRC: 303 M1.b markers where the core's north history SRAMs
   4 and 5 stand edge to edge (the core's own run does not count markers
   inside the SRAMs' outlines; the pairs need a gap in the floorplan), and
-  4,608 Metal1 pin off-grid markers inside the core, not yet traced.
+  4,608 Metal1 pin off-grid markers, every one inside the outline of one
+  of the kit's SRAMs within the core. The core's own run treats those
+  SRAMs as the kit's black boxes; the chip's run checks them once they are
+  nested in the core. That item stands as a `tool:` row in
+  `signoff/pending`. No own check stands in for it yet: the count inside
+  the outlines was read once from the chip's DRC report with a KLayout
+  query that is not in the repository.
 - The chip's LVS counts the core block as unproven, and `levels` fails,
   until the core's own run passes.
 - Skew inside the shift groups: 0.554 to 0.646 ns against 0.6 ns at the
