@@ -43,11 +43,11 @@ CORE_PLACE_INPUTS     = flow/scripts/global_place_post.tcl flow/scripts/scan_ord
 CHIP_FLOORPLAN_INPUTS = flow/chip/config.mk flow/chip/floorplan.tcl flow/chip/pdn.tcl \
                         flow/scripts/make_tracks.tcl
 
-.PHONY: targets all synth floorplan place global-place place-repair cts route base-final final eco abstract abstract-early timing pictures \
+.PHONY: targets all synth floorplan place global-place place-repair cts route base-final final eco eco2 signoff-eco2 abstract abstract-early timing pictures \
         chip chip-synth chip-floorplan chip-route chip-final ci ci-flow check-floorplan early signoff \
         clean-core clean-chip
 
-all: targets pictures
+all: targets pictures signoff-eco2
 
 $(CORE_WORK)/stamps/floorplan: $(CORE_FLOORPLAN_INPUTS)
 	mkdir -p $(@D)
@@ -129,6 +129,29 @@ $(CORE_FINAL)/6_final.gds: $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_
 	  ECO_BUFFERING=$(ECO_BUFFERING) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics
 	$(CORE_FLOW) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# A second ECO round on the final core (trial, variant eco2): sign-off's
+# own parasitics of the final core, then eco_edit.tcl and eco.tcl again,
+# without buffering (sizing, pin swaps and hold buffers on sign-off's
+# SPEF). Not yet the final core: the chip is built around variant eco.
+ECO2_SIGNOFF = $(CURDIR)/build/signoff/veneer_core_eco
+CORE_ECO2    = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/eco2
+
+$(ECO2_SIGNOFF)/parasitics/slow_1p08V_125C.spef: $(CORE_FINAL)/6_final.gds
+	signoff run signoff/veneer_core.toml -D variant=eco --only parasitics --out $(ECO2_SIGNOFF)
+
+$(CORE_ECO2)/6_final.gds: $(ECO2_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_SCRIPTS)
+	$(CORE_FLOW) run FLOW_VARIANT=eco2_edit RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_edit.tcl ECO_BASE=eco \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO2_SIGNOFF)/parasitics
+	$(CORE_FLOW) run FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_BASE=eco2_edit \
+	  ECO_BUFFERING=0 ECO_REPAIR_DESIGN=0 \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO2_SIGNOFF)/parasitics
+	$(CORE_FLOW) FLOW_VARIANT=eco2 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+eco2: $(CORE_ECO2)/6_final.gds
+
+signoff-eco2: eco2
+	-signoff run signoff/veneer_core.toml -D variant=eco2 --out build/signoff/veneer_core_eco2
 
 # Views of the core for the chip: the abstract LEF and one Liberty
 # view per corner, each corner in a session of its own, from the routed

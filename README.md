@@ -145,6 +145,7 @@ flow through global placement with its floorplan and scan check, and
 | `make timing` | placed slack per mode and corner |
 | `make final`, `make abstract` | the routed core and its views per corner |
 | `make chip` | the routed chip with seal ring and fill |
+| `make eco2`, `make signoff-eco2` | a second ECO round on the final core (trial, variant `eco2`) and its sign-off |
 | `make pictures` | layout pictures in `runs/` |
 | `make signoff` | both levels to GDS and `signoff run` in both modes, with the shift workload's power and IR |
 | `make targets` | the target scripts, flat timing, and the gate-level shift and BIST simulations |
