@@ -196,5 +196,16 @@ Clock slew over 150 ps, typical        1 pin, 179 ps     1 pin, 179 ps
 The flow's own extraction after the round read -0.04 ns; sign-off's
 slow corner scales the extracted capacitance by 1.12, which the flow's
 nominal extraction does not. The setup miss stays on the path of
-section 4, which only the clock tree can move. A full sign-off of the
-trial was started after these records.
+section 4, which only the clock tree can move.
+
+The full ``signoff run`` of the trial (``build/signoff/veneer_core_eco2_full``,
+configuration of commit 1235af2) ended in SIGNOFF FAIL with 26 checks
+passing: DRC (0 markers, extra rules included), LVS, rtl, gate
+simulation, mutants (87% and 95%), power (44.0 mW) and IR (0.15%) among
+them. It fails setup (-0.208 ns, 46 endpoints) and, as written, the
+pending rows for hold and the electrical limits, under which nothing
+fails on the trial (its hold is +0.025 ns and no pin is over a limit);
+clock slew stays open at one pin (179 ps). The chip is built around
+variant ``eco``, so the trial is not the final core: making the round
+part of the flow (``make eco2``), with the chip around it, is the next
+step.

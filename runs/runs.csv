@@ -35,4 +35,4 @@ core-l-eco-fix,core,6,1870,eco_fix and full sign-off,-0.051,-0.217,met,0,0,-,cor
 core-m,core,6,1870,route (new machine; base of the ECO; sign-off's SPEF in the ECO session),-1.02,-33.5,-0.11,0,0,1784602,core_rebuild.rst
 core-m-eco,core,6,1870,ECO (eco_edit and eco) and full sign-off,-0.236,-7.25,-0.093,0,0,-,core_rebuild.rst
 chip-m,chip,6,1870,GDS with the core-m ECO and full sign-off,-,-,-,0,0,-,chip_signoff.rst
-core-m-eco2,core,6,1870,second ECO round (trial; sign-off of parasitics slack electrical clocks),-0.208,-5.72,0.025,0,0,-,core_rebuild.rst
+core-m-eco2,core,6,1870,second ECO round (trial) and full sign-off,-0.208,-5.72,0.025,0,0,-,core_rebuild.rst
