@@ -145,3 +145,12 @@ load_ff   = 10000
 [[goal]]
 figure = "bench_sample_msps"
 min    = 61.38
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+# The 1870 um core block, a 60 um ring channel and a 320 um pad band
+# (seal ring offset, bond pads and pads) on each side: 2630 um square.
+[[goal]]
+figure = "die_area_um2"
+max    = 6916900

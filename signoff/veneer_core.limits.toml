@@ -89,3 +89,12 @@ uncertainty_ns = [0.05, 1.2]
 [[goal]]
 figure = "bench_sample_msps"
 min    = 61.38
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+# 53% utilization of the core less the keep-out, with the cell area of
+# the frozen RTL's synthesis, gives a square block of 1870 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 3496900
