@@ -23,7 +23,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_COR
 # ------------------------------------------------------------------
 CORE_WORK    = $(CURDIR)/build/veneer_core
 CORE_RESULTS = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/base
-CORE_FINAL   = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/eco
+CORE_ECO1    = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/eco
+CORE_FINAL   = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/eco2
 CORE_FLOW    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/core/config.mk WORK_HOME=$(CORE_WORK)
 
 CHIP_WORK    = $(CURDIR)/build/veneer_chip
@@ -40,16 +41,26 @@ CORE_FLOORPLAN_INPUTS = flow/core/config.mk flow/core/plan.tcl flow/core/floorpl
                         flow/scripts/scan_replace.tcl
 CORE_PLACE_INPUTS     = flow/scripts/global_place_post.tcl flow/scripts/scan_order.py \
                         flow/scripts/flow_checks.tcl constraints/veneer_core_shift.sdc
+CORE_CTS_INPUTS       = flow/scripts/cts_post.tcl flow/scripts/clock_balance.tcl \
+                        flow/scripts/scan_input_hold.tcl flow/scripts/layer_rc.tcl
+# Synthesis settings live in the same file as the floorplan's, and ORFS
+# does not track them
+CORE_SYNTH_INPUTS     = flow/core/config.mk $(filter-out rtl/veneer_chip.sv,$(wildcard rtl/*.sv))
 CHIP_FLOORPLAN_INPUTS = flow/chip/config.mk flow/chip/floorplan.tcl flow/chip/pdn.tcl \
                         flow/scripts/make_tracks.tcl
 
-.PHONY: targets all synth floorplan place global-place place-repair cts route base-final final eco eco2 signoff-eco2 abstract abstract-early timing pictures \
+.PHONY: targets all synth floorplan place global-place place-repair cts route base-final final eco eco2 abstract abstract-early timing pictures \
         chip chip-synth chip-floorplan chip-route chip-final ci ci-flow check-floorplan early signoff \
         clean-core clean-chip
 
-all: targets pictures signoff-eco2
+all: targets pictures
 
-$(CORE_WORK)/stamps/floorplan: $(CORE_FLOORPLAN_INPUTS)
+$(CORE_WORK)/stamps/synth: $(CORE_SYNTH_INPUTS)
+	mkdir -p $(@D)
+	$(CORE_FLOW) clean_synth
+	touch $@
+
+$(CORE_WORK)/stamps/floorplan: $(CORE_FLOORPLAN_INPUTS) $(CORE_WORK)/stamps/synth
 	mkdir -p $(@D)
 	$(CORE_FLOW) clean_floorplan clean_place
 	touch $@
@@ -57,6 +68,11 @@ $(CORE_WORK)/stamps/floorplan: $(CORE_FLOORPLAN_INPUTS)
 $(CORE_WORK)/stamps/place: $(CORE_PLACE_INPUTS) $(CORE_WORK)/stamps/floorplan
 	mkdir -p $(@D)
 	$(CORE_FLOW) clean_place
+	touch $@
+
+$(CORE_WORK)/stamps/cts: $(CORE_CTS_INPUTS) $(CORE_WORK)/stamps/place
+	mkdir -p $(@D)
+	$(CORE_FLOW) clean_cts
 	touch $@
 
 $(CHIP_WORK)/stamps/floorplan: $(CHIP_FLOORPLAN_INPUTS)
@@ -67,7 +83,7 @@ $(CHIP_WORK)/stamps/floorplan: $(CHIP_FLOORPLAN_INPUTS)
 # ------------------------------------------------------------------
 # Core
 # ------------------------------------------------------------------
-synth:
+synth: $(CORE_WORK)/stamps/synth
 	$(CORE_FLOW) synth
 
 floorplan: $(CORE_WORK)/stamps/floorplan
@@ -84,16 +100,17 @@ place: $(CORE_WORK)/stamps/place
 place-repair: place
 	$(CORE_FLOW) place_repair_timing
 
-cts: place
+cts: place $(CORE_WORK)/stamps/cts
 	$(CORE_FLOW) cts
 
 route: cts
 	$(CORE_FLOW) route
 
-final: eco
+final: eco2
 
-# Timing ECO on the routed core, into the flow variant 'eco', which is
-# the final core: sign-off's own parasitics of the routed base variant
+# Timing ECO on the routed core in two rounds, variants 'eco' and
+# 'eco2'; the second is the final core. Round one: sign-off's own
+# parasitics of the routed base variant
 # (one --only parasitics run); buffers after weak drivers of long nets
 # and on the scan outputs, built in the database (flow/scripts/eco_edit.tcl,
 # variant eco_edit); then slew and load repair, sizing, pin swaps and
@@ -120,9 +137,9 @@ $(BASE_RESULTS)/6_final.odb: route
 $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef: $(BASE_RESULTS)/6_final.odb
 	signoff run signoff/veneer_core.toml -D variant=base --only parasitics --out $(ECO_SIGNOFF)
 
-eco: $(CORE_FINAL)/6_final.gds
+eco: $(CORE_ECO1)/6_final.gds
 
-$(CORE_FINAL)/6_final.gds: $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_SCRIPTS)
+$(CORE_ECO1)/6_final.gds: $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_SCRIPTS)
 	$(CORE_FLOW) run FLOW_VARIANT=eco_edit RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_edit.tcl ECO_BASE=base \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics
 	$(CORE_FLOW) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_BASE=eco_edit \
@@ -130,17 +147,17 @@ $(CORE_FINAL)/6_final.gds: $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics
 	$(CORE_FLOW) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# A second ECO round on the final core (trial, variant eco2): sign-off's
-# own parasitics of the final core, then eco_edit.tcl and eco.tcl again,
-# without buffering (sizing, pin swaps and hold buffers on sign-off's
-# SPEF). Not yet the final core: the chip is built around variant eco.
+# Round two (variant eco2, the final core): sign-off's own parasitics of
+# round one, then eco_edit.tcl and eco.tcl again without buffering
+# (sizing, pin swaps, slew and clock buffer upsizing and hold buffers on
+# sign-off's SPEF). On run core-m it closed hold and the limit pins
+# that round one left.
 ECO2_SIGNOFF = $(CURDIR)/build/signoff/veneer_core_eco
-CORE_ECO2    = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/eco2
 
-$(ECO2_SIGNOFF)/parasitics/slow_1p08V_125C.spef: $(CORE_FINAL)/6_final.gds
+$(ECO2_SIGNOFF)/parasitics/slow_1p08V_125C.spef: $(CORE_ECO1)/6_final.gds
 	signoff run signoff/veneer_core.toml -D variant=eco --only parasitics --out $(ECO2_SIGNOFF)
 
-$(CORE_ECO2)/6_final.gds: $(ECO2_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_SCRIPTS)
+$(CORE_FINAL)/6_final.gds: $(ECO2_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_SCRIPTS)
 	$(CORE_FLOW) run FLOW_VARIANT=eco2_edit RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_edit.tcl ECO_BASE=eco \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO2_SIGNOFF)/parasitics
 	$(CORE_FLOW) run FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_BASE=eco2_edit \
@@ -148,10 +165,7 @@ $(CORE_ECO2)/6_final.gds: $(ECO2_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO2_SIGNOFF)/parasitics
 	$(CORE_FLOW) FLOW_VARIANT=eco2 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-eco2: $(CORE_ECO2)/6_final.gds
-
-signoff-eco2: eco2
-	-signoff run signoff/veneer_core.toml -D variant=eco2 --out build/signoff/veneer_core_eco2
+eco2: $(CORE_FINAL)/6_final.gds
 
 # Views of the core for the chip: the abstract LEF and one Liberty
 # view per corner, each corner in a session of its own, from the routed

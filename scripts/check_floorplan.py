@@ -12,6 +12,7 @@ be made:
 """
 
 import argparse
+import math
 import os
 import re
 import shutil
@@ -23,6 +24,8 @@ BANK = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 GRID = 0.005
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 UTILISATION_TOLERANCE = 2.5
+# The kit's largest Metal1 to Metal4 space (Mn.f, lines over 10 um wide)
+MIN_MACRO_SPACE = 0.60
 PIN_SIDES = {
     "PINS_WEST": "west",
     "PINS_NORTH_CHANNEL": "north",
@@ -31,7 +34,7 @@ PIN_SIDES = {
     "PINS_EAST": "east",
 }
 SETTINGS = ["CORE_EDGE", "TARGET_UTILISATION", "CELL_GROWTH", "CHANNEL_WIDTH",
-            "ISLAND_HEIGHT", "MACRO_GAP", "SCAN_CHAINS", "SCAN_GROUPS",
+            "ISLAND_HEIGHT", "MACRO_GAP", "MACRO_HALO", "SCAN_CHAINS", "SCAN_GROUPS",
             "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", *PIN_SIDES]
 
 
@@ -76,6 +79,7 @@ class Plan:
         self.channel = float(settings["CHANNEL_WIDTH"])
         self.island = float(settings["ISLAND_HEIGHT"])
         self.gap = float(settings["MACRO_GAP"])
+        self.halo = float(settings["MACRO_HALO"])
         self.sizes = sizes
         side = snap(self.edge / 6.0)
         self.keepout = (self.edge - side, self.edge - side, self.edge, self.edge)
@@ -87,8 +91,8 @@ class Plan:
         edge = self.edge
         if master == HISTORY:
             slice_, half = divmod(index, 2)
-            west = snap(self.channel_west - (2 - half) * width)
-            east = snap(self.channel_east + half * width)
+            west = snap(self.channel_west - (2 - half) * width - (1 - half) * self.halo)
+            east = snap(self.channel_east + half * (width + self.halo))
             if slice_ == 0:
                 return west, 0.0, "MX"
             if slice_ == 1:
@@ -322,6 +326,26 @@ def run_checks(args):
                and sorted(indices[BANK]) == [0, 1] and len(indices) == 2)
     report.check("macros", counted and not misplaced,
                  f"{channels} history SRAMs, {len(indices[BANK])} banks; off plan: {misplaced[:3] or 'none'}")
+
+    # Spacing: every two macros stand at least a halo apart, which is
+    # above the kit's largest Metal1 to Metal4 space (Mn.f, 0.60 um);
+    # abutted SRAMs broke M1.b where their Metal1 met.
+    boxes = sorted((inst.getName(), box_um(block, inst.getBBox())) for inst in insts if inst.getMaster().isBlock())
+    close = []
+    nearest = None
+    for i, (name_a, a) in enumerate(boxes):
+        for name_b, b in boxes[i + 1:]:
+            dx = max(0.0, max(a[0], b[0]) - min(a[2], b[2]))
+            dy = max(0.0, max(a[1], b[1]) - min(a[3], b[3]))
+            distance = math.hypot(dx, dy)
+            if nearest is None or distance < nearest[0]:
+                nearest = (distance, name_a, name_b)
+            if distance < max(plan.halo, MIN_MACRO_SPACE) - GRID:
+                close.append(f"{name_a} and {name_b} {distance:.2f} um apart")
+    pairs = len(boxes) * (len(boxes) - 1) // 2
+    report.check("spacing", len(boxes) >= 2 and not close,
+                 f"{pairs} macro pairs at least {plan.halo} um apart; nearest "
+                 f"{nearest[0] if nearest else 'none'}; too close: {close[:3] or 'none'}")
 
     # Central channels: no macro in them, and where a row has macros on
     # both sides, the gap between them is the channel's width

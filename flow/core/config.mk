@@ -51,8 +51,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 7300
 export VERILOG_FILES       = $(filter-out %/veneer_chip.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND  = slang
 export SYNTH_HIERARCHICAL  = 1
-export ABC_AREA            = 1
 export REMOVE_ABC_BUFFERS  = 1
+
+# The area script mapped the bank update's 24-bit saturating add into
+# a 38-cell NAND/NOR carry chain, the worst path of run core-m; the
+# speed script maps it in 18, for 61,206 cells against 70,460 and 1.3%
+# more area, and met timing at global route where the area script
+# ended at -0.114 ns (run core-n trials)
+export ABC_AREA            = 0
 
 # ------------------------------------------------------------------
 # Floorplan
@@ -121,7 +127,8 @@ export FLOW_CHECK_SDC  = $(PROJECT_DIR)/constraints/veneer_core_func.sdc \
 # Clock tree
 # ------------------------------------------------------------------
 # The kit's fanout limit of 8 binds the tree too. Timing repair after
-# the tree waits for the constraints to be read again (cts_post.tcl).
+# the tree waits for the constraints to be read again, and the group
+# trees are balanced first (cts_post.tcl, clock_balance.tcl).
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 200
 

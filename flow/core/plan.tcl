@@ -10,6 +10,7 @@ namespace eval plan {
   variable channel $::env(CHANNEL_WIDTH)
   variable island  $::env(ISLAND_HEIGHT)
   variable gap     $::env(MACRO_GAP)
+  variable halo    $::env(MACRO_HALO)
   variable history RM_IHPSG13_1P_256x32_c2_bm_bist
   variable bank    RM_IHPSG13_1P_256x48_c2_bm_bist
 }
@@ -50,7 +51,11 @@ proc plan::index {name} {
 # ------------------------------------------------------------------
 # History SRAMs stand in the south row (slices 0 and 1, pins up) and
 # the north row (slice 2 and the first of slice 3, pins down), in pairs
-# against the central channel. The last one stands on the east edge
+# against the central channel. The two SRAMs of a pair stand one halo
+# apart: their Metal1 to Metal4 reach their outlines, and abutted they
+# broke the kit's Metal1 space (M1.b, 0.18 um) where they met; the halo
+# is above the largest Metal1 to Metal4 space rule (Mn.f, 0.60 um for
+# wide lines) and keeps rows and cells out of the slot. The last one stands on the east edge
 # below the keep-out. The product banks form an island east of the
 # channel, bank 0 above with pins down, bank 1 below with pins up.
 proc plan::macro_place {master index} {
@@ -59,6 +64,7 @@ proc plan::macro_place {master index} {
   variable bank
   variable island
   variable gap
+  variable halo
   lassign [plan::size $master] width height
   lassign [plan::channel] channel_west channel_east
   lassign [plan::keepout] keepout_x keepout_y
@@ -66,8 +72,8 @@ proc plan::macro_place {master index} {
   if {$master eq $history} {
     set slice [expr {$index / 2}]
     set half  [expr {$index % 2}]
-    set west  [plan::snap [expr {$channel_west - (2 - $half) * $width}]]
-    set east  [plan::snap [expr {$channel_east + $half * $width}]]
+    set west  [plan::snap [expr {$channel_west - (2 - $half) * $width - (1 - $half) * $halo}]]
+    set east  [plan::snap [expr {$channel_east + $half * ($width + $halo)}]]
     set north [expr {$edge - $height}]
     switch $slice {
       0 { return [list $west 0.0 MX] }
