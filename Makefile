@@ -24,7 +24,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_COR
 CORE_WORK    = $(CURDIR)/build/veneer_core
 CORE_RESULTS = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/base
 CORE_ECO1    = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/eco
-CORE_FINAL   = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/eco2
+CORE_ECO2    = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/eco2
+CORE_FINAL   = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/eco3
 CORE_FLOW    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/core/config.mk WORK_HOME=$(CORE_WORK)
 
 CHIP_WORK    = $(CURDIR)/build/veneer_chip
@@ -49,7 +50,7 @@ CORE_SYNTH_INPUTS     = flow/core/config.mk $(filter-out rtl/veneer_chip.sv,$(wi
 CHIP_FLOORPLAN_INPUTS = flow/chip/config.mk flow/chip/floorplan.tcl flow/chip/pdn.tcl \
                         flow/scripts/make_tracks.tcl
 
-.PHONY: targets all synth floorplan place global-place place-repair cts route base-final final eco eco2 abstract abstract-early timing pictures \
+.PHONY: targets all synth floorplan place global-place place-repair cts route base-final final eco eco2 eco3 abstract abstract-early timing pictures \
         chip chip-synth chip-floorplan chip-route chip-final ci ci-flow check-floorplan early signoff \
         clean-core clean-chip
 
@@ -106,10 +107,10 @@ cts: place $(CORE_WORK)/stamps/cts
 route: cts
 	$(CORE_FLOW) route
 
-final: eco2
+final: eco3
 
-# Timing ECO on the routed core in two rounds, variants 'eco' and
-# 'eco2'; the second is the final core. Round one: sign-off's own
+# Timing ECO on the routed core in three rounds, variants 'eco', 'eco2'
+# and 'eco3'; the third is the final core. Round one: sign-off's own
 # parasitics of the routed base variant
 # (one --only parasitics run); buffers after weak drivers of long nets
 # and on the scan outputs, built in the database (flow/scripts/eco_edit.tcl,
@@ -124,6 +125,7 @@ ECO_SIGNOFF    = $(CURDIR)/build/signoff/veneer_core_base
 BASE_RESULTS   = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/base
 
 ECO_SCRIPTS    = flow/scripts/eco.tcl flow/scripts/eco_edit.tcl flow/scripts/scan_input_hold.tcl \
+                 flow/scripts/unrouted_nets.tcl \
                  flow/scripts/density_fill_pre.tcl flow/scripts/density_fill_post.tcl
 
 # File targets from here on: the ECO and sign-off's extraction run again
@@ -147,17 +149,31 @@ $(CORE_ECO1)/6_final.gds: $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_S
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics
 	$(CORE_FLOW) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# Round two (variant eco2, the final core): sign-off's own parasitics of
-# round one, then eco_edit.tcl and eco.tcl again without buffering
-# (sizing, pin swaps, slew and clock buffer upsizing and hold buffers on
-# sign-off's SPEF). On run core-m it closed hold and the limit pins
-# that round one left.
+# Rounds two and three (variants eco2 and eco3): sign-off's own
+# parasitics of the round before, then eco_edit.tcl and eco.tcl again
+# without buffering (sizing, pin swaps, slew, load and clock buffer
+# fixes and hold buffers on sign-off's SPEF). On run core-m round two
+# closed hold and the limit pins that round one left; on run core-n
+# round three buffers an SRAM output that round two's hold buffer
+# loaded past its limit.
 ECO2_SIGNOFF = $(CURDIR)/build/signoff/veneer_core_eco
+ECO3_SIGNOFF = $(CURDIR)/build/signoff/veneer_core_eco2
 
 $(ECO2_SIGNOFF)/parasitics/slow_1p08V_125C.spef: $(CORE_ECO1)/6_final.gds
 	signoff run signoff/veneer_core.toml -D variant=eco --only parasitics --out $(ECO2_SIGNOFF)
 
-$(CORE_FINAL)/6_final.gds: $(ECO2_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_SCRIPTS)
+$(ECO3_SIGNOFF)/parasitics/slow_1p08V_125C.spef: $(CORE_ECO2)/6_final.gds
+	signoff run signoff/veneer_core.toml -D variant=eco2 --only parasitics --out $(ECO3_SIGNOFF)
+
+$(CORE_FINAL)/6_final.gds: $(ECO3_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_SCRIPTS)
+	$(CORE_FLOW) run FLOW_VARIANT=eco3_edit RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_edit.tcl ECO_BASE=eco2 \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO3_SIGNOFF)/parasitics
+	$(CORE_FLOW) run FLOW_VARIANT=eco3 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_BASE=eco3_edit \
+	  ECO_BUFFERING=0 ECO_REPAIR_DESIGN=0 \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO3_SIGNOFF)/parasitics
+	$(CORE_FLOW) FLOW_VARIANT=eco3 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(CORE_ECO2)/6_final.gds: $(ECO2_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_SCRIPTS)
 	$(CORE_FLOW) run FLOW_VARIANT=eco2_edit RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_edit.tcl ECO_BASE=eco \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO2_SIGNOFF)/parasitics
 	$(CORE_FLOW) run FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_BASE=eco2_edit \
@@ -165,7 +181,9 @@ $(CORE_FINAL)/6_final.gds: $(ECO2_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO2_SIGNOFF)/parasitics
 	$(CORE_FLOW) FLOW_VARIANT=eco2 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-eco2: $(CORE_FINAL)/6_final.gds
+eco2: $(CORE_ECO2)/6_final.gds
+
+eco3: $(CORE_FINAL)/6_final.gds
 
 # Views of the core for the chip: the abstract LEF and one Liberty
 # view per corner, each corner in a session of its own, from the routed

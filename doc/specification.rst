@@ -193,7 +193,15 @@ the clock of group 0 and of group 3 respectively. Every mux, gate and
 synchronizer is a wrapper module around one kit cell.
 
 In ``func`` all four group gates pass every edge and the four group trees are
-balanced to each other. The root mux has no glitch protection, so ``SCAN_EN``
+balanced to each other. The tree builder places the group gates among their
+sinks and builds one tree per group, with delay buffers that balance gated
+branches against free ones. Those buffers overshoot, so after the tree the
+flow times each group at the slow corner and removes every delay buffer whose
+sinks arrive, on average, more than half its delay after the median of the
+group's sinks that no delay buffer feeds. A group whose median arrival is
+still more than half a buffer delay before the latest group's then gets a
+buffer ahead of its gate. The skew inside a group is aimed at 0.5 ns at the
+slow corner on extracted parasitics, against the 0.6 ns limit below. The root mux has no glitch protection, so ``SCAN_EN``
 changes only while ``TEST_CLK`` and ``CLK`` are low, and ``TEST_MODE`` changes
 only while ``SCAN_EN`` is low.
 
@@ -1168,11 +1176,11 @@ east edges of the central channel.
      - Place
      - Contents
    * - South row
-     - y 0 to 118.78, MX (pins up); x *W* - 833.28 to *W* and *C* to
-       *C* + 833.28
+     - y 0 to 118.78, MX (pins up); x *W* - 843.28 to *W* and *C* to
+       *C* + 843.28
      - History SRAMs of slice 0 (west pair) and slice 1 (east pair)
    * - North row
-     - y *E* - 118.78 to *E*, R0 (pins down); x *W* - 833.28 to *W*
+     - y *E* - 118.78 to *E*, R0 (pins down); x *W* - 843.28 to *W*
      - History SRAMs of slice 2
    * - North edge east of the channel
      - x *C* to the keep-out
@@ -1196,6 +1204,12 @@ east edges of the central channel.
      - West middle, centre and north-east quadrant
      - FIFO and slot frame; clock root; the rest of group 3 around the island
        and below the host pins
+
+The two SRAMs of a history pair stand 10 um apart, one macro halo. Their
+Metal1 to Metal4 reach the outline, and two abutted SRAMs break the Metal1
+space rule (M1.b, 0.18 um) where they meet. The halo lies above the largest
+Metal1 to Metal4 space rule (Mn.f, 0.60 um for lines over 10 um wide), and no
+row is cut into the slot. Every two macros keep at least this distance.
 
 The sample bus runs from the FIFO at the west middle to the input register at
 the entry of each slice, and that wire has the whole of cycle 1 (section 3).

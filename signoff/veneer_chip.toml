@@ -12,7 +12,7 @@ design  = "designs/veneer_chip.json"
 # the shift workload in veneer_chip_shift.toml.
 [vars]
 chip_work    = "build/veneer_chip"
-core_results = "build/veneer_core/results/ihp-sg13g2/veneer_core/eco2"
+core_results = "build/veneer_core/results/ihp-sg13g2/veneer_core/eco3"
 core_slow    = "slow"
 core_fast    = "fast"
 
@@ -25,10 +25,13 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The core's own full sign-off run, whose drc and lvs passed on this
+# same GDS, proves the block inside the chip
 [[macro]]
-name = "veneer_core"
-lef  = "$chip_work/core_view/veneer_core.lef"
-gds  = "$core_results/6_final.gds"
+name   = "veneer_core"
+lef    = "$chip_work/core_view/veneer_core.lef"
+gds    = "$core_results/6_final.gds"
+report = "build/signoff/veneer_core/report.json"
 
 [macro.lib]
 slow    = "$core_results/veneer_core_$core_slow.lib"

@@ -156,6 +156,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $rerouted nets to route again"
+source [file join [file dirname [info script]] unrouted_nets.tcl]
+puts "eco: [touch_unrouted_nets $block] nets without wires marked for routing"
 global_route -end_incremental -allow_congestion
 
 
@@ -166,6 +168,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 # Antenna repair and routing again until no net breaks a rule (one net
 # was left after a single round, run core-l)
 eco_antennas
+check_unrouted_nets $block
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -275,6 +275,8 @@ puts "eco_edit: [expr {[llength [$block getInsts]] - [llength $held]}] new cells
 # The new nets are routed here: a global route of a database with
 # unrouted nets gave the repair session broken estimates (every wire
 # near zero load, RSZ-0074 on untouched nets; run core-m)
+source [file join [file dirname [info script]] unrouted_nets.tcl]
+puts "eco: [touch_unrouted_nets $block] nets without wires marked for routing"
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_edit_route_drc.rpt -verbose 1
 for {set round 1} {$round <= 4} {incr round} {
