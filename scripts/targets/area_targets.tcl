@@ -20,7 +20,7 @@ file mkdir [file dirname $out]
 # plan.tcl reads its sizes from the environment, as in the flow; the
 # values come from the plain assignments of config.mk.
 set text [read [open $::env(AREA_CONFIG)]]
-foreach name {CORE_EDGE CHANNEL_WIDTH ISLAND_HEIGHT MACRO_GAP} {
+foreach name {CORE_EDGE CHANNEL_WIDTH ISLAND_HEIGHT MACRO_GAP MACRO_HALO} {
   if {![regexp -line "^\\s*(?:export\\s+)?$name\\s*:?=\\s*(\\S+)\\s*$" $text -> value]} {
     puts "area: $::env(AREA_CONFIG) sets no plain $name FAIL"
     exit 2

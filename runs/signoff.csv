@@ -1,0 +1,19 @@
+name,figure,value
+veneer_core,bench_sample_msps,61.386
+veneer_core,bench_shift_end_ns,239681
+veneer_core,bench_shift_start_ns,235681
+veneer_core,bench_workload_from_ns,122104
+veneer_core,bench_workload_to_ns,420722
+veneer_core,cell_area_um2,1.35552e+06
+veneer_core,core_area_um2,3.47701e+06
+veneer_core,die_area_um2,3.4969e+06
+veneer_core,excepted_endpoints,715
+veneer_core,exceptions,11
+veneer_core,hold_slack_ns,0.033211
+veneer_core,max_delays_ns,7.3
+veneer_core,period_ns,7.3
+veneer_core,power_mw,44.0076
+veneer_core,setup_slack_ns,0.118872
+veneer_core,synth_cells,61198
+veneer_core,timed_endpoints,52040
+veneer_core,wire_length_um,4.22e+06
