@@ -212,3 +212,25 @@ netlist has 0.7% more cell area, which puts utilisation 0.05 points over
 ``area_targets.tcl`` failed at first on the new plan variable
 (``can't read "::env(MACRO_HALO)"``); it now reads it from the
 configuration like the other plan sizes.
+
+6. The chip around it
+---------------------
+
+Run chip-n is the chip built around round three's views and GDS (``make
+chip``, with the core's result taken as built). Its full ``signoff run``
+(configuration of commit 5238928, ``--record``) ended in SIGNOFF PASS
+with 30 checks passing::
+
+    SIGNOFF PASS veneer_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+DRC passed (1,188 s), with neither the M1.b markers of the abutted SRAM
+pair nor the Metal1 pin off-grid markers of run chip-m: the chip's run now
+takes the core block as proven by the core's own run, whose drc and lvs
+passed on the same GDS, and does not look inside it. LVS passed 24 of 24
+items and ``levels`` 1 of 1. The shift workload passed at 44.23 mW. Flat
+timing of the chip with the core met setup (+0.119 ns func slow, +0.127 ns
+shift slow) and hold (+0.033 ns func fast, +0.048 ns shift fast), and
+insertion from the ``CLK`` pad is 2.995 to 3.388 ns slow and 1.218 to
+1.364 ns fast. The IR target script at 1.25 times the power was started
+and cut off before its summary, so that target is not measured on this
+run.

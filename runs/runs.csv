@@ -39,3 +39,4 @@ core-m-eco2,core,6,1870,second ECO round (trial) and full sign-off,-0.208,-5.72,
 core-n,core,6,1870,route (speed mapping; tree balance; SRAM pair gap; sign-off's SPEF in the ECO session),-0.38,-4.35,-0.03,0,0,1793035,core_closure_n.rst
 core-n-eco2,core,6,1870,ECO rounds one and two; full sign-off stopped in DRC (one open net),0.12,0,0.03,0,-,-,core_closure_n.rst
 core-n-eco3,core,6,1870,ECO round three and full sign-off: SIGNOFF PASS,0.119,0,0.033,0,0,1794147,core_closure_n.rst
+chip-n,chip,6,1870,GDS with the core-n round three and full sign-off: SIGNOFF PASS,2.363,0,0.513,0,0,-,core_closure_n.rst

@@ -1,4 +1,22 @@
 name,figure,value
+veneer_chip,bench_sample_msps,61.386
+veneer_chip,bench_shift_end_ns,239681
+veneer_chip,bench_shift_start_ns,235681
+veneer_chip,bench_workload_from_ns,122104
+veneer_chip,bench_workload_to_ns,420722
+veneer_chip,cell_area_um2,0
+veneer_chip,core_area_um2,3.53489e+06
+veneer_chip,die_area_um2,6.9169e+06
+veneer_chip,excepted_endpoints,70
+veneer_chip,exceptions,17
+veneer_chip,hold_slack_ns,0.512786
+veneer_chip,max_delays_ns,7.3
+veneer_chip,period_ns,7.3
+veneer_chip,power_mw,44.5109
+veneer_chip,setup_slack_ns,2.36309
+veneer_chip,synth_cells,44
+veneer_chip,timed_endpoints,32
+veneer_chip,wire_length_um,15462.6
 veneer_core,bench_sample_msps,61.386
 veneer_core,bench_shift_end_ns,239681
 veneer_core,bench_shift_start_ns,235681

@@ -25,7 +25,7 @@ block's metal fill covers the rest.
 The chip (run chip-n): 66 pads with corners, fill and bond pads, the core
 ring and pad straps, the core block in the middle.
 
-**The core is signed off; the chip's run is in progress.** The final core
+**Both levels are signed off.** The final core
 is run core-n: built from synthesis with the ABC speed script, the history
 SRAM pairs one halo apart, per-corner wire capacitance and the group trees
 balanced after the clock tree, then three ECO rounds on sign-off's own
@@ -33,7 +33,12 @@ parasitics (`runs/core_closure_n.rst`). Its full `signoff run` ends in
 SIGNOFF PASS with 29 checks passing: setup +0.119 ns and hold +0.033 ns
 over both modes and three corners, DRC with the kit's extra rules, LVS,
 power 44.01 mW, IR, gate simulation, netlist against RTL, mutants and
-coverage. The shift workload's power and IR pass (38.88 mW). Two of the
+coverage. The shift workload's power and IR pass (38.88 mW). The chip
+around it (run chip-n) ends in SIGNOFF PASS with 30 checks passing, DRC,
+LVS (24 of 24, the core block proven by its own run on the same GDS) and
+levels among them, power 44.51 mW; its shift workload passes at 44.23 mW.
+Flat timing of the chip with the core meets setup and hold in both modes
+at both corners. Two of the
 project's own targets miss on it: skew inside shift groups 1 and 3 at the
 slow corner, and utilisation by 0.05 points. `signoff/pending` lists each
 open item with its figure.
@@ -76,7 +81,9 @@ and GDS of run core-n.
 | Scan shift through all 12 chains, final netlist | every bit | 10,993 bits and 10,382 flop positions, no error | `scripts/scan_shift_sim.sh` on core-n | 5238928 |
 | Memory BIST on the final netlist | passes, names a faulty SRAM | passes with no fault; 8 of 8 injected faults flagged alone | `scripts/bist_netlist_sim.sh` on core-n | 5238928 |
 | Cells (synthesis) | 64,000 planned (96,000 bar) | 61,198 (71,908 placed) | core-n | 287671b |
-| Chip sign-off, flat timing, chip IR | as above | run chip-n in progress | chip-n | 5238928 |
+| Chip sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (DRC, LVS 24 of 24, levels, slack +2.363 ns setup and +0.513 ns hold through the core's views) | chip-n sign-off | 5238928 |
+| Flat timing, chip with the core | 0 ns | setup +0.119 ns func slow, +0.127 ns shift slow; hold +0.033 ns func fast, +0.048 ns shift fast | `scripts/targets` on core-n, chip-n | 5238928 |
+| IR drop at 1.25 times the power, per rail and mode | 2% | not measured on run core-n (the script's run was cut off); sign-off's IR passes at both levels in both modes | - | - |
 
 ## Open items
 
