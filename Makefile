@@ -119,7 +119,8 @@ final: eco4
 # and on the scan outputs, built in the database (flow/scripts/eco_edit.tcl,
 # variant eco_edit); then slew and load repair, sizing, pin swaps and
 # buffering for setup with a margin, hold buffers, and the touched nets
-# routed again (flow/scripts/eco.tcl).
+# routed again (flow/scripts/eco.tcl). Later rounds size cells alone,
+# without pin swaps, on sign-off's SPEF.
 # Sizing and swaps alone left -0.051 ns and four slew pins on run core-l.
 ECO_BUFFERING     ?= 1
 ECO_REPAIR_DESIGN ?= 1
@@ -130,11 +131,14 @@ ECO_SETUP_MARGIN  ?= 0.1
 ECO_CLOCK_SKEW    ?= 1
 ECO_RECOVER_POWER ?= 100
 ECO_SIGNOFF    = $(CURDIR)/build/signoff/veneer_core_base
+# Nets that round one routes again: the routed base's wires on them break
+# a rule of the kit's deck that the router's own check passes
+ECO_REROUTE_FILE = flow/core/eco_reroute.txt
 BASE_RESULTS   = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/base
 
 ECO_SCRIPTS    = flow/scripts/eco.tcl flow/scripts/eco_edit.tcl flow/scripts/scan_input_hold.tcl \
                  flow/scripts/unrouted_nets.tcl flow/scripts/clock_skew_eco.tcl flow/scripts/clock_balance.tcl \
-                 flow/scripts/density_fill_pre.tcl flow/scripts/density_fill_post.tcl
+                 flow/scripts/density_fill_pre.tcl flow/scripts/density_fill_post.tcl $(ECO_REROUTE_FILE)
 
 # File targets from here on: the ECO and sign-off's extraction run again
 # only when the routed base or the ECO's scripts change (route is phony,
@@ -151,7 +155,8 @@ eco: $(CORE_ECO1)/6_final.gds
 
 $(CORE_ECO1)/6_final.gds: $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_SCRIPTS)
 	$(CORE_FLOW) run FLOW_VARIANT=eco_edit RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_edit.tcl ECO_BASE=base \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW)
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW) \
+	  ECO_REROUTE_FILE=$(CURDIR)/$(ECO_REROUTE_FILE)
 	$(CORE_FLOW) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_BASE=eco_edit \
 	  ECO_BUFFERING=$(ECO_BUFFERING) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics
@@ -159,7 +164,7 @@ $(CORE_ECO1)/6_final.gds: $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_S
 
 # Rounds two and three (variants eco2 and eco3): sign-off's own
 # parasitics of the round before, then eco_edit.tcl and eco.tcl again
-# without buffering (sizing, pin swaps, slew, load and clock buffer
+# without buffering (sizing without pin swaps, slew, load and clock buffer
 # fixes and hold buffers on sign-off's SPEF). On run core-m round two
 # closed hold and the limit pins that round one left; on run core-n
 # round three buffers an SRAM output that round two's hold buffer

@@ -135,12 +135,20 @@ if {[info exists ::env(ECO_RECOVER_POWER)] && $::env(ECO_RECOVER_POWER) > 0} {
   repair_timing -recover_power $::env(ECO_RECOVER_POWER) -setup_margin $eco_setup_margin -verbose
   report_worst_slack -max
 }
+# Pin swaps only on the global route's estimate. On sign-off's SPEF a
+# swapped pin is no longer the load that the net's parasitic network
+# names, so the timer judges the swap without the wire to that pin:
+# rounds two to four of run core-o swapped 10, 7 and 9 cells, and each
+# read 0.1 to 0.15 ns better in the timer than at sign-off after the
+# reroute. ECO_PIN_SWAP = 1 allows them there too.
+set eco_pin_swap [expr {[info exists ::env(ECO_PIN_SWAP)] ? $::env(ECO_PIN_SWAP) : $eco_buffering}]
+set eco_swap_flag [expr {$eco_pin_swap ? {} : {-skip_pin_swap}}]
 if {$eco_buffering} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_gate_cloning \
-    -repair_tns 100 -verbose
+    {*}$eco_swap_flag -repair_tns 100 -verbose
 } else {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal \
-    -skip_gate_cloning -repair_tns 100 -verbose
+    -skip_gate_cloning {*}$eco_swap_flag -repair_tns 100 -verbose
 }
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -verbose} message]} {
   puts "eco: hold repair stopped: $message"

@@ -278,6 +278,34 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco_edit: [expr {[llength [$block getInsts]] - [llength $held]}] new cells, $rerouted nets lose their wires"
+
+# Nets listed in ECO_REROUTE_FILE (one database name a line, '#' for
+# comments) lose their wires too: the router left them with geometry
+# that its own check passes and the kit's deck does not. A listed name
+# that the database does not hold stops the stage.
+if {[info exists ::env(ECO_REROUTE_FILE)] && $::env(ECO_REROUTE_FILE) ne ""} {
+  set source [open $::env(ECO_REROUTE_FILE)]
+  set listed 0
+  foreach line [split [read $source] "\n"] {
+    set name [string trim [regsub {#.*$} $line {}]]
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 968 "eco_edit: listed net $name is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr listed
+    puts "eco_edit: listed net $name routed again"
+  }
+  close $source
+  if {$listed == 0} {
+    utl::error FLW 969 "eco_edit: $::env(ECO_REROUTE_FILE) lists no net"
+  }
+}
 # The new nets are routed here: a global route of a database with
 # unrouted nets gave the repair session broken estimates (every wire
 # near zero load, RSZ-0074 on untouched nets; run core-m)
