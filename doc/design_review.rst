@@ -14,7 +14,7 @@ cases through it: ordinary operation, limits, errors and mode changes, and the
 area, pin, timing, clock and power budgets. A second review of the fixed plan
 added DR-12 to DR-16, and DR-17 and DR-18 were found while the arithmetic was
 specified. Every fix is in the specification, and every fix of the logic is
-in the RTL. DR-19 to DR-24 were found in the runs up to sign-off and are listed
+in the RTL. DR-19 to DR-26 were found in the runs up to sign-off and are listed
 in section 2.
 
 The last column names the check that covers each finding. Bench runs are those
@@ -325,8 +325,32 @@ flow or the floorplan, and the last column names the run that covers it.
      - medium
      - A cell whose pin connections change counts as edited and its nets are
        routed again (commit f82e294: 3,308 nets against 3,260).
-     - Run core-o: round two ran again with the fix and routed, and round
-       three followed. Its sign-off is not yet recorded.
+     - Run core-o: round two ran again with the fix and routed, and rounds
+       three and four followed; round four's full sign-off passed
+       ``routing``, LVS and every check but ``slack`` and ``drc``.
+   * - DR-25
+     - The ECO's sizing rounds on sign-off's SPEF swapped pins (7 to 10
+       cells a round on run core-o). A swapped pin is not the load that the
+       net's parasitic network names, so the timer judged each swap without
+       its wire: round four read +0.094 ns in the timer and -0.014 ns at
+       sign-off, a trial fifth round +0.115 ns and -0.028 ns.
+     - high
+     - Rounds that time on sign-off's SPEF size cells without pin swaps
+       (commit 2b03173). Round one keeps them, on the global route's
+       estimate.
+     - Trial round five on run core-o round four without swaps: +0.013 ns in
+       the timer, +0.030 ns at sign-off (``runs/core_closure_p.rst``).
+   * - DR-26
+     - Run core-o's routed base had one M2.b marker (0.2099 um inside one
+       Metal2 polygon, net ``g_slice[2].u_slice/acc_a[193]``): a Metal2 wire
+       5 nm off its vias' track, which the router's own check passed. Every
+       ECO round kept it, since none touched the net.
+     - medium
+     - ECO round one routes the nets listed in ``flow/core/eco_reroute.txt``
+       again; the list names this net.
+     - Trial on run core-o round four: the router ended clean and the 5 nm
+       steps were gone. Sign-off's DRC on the rebuilt core: see
+       ``runs/core_closure_p.rst``.
 
 3. Budgets found sound
 ======================

@@ -45,3 +45,6 @@ core-o-eco2,core,6,1870,ECO rounds one and two (round two again after DRT-0206),
 core-o-eco3,core,6,1870,ECO round three; full sign-off stopped in DRC after slack failed,-0.053,-0.12,0.059,0,-,1788279,core_closure_o.rst
 core-o-eco4,core,6,1870,ECO round four (final core); SIGNOFF FAIL: setup at one endpoint and one M2.b marker,-0.014,-0.01,0.059,0,1,1788318,core_closure_o.rst
 core-o-eco5,core,6,1870,trial ECO round five (pin swaps; edited nets only); setup worse at sign-off,-0.028,-,-,0,-,-,core_closure_o.rst
+core-o-eco6,core,6,1870,trial ECO round five on round four: sizing alone; no pin swaps on sign-off's SPEF,0.030,0,0.059,0,-,-,core_closure_p.rst
+core-o-eco7,core,6,1870,trial: round four with the M2.b marker's net routed again (geometry only; router clean),-,-,-,0,-,-,core_closure_p.rst
+core-o-eco8,core,6,1870,trial: pin swaps with placement estimates under sign-off's SPEF; stopped with EST-0104,-,-,-,-,-,-,core_closure_p.rst
