@@ -195,27 +195,7 @@ foreach inst [$block getInsts] {
 puts "eco: $rerouted nets to route again"
 source [file join [file dirname [info script]] unrouted_nets.tcl]
 puts "eco: [touch_unrouted_nets $block] nets without wires marked for routing"
-# The port buffers are dont_touch (eco_edit.tcl), and the incremental
-# route's end stopped on one of them once its input net was routed again
-# (round two of run core-p: ODB-0370, attempt to disconnect term A of
-# dont_touch instance scan_out_buffer_8). The flag is off around it and
-# set again after; LVS and equivalence judge the netlist that results.
-set untouched {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend untouched [list $inst [eco_connections $inst]]
-  }
-}
 global_route -end_incremental -allow_congestion
-foreach entry $untouched {
-  lassign $entry inst before
-  if {[eco_connections $inst] ne $before} {
-    utl::error FLW 970 "eco: the incremental route changed the pins of dont_touch cell [$inst getName]"
-  }
-  $inst setDoNotTouch 1
-}
-puts "eco: dont_touch lifted on [llength $untouched] cells around the incremental route"
 
 
 # ------------------------------------------------------------------

@@ -19,13 +19,20 @@ proc unrouted_nets {block} {
   return $found
 }
 
-# A pin taken off and put back marks its net for the incremental route
+# A pin taken off and put back marks its net for the incremental route.
+# The pin's cell may be dont_touch (the ECO's port buffers): round two of
+# run core-p stopped here with ODB-0370 on scan_out_buffer_8's input, so
+# the flag is lifted for the two calls and set again.
 proc touch_unrouted_nets {block} {
   set nets [unrouted_nets $block]
   foreach net $nets {
     set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $inst setDoNotTouch $held
   }
   return [llength $nets]
 }
