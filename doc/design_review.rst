@@ -14,7 +14,7 @@ cases through it: ordinary operation, limits, errors and mode changes, and the
 area, pin, timing, clock and power budgets. A second review of the fixed plan
 added DR-12 to DR-16, and DR-17 and DR-18 were found while the arithmetic was
 specified. Every fix is in the specification, and every fix of the logic is
-in the RTL. DR-19 to DR-26 were found in the runs up to sign-off and are listed
+in the RTL. DR-19 to DR-27 were found in the runs up to sign-off and are listed
 in section 2.
 
 The last column names the check that covers each finding. Bench runs are those
@@ -339,7 +339,8 @@ flow or the floorplan, and the last column names the run that covers it.
        (commit 2b03173). Round one keeps them, on the global route's
        estimate.
      - Trial round five on run core-o round four without swaps: +0.013 ns in
-       the timer, +0.030 ns at sign-off (``runs/core_closure_p.rst``).
+       the timer, +0.030 ns at sign-off; with the marker's net routed again
+       (variant ``eco9``) the full sign-off passes (``runs/core_closure_p.rst``).
    * - DR-26
      - Run core-o's routed base had one M2.b marker (0.2099 um inside one
        Metal2 polygon, net ``g_slice[2].u_slice/acc_a[193]``): a Metal2 wire
@@ -348,9 +349,18 @@ flow or the floorplan, and the last column names the run that covers it.
      - medium
      - ECO round one routes the nets listed in ``flow/core/eco_reroute.txt``
        again; the list names this net.
-     - Trial on run core-o round four: the router ended clean and the 5 nm
-       steps were gone. Sign-off's DRC on the rebuilt core: see
-       ``runs/core_closure_p.rst``.
+     - Trial variant ``eco9`` (run core-o round four with the net routed
+       again and a fifth sizing round): full sign-off passes, ``drc`` 3 of 3
+       with no marker (``runs/core_closure_p.rst``).
+   * - DR-27
+     - The ECO marks a net without wires for the incremental route by taking
+       its first pin off and putting it back. Round two of run core-p met
+       the dont_touch port buffer ``scan_out_buffer_8`` as that pin and
+       stopped with ODB-0370.
+     - medium
+     - The flag is lifted for the two calls and set again (commit 7fc4a7c).
+     - Run core-p round two, continued on commit 7fc4a7c
+       (``runs/core_closure_p.rst``).
 
 3. Budgets found sound
 ======================

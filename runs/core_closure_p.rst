@@ -77,3 +77,64 @@ The M2.b marker's net routed again (variant ``eco7``)
   gone (the via pad at x = 679.58 keeps its own, as in every earlier
   round, where no marker stood). Sign-off's DRC was not run on this trial; the
   clean run of section 3 judges it.
+
+Round five with the listed net (variant ``eco9``)
+  Round five of variant ``eco6`` again (the same ECO script, sizing alone),
+  on the database of variant ``eco7`` (round four with the marker's net
+  routed again). The full ``signoff run`` (configuration of commit
+  4e176d6, the variant set on the command line, run outside the project's
+  parent folder, so ``lock`` was N/A) ends::
+
+    PASS  slack        36 of 36 items passed, 306 s
+    PASS  drc          3 of 3 items passed, 2806 s
+    SIGNOFF PASS veneer_core: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+  Setup +0.030 ns (func, slow), hold +0.059 ns (func, fast), DRC 0,
+  router 0, LVS, IR, power 43.94 mW, gate simulation, mutants 86.7% and
+  95%, coverage 98.6% and 98.8% of lines and branches. The project's
+  targets script on it (``--only skew,area``): skew 0.354, 0.412, 0.391
+  and 0.393 ns slow, at most 0.189 ns fast; hold buffers 0.86% (712
+  cells); utilisation 52.88%; ``targets: PASS``.
+
+  This core is a trial: four rounds of run core-o with older ECO scripts
+  and a fifth by hand. It is the best routed core so far, not the final
+  core of the Makefile, which run core-p rebuilds.
+
+3. Run core-p
+-------------
+
+Run core-p is ``make signoff`` from an empty build folder on commit
+2b03173, eight threads, started at 17:22. Synthesis to the routed base took
+66 minutes (detailed routing 45). The global route's log equals run
+core-o's line for line but for paths and times, so the base is run core-o's.
+
+Round one (eco_edit and eco, as in run core-o): on the base's sign-off SPEF
+-0.18 ns setup and -0.06 ns hold; 36 new cells (13 long-net buffers, one
+clock buffer up a size), the listed net routed again. The repair on the
+global route's estimate read -0.20 ns at its start and ended at -0.168 ns
+(39 cells resized, 20 buffers, 45 pin swaps); the flow's own extraction
+read +0.10 ns after routing. Sign-off's SPEF of round one read -0.16 ns
+setup and -0.04 ns hold (run core-o: -0.10 and -0.04).
+
+Round two's area recovery sized 840 cells down (-0.1% of cell area), and
+its sizing (19 cells up, no swaps) ended at -0.003 ns in the timer
+(``RSZ-0062``, four endpoints within the margin). It then stopped at the
+end of the incremental route::
+
+  eco: 720 nets to route again
+  [ERROR ODB-0370] Attempt to disconnect term A of dont_touch instance scan_out_buffer_8
+  Error: eco.tcl, 197 ODB-0370
+
+``make signoff`` ended there (exit 2). Commit 800e8e1 read the line
+number as the incremental route's end and lifted the flag around that
+call; round two, run again on it, stopped the same way, since the call at
+that line is ``touch_unrouted_nets`` (``flow/scripts/unrouted_nets.tcl``),
+which takes a net's first pin off and puts it back to mark the net for the
+incremental route. Commit 7fc4a7c reverts 800e8e1 and lifts the flag there
+instead. The run went on from round two's ``eco.tcl`` on that commit in
+the same build folder (started 21:09): round one's results and round two's
+``eco_edit`` result were dated after the changed scripts by hand, so that
+they were not run again. Neither passes through the changed procedure
+with a dont_touch pin (round one's log: no error; round two's eco_edit:
+no net without wires). Run core-p is therefore not a clean run of one
+commit.

@@ -48,3 +48,4 @@ core-o-eco5,core,6,1870,trial ECO round five (pin swaps; edited nets only); setu
 core-o-eco6,core,6,1870,trial ECO round five on round four: sizing alone; no pin swaps on sign-off's SPEF,0.030,0,0.059,0,-,-,core_closure_p.rst
 core-o-eco7,core,6,1870,trial: round four with the M2.b marker's net routed again (geometry only; router clean),-,-,-,0,-,-,core_closure_p.rst
 core-o-eco8,core,6,1870,trial: pin swaps with placement estimates under sign-off's SPEF; stopped with EST-0104,-,-,-,-,-,-,core_closure_p.rst
+core-o-eco9,core,6,1870,trial ECO round five (sizing alone) on round four with the M2.b net routed again; full sign-off SIGNOFF PASS,0.030,0,0.059,0,0,1788325,core_closure_p.rst
