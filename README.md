@@ -38,14 +38,30 @@ that missed before were a fault of the skew script, which read sign-off's
 SPEF so that every gated clock tree went without parasitics; read as
 written, every group meets 0.6 ns (`runs/core_closure_o.rst`).
 
-Run core-o rebuilds the core from synthesis with the skew and area changes
-of this state, with a fourth ECO round as the final core. Its full
-sign-off ends in SIGNOFF FAIL with 26 checks passing: setup misses by
-0.014 ns at one endpoint of the frequency loop, and DRC has one M2.b
-marker. On it the shift groups spread 0.354 to 0.412 ns at the slow corner
-and utilisation is 52.88%, both within their targets. The chip around it
-is built and not signed off (`runs/core_closure_o.rst`). `signoff/pending`
-lists each open item with its figure.
+Run core-o rebuilt the core from synthesis with the skew and area changes;
+its fourth ECO round missed setup by 0.014 ns at one endpoint and had one
+M2.b marker. Both causes are found and fixed (`runs/core_closure_p.rst`):
+the sizing rounds' pin swaps were judged by the timer without their wires
+on sign-off's SPEF, and the marker sat on one net of the routed base,
+5 nm off its vias' track. A trial fifth round on run core-o, sizing alone
+with that net routed again (variant `eco9`), passes the core's full
+sign-off (SIGNOFF PASS, 29 checks: setup +0.030 ns, hold +0.059 ns, DRC
+clean, LVS, power 43.94 mW) and every target of the project's script
+(skew at most 0.412 ns, utilisation 52.88%, hold buffers 0.86%).
+The chip built around it (the views of that core, one session a corner)
+passes every check of its full sign-off, DRC, LVS 24 of 24 with the core
+proven by the core's own run, and levels among them, but `record`: its
+setup slack of +1.437 ns (func, slow, core clock to the `IRQ` pad) moved
+from the +2.363 ns that run chip-n recorded, beyond the record's band.
+
+Run core-p is `make signoff` from an empty build folder with both fixes
+in the flow (commit 2b03173). It stopped in ECO round two on a fault of
+the ECO script (ODB-0370 on a dont_touch port buffer, fixed in commit
+7fc4a7c) and was continued from round two in the same folder, so it is
+not a clean run of one commit. After round two, sign-off's SPEF reads
+setup 0.00 ns and hold +0.05 ns; rounds three and four and the sign-off
+of both levels were still running when this was written.
+`signoff/pending` lists each open item with its figure.
 
 **RTL freeze.** The RTL is frozen at commit d012c6b. On the routed core the
 netlist matches it register by register (`rtl` passes), the bench passes at
@@ -71,17 +87,17 @@ and GDS of run core-n.
 | Coverage, lines and branches | 90% | 98.6% and 98.8% | core-n sign-off | 5238928 |
 | Gate simulation, core | all runs, all starts | 24 of 24 | core-n sign-off | 5238928 |
 | Netlist against the RTL | every register | matched, `rtl` passes (10,524 registers) | core-n sign-off | 5238928 |
-| Setup, all modes and corners | 0 ns | +0.119 ns func slow; shift +2.330 ns | core-n sign-off | 5238928 |
-| Hold, all modes and corners | 0 ns | +0.033 ns func fast; shift +0.048 ns fast | core-n sign-off | 5238928 |
+| Setup, all modes and corners | 0 ns | core-n: +0.119 ns func slow, shift +2.330 ns; trial eco9: +0.030 ns func slow, shift +1.923 ns | core-n sign-off; eco9 sign-off | 5238928; 4e176d6 configuration, 2b03173 ECO script |
+| Hold, all modes and corners | 0 ns | core-n: +0.033 ns func fast, shift +0.048 ns fast; trial eco9: +0.059 ns func fast, shift +0.059 ns fast | core-n sign-off; eco9 sign-off | 5238928; 4e176d6 configuration, 2b03173 ECO script |
 | Slew, load, fanout limits; clock slew | none over | none over (19 of 19); clocks 25 of 25 | core-n sign-off | 5238928 |
 | Clock insertion from the CLK pad | at most 3.5 ns | 2.995 to 3.388 ns slow, every group | `scripts/targets` on core-n, chip-n | 5238928 |
-| Skew within each shift group | at most 0.6 ns | core-n: 0.336, 0.570, 0.399, 0.420 ns slow, at most 0.211 ns fast; core-o round four: 0.354, 0.412, 0.391, 0.393 ns slow, at most 0.189 ns fast | `scripts/targets/clock_skew.tcl` on core-n and core-o | 1fe3719 |
-| Hold buffers, both modes | under 8% of cell area | 0.94% (778 cells) on core-n; 0.86% (712 cells) on core-o round three | `scripts/targets` on core-n; area script on core-o | 5238928, f82e294 |
-| Utilisation over the core less the keep-out | 53% | 53.05% on core-n (missed by 0.05 points); 52.88% on core-o round four | `scripts/targets` on core-n; area script on core-o | 5238928, 4e176d6 |
+| Skew within each shift group | at most 0.6 ns | core-n: 0.336, 0.570, 0.399, 0.420 ns slow, at most 0.211 ns fast; trial eco9 (as core-o round four): 0.354, 0.412, 0.391, 0.393 ns slow, at most 0.189 ns fast | `scripts/targets/clock_skew.tcl` on core-n and eco9 | 1fe3719, 4e176d6 |
+| Hold buffers, both modes | under 8% of cell area | 0.94% (778 cells) on core-n; 0.86% (712 cells) on trial eco9 | `scripts/targets` on core-n and eco9 | 5238928, 4e176d6 |
+| Utilisation over the core less the keep-out | 53% | 53.05% on core-n (missed by 0.05 points); 52.88% on trial eco9 (met) | `scripts/targets` on core-n and eco9 | 5238928, 4e176d6 |
 | Die area | at most 1870 um and 2630 um square | 1870 um (core, `goals` passes) | core-n sign-off | 5238928 |
 | IR drop of each rail, core, at the measured power | 1% (the core's share) | VSS 0.13%, VDD 0.11% (func); shift passes | core-n sign-off | 5238928 |
 | Power | measured | 44.01 mW func, 38.88 mW shift (typical) | core-n sign-off | 5238928 |
-| DRC and LVS, core | clean | clean, the kit's extra rules included | core-n sign-off | 5238928 |
+| DRC and LVS, core | clean | clean, the kit's extra rules included (core-n; trial eco9) | core-n sign-off; eco9 sign-off | 5238928; 4e176d6 configuration |
 | Scan shift through all 12 chains, final netlist | every bit | 10,993 bits and 10,382 flop positions, no error | `scripts/scan_shift_sim.sh` on core-n | 5238928 |
 | Scan shift through the chip's pads, capture between two loads | every bit; group 0 first after SCAN_EN rises | 32,368 bits compared, 10,382 flop positions probed, capture changed 1,732 flops, group 0 first | `scripts/chip_scan_sim.sh` on chip-n with core-n | 3de3ddc |
 | Memory BIST on the final netlist | passes, names a faulty SRAM | passes with no fault; 8 of 8 injected faults flagged alone, on the core and through the chip's SPI pads | `scripts/bist_netlist_sim.sh` on core-n; `scripts/chip_bist_sim.sh` on chip-n | 5238928, 3de3ddc |
@@ -92,25 +108,20 @@ and GDS of run core-n.
 
 ## Open items
 
-- Run core-o's final core (ECO round four) misses setup by 0.014 ns at one
-  endpoint and has one M2.b marker. A trial fifth round read -0.028 ns on
-  the same path: the sizing rounds' pin swaps, judged by the timer on the
-  old nets' parasitics, are the likely cause. The chip around it, its
-  sign-off, flat timing and the chip-level simulations on run core-o
-  have not run to their end.
-- Utilisation on the signed-off core-n is 53.05% against 53%. Run core-o
-  reaches 52.88% with area recovery in ECO round two.
-- Run core-o's rounds one to three ran with ECO scripts that differ from
-  the committed ones: round one without the pin-swap check of commit
-  f82e294, rounds two and three with an older comment in
-  `clock_skew_eco.tcl`. `make signoff` from an empty `build/` on the
-  present commit has not been run.
+- No `make signoff` from an empty `build/` on one commit has passed at
+  both levels, so release 1.0 is not declared. Run core-p, the latest
+  attempt, stopped in ECO round two (ODB-0370) and was continued on the
+  fixed commit (`runs/core_closure_p.rst`).
+- The signed-off core that meets every target (variant `eco9`) is a
+  trial: run core-o's four ECO rounds ran with older ECO scripts, and the
+  fifth round was run by hand. It does not come from the Makefile.
+- Sign-off runs outside the project's parent folder (the trial folders of
+  runs core-o and core-p) report `lock` as N/A: nothing was compared
+  there. CI compares the lock on every landing.
+- Utilisation on the signed-off core-n is 53.05% against 53%.
 - The ECO's closing "after" figures in the flow log come from the flow's
   own extraction, not sign-off's: on run core-o round three they read
   +0.11 ns where sign-off read -0.053 ns.
-- Run core-o's rounds one to four ran before commit fd93391, which routes
-  only the nets of edited cells again; until then every round also routed
-  the SRAMs' 1,360 pin nets again.
 - The flat timing script leaves the pad-to-core boundary nets without
   parasitics (seen while tracing a hold path on run core-m); no path in
   that trace depended on them.
