@@ -138,3 +138,21 @@ they were not run again. Neither passes through the changed procedure
 with a dont_touch pin (round one's log: no error; round two's eco_edit:
 no net without wires). Run core-p is therefore not a clean run of one
 commit.
+
+Round two, continued, ended as the first attempt had (840 cells sized
+down, 19 up, -0.003 ns in the timer), and routed: 720 nets routed again,
+721 marked by ``touch_unrouted_nets``, the flow's extraction after it
++0.02 ns. On sign-off's SPEF of round two the timer reads +0.001 ns setup
+(four endpoints of the frequency loop within the margin, ``loop_integ[26]``
+worst) and +0.05 ns hold. Round three's sizing found no move on those
+paths::
+
+    final | 0 | 0 | 0 | 0 | 0 | +0.0% | 0.001 | 0.0 | 0.0 | 4 | u_product_unit/u_frequency_loop/l...
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    eco: 0 nets to route again
+
+So sizing alone is spent on this path at about +0.001 ns, and rounds three
+and four add nothing to it; the frequency loop's path from
+``gain_channel[0]`` to ``loop_integ[26]`` has no margin in this run. A
+round that buffers on the global route's estimate, or a shorter path in
+the loop's RTL with this report as its reason, is what would add margin.
