@@ -96,6 +96,18 @@ Round five with the listed net (variant ``eco9``)
   and 0.393 ns slow, at most 0.189 ns fast; hold buffers 0.86% (712
   cells); utilisation 52.88%; ``targets: PASS``.
 
+  The chip built around it (views written one corner a session, chip
+  rebuilt from synthesis, configuration of commit 4e176d6 with the core's
+  results and report pointed at ``eco9`` in a scratch copy) passed every
+  check but ``record`` (setup +1.437 ns at the ``IRQ`` pad against +2.363 ns
+  recorded for run chip-n). Run again with ``--record``::
+
+    PASS  drc          3 of 3 items passed, 1478 s
+    SIGNOFF PASS veneer_chip: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+  Flat timing, IR at 1.25 times power and the chip-level simulations were
+  not run on this pair.
+
   This core is a trial: four rounds of run core-o with older ECO scripts
   and a fifth by hand. It is the best routed core so far, not the final
   core of the Makefile, which run core-p rebuilds.
