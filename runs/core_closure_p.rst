@@ -168,3 +168,21 @@ and four add nothing to it; the frequency loop's path from
 ``gain_channel[0]`` to ``loop_integ[26]`` has no margin in this run. A
 round that buffers on the global route's estimate, or a shorter path in
 the loop's RTL with this report as its reason, is what would add margin.
+
+Round four made no edit either, and the full ``signoff run`` of run
+core-p's final core (``eco4``, started about 23:05) reads, up to mutants::
+
+  FAIL  electrical   17 of 19 items passed, 366 s
+          fail capacitance/func/slow_1p08V_125C: 1 pins over; worst wire7754/X 300.3 fF (at most 300)
+  FAIL  slack        35 of 36 items passed, 374 s
+          fail setup/func/slow_1p08V_125C: -0.000406 ns (at least 0), u_product_unit/u_frequency_loop/gain_channel[0]$_DFF_PN0_/Q to u_product_unit/u_frequency_loop/loop_integ[26]$_DFFE_PN0P_/D; 1 of 21602 endpoints miss
+
+Every other check up to mutants passed (LVS, routing, power, IR, gate
+simulation, rtl, mutants among them), and the core's shift-workload power
+and IR, the scan shift and the BIST simulations on its netlist passed
+(``build/signoff/status.txt``). DRC and the chip's sign-off had not ended
+when this was written. The setup miss is the +0.001 ns of the timer
+(section above) read at sign-off; the load miss is 0.3 fF on a repair
+buffer's output, which no round's slew and load repair (0.8 ns slew bound
+for long nets, limit pins only when over) caught, since it was within the
+limit until round two's sizing.
