@@ -183,6 +183,5 @@ and IR, the scan shift and the BIST simulations on its netlist passed
 (``build/signoff/status.txt``). DRC and the chip's sign-off had not ended
 when this was written. The setup miss is the +0.001 ns of the timer
 (section above) read at sign-off; the load miss is 0.3 fF on a repair
-buffer's output, which no round's slew and load repair (0.8 ns slew bound
-for long nets, limit pins only when over) caught, since it was within the
-limit until round two's sizing.
+buffer's output. Why no round's limit repair took that pin (eco_edit.tcl
+lists only pins over the limit on the SPEF it reads) was not traced.

@@ -63,9 +63,12 @@ Run core-p is `make signoff` from an empty build folder with both fixes
 in the flow (commit 2b03173). It stopped in ECO round two on a fault of
 the ECO script (ODB-0370 on a dont_touch port buffer, fixed in commit
 7fc4a7c) and was continued from round two in the same folder, so it is
-not a clean run of one commit. After round two, sign-off's SPEF reads
-setup 0.00 ns and hold +0.05 ns; rounds three and four and the sign-off
-of both levels were still running when this was written.
+not a clean run of one commit. After round two the timer on sign-off's SPEF read
++0.001 ns, and sizing found nothing more in rounds three and four. Its
+final core's sign-off misses setup by 0.0004 ns at one frequency-loop
+endpoint and one load by 0.3 fF (300.3 fF against 300 fF); every other
+check up to mutants passes. DRC and the chip had not ended when this was
+written.
 `signoff/pending` lists each open item with its figure.
 
 **RTL freeze.** The RTL is frozen at commit d012c6b. On the routed core the
