@@ -351,7 +351,8 @@ flow or the floorplan, and the last column names the run that covers it.
        again; the list names this net.
      - Trial variant ``eco9`` (run core-o round four with the net routed
        again and a fifth sizing round): full sign-off passes, ``drc`` 3 of 3
-       with no marker (``runs/core_closure_p.rst``).
+       with no marker; run core-p's final core, from the Makefile, DRC 3 of
+       3 with no marker (``runs/core_closure_p.rst``).
    * - DR-27
      - The ECO marks a net without wires for the incremental route by taking
        its first pin off and putting it back. Round two of run core-p met

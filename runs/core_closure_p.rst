@@ -180,8 +180,13 @@ core-p's final core (``eco4``, started about 23:05) reads, up to mutants::
 Every other check up to mutants passed (LVS, routing, power, IR, gate
 simulation, rtl, mutants among them), and the core's shift-workload power
 and IR, the scan shift and the BIST simulations on its netlist passed
-(``build/signoff/status.txt``). DRC and the chip's sign-off had not ended
-when this was written. The setup miss is the +0.001 ns of the timer
+(``build/signoff/status.txt``). DRC passed with no marker (``PASS  drc  3 of 3
+items passed, 2504 s``), so the listed net's reroute holds in the
+Makefile's flow. The run ends::
+
+  SIGNOFF FAIL veneer_core (not signed off): 26 passed; failed: slack, electrical
+
+The chip's sign-off had not ended when this was written. The setup miss is the +0.001 ns of the timer
 (section above) read at sign-off; the load miss is 0.3 fF on a repair
 buffer's output. Why no round's limit repair took that pin (eco_edit.tcl
 lists only pins over the limit on the SPEF it reads) was not traced.

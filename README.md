@@ -67,8 +67,8 @@ not a clean run of one commit. After round two the timer on sign-off's SPEF read
 +0.001 ns, and sizing found nothing more in rounds three and four. Its
 final core's sign-off misses setup by 0.0004 ns at one frequency-loop
 endpoint and one load by 0.3 fF (300.3 fF against 300 fF); every other
-check up to mutants passes. DRC and the chip had not ended when this was
-written.
+check passes, DRC with no marker among them (SIGNOFF FAIL, 26 passed).
+The chip's sign-off had not ended when this was written.
 `signoff/pending` lists each open item with its figure.
 
 **RTL freeze.** The RTL is frozen at commit d012c6b. On the routed core the
