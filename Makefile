@@ -138,7 +138,8 @@ BASE_RESULTS   = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/base
 
 ECO_SCRIPTS    = flow/scripts/eco.tcl flow/scripts/eco_edit.tcl flow/scripts/scan_input_hold.tcl \
                  flow/scripts/unrouted_nets.tcl flow/scripts/clock_skew_eco.tcl flow/scripts/clock_balance.tcl \
-                 flow/scripts/density_fill_pre.tcl flow/scripts/density_fill_post.tcl $(ECO_REROUTE_FILE)
+                 flow/scripts/density_fill_pre.tcl flow/scripts/density_fill_post.tcl flow/scripts/limit_drivers.tcl \
+                 $(ECO_REROUTE_FILE)
 
 # File targets from here on: the ECO and sign-off's extraction run again
 # only when the routed base or the ECO's scripts change (route is phony,

@@ -107,17 +107,44 @@ module vd_frequency_loop #(
   // ------------------------------------------------------------------
   // Stage 4: integrator and word
   // ------------------------------------------------------------------
-  // This is the only cycle that reads and writes the loop state. A
-  // host write in the same cycle wins, which is the same as a load
-  // applied just after the update, so the write is never lost.
+  // This is the only cycle that writes the loop state. A host write in
+  // the same cycle wins, which is the same as a load applied just after
+  // the update, so the write is never lost.
+  //
+  // The integrator of the channel in stage 4 is read in stage 3 into
+  // integ_now, as the value that its register takes at the end of
+  // stage 3: the host word, the reload, the stage-4 update of the same
+  // channel, or its present value, in the priority of the register
+  // itself. integ_now therefore always equals loop_integ[gain_channel].
+  // Read in stage 4 through the channel multiplexer, the 32-bit adds
+  // were the core's worst path at sign-off (the channel select's buffer
+  // tree and the 6:1 multiplexer ahead of the carry chain, 6.25 ns of
+  // the 7.3 ns cycle, slow corner).
   logic [31:0] integ_now;
   logic [31:0] integ_next;
   logic [31:0] word_next;
+  logic [31:0] integ_held;
+  logic        integ_forward;
   logic        reload;
 
-  assign integ_now  = loop_integ[gain_channel];
   assign integ_next = integ_now + 32'(gain_integral);
   assign word_next  = integ_now + 32'(gain_both);
+
+  // The next value of loop_integ[step_channel], but for its own update
+  assign integ_held = freq_wr[step_channel] ? freq_wdata :
+                      reload                ? carr_freq[step_channel] :
+                                              loop_integ[step_channel];
+  // Its own update: stage 4 steps the channel that stage 3 holds
+  assign integ_forward = gain_valid & (gain_channel == step_channel) &
+                         ~freq_wr[step_channel] & ~reload;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integ_now <= 32'd0;
+    end else begin
+      integ_now <= integ_forward ? integ_next : integ_held;
+    end
+  end
 
   // Set by the datapath reset: the first cycle after its release loads
   // every integrator from its word, which the reset does not clear.

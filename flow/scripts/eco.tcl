@@ -150,6 +150,14 @@ if {$eco_buffering} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning {*}$eco_swap_flag -repair_tns 100 -verbose
 }
+# Power recovery and sizing can leave a driver at or over its load or
+# slew limit: run core-p's final core had wire7754, a buffer that power
+# recovery in round two had made a delay cell, at 300.3 fF against
+# 300 fF at sign-off, which no later round saw ('report_check_types
+# -violators' leaves out what rounds to zero). Drivers within 2% of a
+# limit go one size up, ahead of the hold repair.
+source [file join [file dirname [info script]] limit_drivers.tcl]
+puts "eco: [eco_limit_drivers] drivers near a limit sized up"
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -verbose} message]} {
   puts "eco: hold repair stopped: $message"
 }
