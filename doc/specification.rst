@@ -783,7 +783,10 @@ sign. ``KP`` and ``KI`` are 0 to 31, and the integrator and word wrap at
 bit clear the word and integrator hold. An update is made only at the end of
 a pass whose channel stayed enabled, and never for a dump made before a host
 write of the word (section 4.5). The loop is a four-stage pipeline that
-reads and writes the loop state in its last stage only.
+writes the loop state in its last stage only. Stage 3 reads the integrator
+of the channel it holds, as that register will stand at the end of the
+cycle, so a host write, the reload and an update of the same channel in
+stage 4 are all seen, and stage 4 adds from a register.
 
 5. Product unit schedule
 ========================
