@@ -14,7 +14,7 @@ cases through it: ordinary operation, limits, errors and mode changes, and the
 area, pin, timing, clock and power budgets. A second review of the fixed plan
 added DR-12 to DR-16, and DR-17 and DR-18 were found while the arithmetic was
 specified. Every fix is in the specification, and every fix of the logic is
-in the RTL. DR-19 to DR-27 were found in the runs up to sign-off and are listed
+in the RTL. DR-19 to DR-29 were found in the runs up to sign-off and are listed
 in section 2.
 
 The last column names the check that covers each finding. Bench runs are those
@@ -362,6 +362,33 @@ flow or the floorplan, and the last column names the run that covers it.
      - The flag is lifted for the two calls and set again (commit 7fc4a7c).
      - Run core-p round two, continued on commit 7fc4a7c
        (``runs/core_closure_p.rst``).
+   * - DR-28
+     - The frequency loop's 32-bit integrator add was the core's worst path
+       in every round of run core-p: 6.25 ns of the 7.3 ns cycle, 1.2 ns of
+       it in the channel select's buffer tree and the 6:1 multiplexer ahead
+       of the carry chain. Sizing found no move after round two, and the
+       final core missed by 0.0004 ns (``gain_channel[0]`` to
+       ``loop_integ[26]``).
+     - high
+     - Stage 3 reads the stepped channel's integrator into a register, as
+       the integrator will stand at the end of that cycle, so stage 4 adds
+       from a register (commit 2a42d0e). A PDR proof of the module's ports
+       against the old RTL passes (``scripts/frequency_loop_equiv.sh``).
+     - Run core-q, global route: +0.058 ns after repair, where run core-p
+       ended at -0.099 ns on ``loop_integ[58]`` (``runs/core_closure_q.rst``).
+   * - DR-29
+     - ``report_check_types -violators`` leaves out a pin that is over its
+       limit by less than the timer's rounding, so the ECO never saw
+       ``wire7754`` at 300.3 fF against 300 fF, which sign-off failed on
+       run core-p. Power recovery in round two had made that buffer a
+       delay cell, and on run core-q the same step left 19 drivers over
+       their load limit (up to 480 fF) before the new step.
+     - medium
+     - After sizing, every ECO round reads the worst pin of each limit again
+       and sizes its driver up while it is within 2% of the limit
+       (``flow/scripts/limit_drivers.tcl``, commit 2a42d0e).
+     - Run core-q round two: 34 drivers sized up; the core's ``electrical``
+       check (``runs/core_closure_q.rst``).
 
 3. Budgets found sound
 ======================

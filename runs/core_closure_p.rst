@@ -186,7 +186,12 @@ Makefile's flow. The run ends::
 
   SIGNOFF FAIL veneer_core (not signed off): 26 passed; failed: slack, electrical
 
-The chip's sign-off had not ended when this was written. The setup miss is the +0.001 ns of the timer
+The chip's sign-off around this core failed only ``levels`` (the core's
+report says FAIL); DRC, LVS, slack and every other check passed. The setup miss is the +0.001 ns of the timer
 (section above) read at sign-off; the load miss is 0.3 fF on a repair
-buffer's output. Why no round's limit repair took that pin (eco_edit.tcl
-lists only pins over the limit on the SPEF it reads) was not traced.
+buffer's output. No round's limit repair took that pin because
+``report_check_types -violators`` leaves out a pin over its limit by less
+than the timer's rounding; the worst pin read without ``-violators`` shows
+it (``wire7754/X 0.3000 0.3003 -0.0003 (VIOLATED)``, a delay cell that
+power recovery had made of a buffer). Run core-q follows
+(``runs/core_closure_q.rst``).

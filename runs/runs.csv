@@ -50,3 +50,5 @@ core-o-eco7,core,6,1870,trial: round four with the M2.b marker's net routed agai
 core-o-eco8,core,6,1870,trial: pin swaps with placement estimates under sign-off's SPEF; stopped with EST-0104,-,-,-,-,-,-,core_closure_p.rst
 core-o-eco9,core,6,1870,trial ECO round five (sizing alone) on round four with the M2.b net routed again; full sign-off SIGNOFF PASS,0.030,0,0.059,0,0,1788325,core_closure_p.rst
 chip-eco9,chip,6,2630,chip around trial core eco9; full sign-off SIGNOFF PASS (with --record),1.437,0,0.508,0,0,-,core_closure_p.rst
+core-p,core,6,1870,global route (make signoff from an empty build on 2b03173),-0.099,-0.3,-,0,-,-,core_closure_p.rst
+core-p-eco4,core,6,1870,final (ECO round four; continued on 7fc4a7c after round two stopped); SIGNOFF FAIL on slack and one load,-0.0004,-0.0004,0.049,0,0,1791567,core_closure_p.rst
