@@ -81,15 +81,18 @@ proc check_annotation {out limit_percent} {
     if {$section ne "unannotated" || $name eq ""} {
       continue
     }
+    # A port's net bears the port's name: the timer takes no port in
+    # get_nets -of_objects (a chip input pad listed here stopped every
+    # flat run of runs core-p and core-q)
     set pin [get_pins -quiet $name]
-    if {[llength $pin] == 0} {
-      set pin [get_ports -quiet $name]
-    }
-    if {[llength $pin] == 0} {
+    if {[llength $pin] > 0} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]] > 0} {
+      set net [get_nets -quiet $name]
+    } else {
       puts "annotation: driver $name not found FAIL"
       return 1
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] > 0 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
       incr bare
     }
