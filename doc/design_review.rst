@@ -20,8 +20,8 @@ in section 2.
 The last column names the check that covers each finding. Bench runs are those
 of the top-level testbench, named by their ``+test=`` argument, and model
 tests are those of the reference model. Runs are named as in the run table.
-The final core is run core-n (variant ``eco3``) and the final chip run chip-n,
-and both end in SIGNOFF PASS (commits 2de5087 and 92a6fe6). A finding whose
+The final core is run core-q (variant ``eco4``) and the final chip run chip-q,
+both from ``make signoff`` on commit 2a42d0e, and both end in SIGNOFF PASS. A finding whose
 check is not yet in a run is marked open, with the check that would cover it.
 
 .. list-table::
@@ -156,9 +156,9 @@ check is not yet in a run is marked open, with the check that would cover it.
        computed by the flow from the synthesis at six channels.
      - Floorplan check in CI: utilization over the core less the keep-out.
        Run core-n measures 53.05% (``scripts/targets``), 0.05 points over
-       53%. Run core-o, with area recovery in ECO round two, measures 52.88%
-       after ECO round three. Open until the sign-off of run core-o, which is
-       not yet recorded.
+       53%. Run core-p's final core measures 52.97%, run core-q's 53.02%
+       (the frequency loop's register of DR-28 added since). Open: run
+       core-q misses by 0.02 points.
    * - DR-11
      - A 10 pF board load exceeds every kit output pad's Liberty capacitance
        limit (0.66, 2.10 and 2.63 pF at the slow corner) and its 1.2 ns

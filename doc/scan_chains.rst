@@ -13,7 +13,7 @@ is not edited by hand.
 .. code-block:: sh
 
    openroad -python -no_init -exit scripts/handoff/scan_chains.py \
-     --odb build/veneer_core/results/ihp-sg13g2/veneer_core/eco3/6_final.odb \
+     --odb build/veneer_core/results/ihp-sg13g2/veneer_core/eco4/6_final.odb \
      --chains build/veneer_core/results/ihp-sg13g2/veneer_core/base/scan_chains.tsv \
      --pinout build/handoff/veneer_chip/veneer_chip_pinout.csv \
      --csv build/handoff/veneer_core/veneer_core_scan_chains.csv \
@@ -22,7 +22,7 @@ is not edited by hand.
 1. Chains
 =========
 
-``veneer_core`` has 12 scan chains with 10,382 scan flops in 4
+``veneer_core`` has 12 scan chains with 10,414 scan flops in 4
 groups. Chain *c* belongs to group *c* / 3 and shifts on that group's clock
 (``shift_clk0`` to ``shift_clk3``). It enters at ``SCAN_IN[c]`` and leaves at ``SCAN_OUT[c]``, and the
 pad numbers are those of the pinout, with side and position in parentheses.
@@ -47,57 +47,57 @@ The chains are listed below.
      - 64 (S03)
      - 63 (S04)
      - 874
-     - ``g_history[1].u_hist_port/u_sram/rdata[12]$_DFF_PN0_``
-     - ``g_history[1].u_hist_port/u_sram/rdata[8]$_DFF_PN0_``
+     - ``g_history[1].u_hist_port/u_sram/rdata[31]$_DFF_PN0_``
+     - ``g_history[1].u_hist_port/u_sram/rdata[30]$_DFF_PN0_``
    * - 1
      - 0
      - 62 (S05)
      - 61 (S06)
      - 874
-     - ``g_history[1].u_hist_port/u_sram/rdata[3]$_DFF_PN0_``
-     - ``g_history[0].u_hist_port/u_sram/rdata[8]$_DFF_PN0_``
+     - ``g_history[1].u_hist_port/u_sram/rdata[9]$_DFF_PN0_``
+     - ``g_history[0].u_hist_port/u_sram/rdata[14]$_DFF_PN0_``
    * - 2
      - 0
      - 60 (S07)
      - 59 (S08)
      - 873
-     - ``g_history[1].u_hist_port/u_sram/addr_s2[5]$_DFF_PN0_``
-     - ``g_history[1].u_hist_port/u_sram/addr_s1[5]$_DFF_PN0_``
+     - ``g_history[1].u_hist_port/u_sram/addr_s2[4]$_DFF_PN0_``
+     - ``g_history[1].u_hist_port/u_sram/addr_s2[3]$_DFF_PN0_``
    * - 3
      - 1
      - 56 (S11)
      - 55 (S12)
      - 880
-     - ``g_history[2].u_hist_port/u_sram/addr_s2[7]$_DFF_PN0_``
      - ``g_history[2].u_hist_port/u_sram/addr_s1[3]$_DFF_PN0_``
+     - ``g_history[2].u_hist_port/u_sram/addr_s2[1]$_DFF_PN0_``
    * - 4
      - 1
      - 54 (S13)
      - 53 (S14)
      - 879
-     - ``g_history[2].u_hist_port/u_sram/rdata[20]$_DFF_PN0_``
-     - ``g_history[2].u_hist_port/u_sram/rdata[23]$_DFF_PN0_``
+     - ``g_history[2].u_hist_port/u_sram/rdata[17]$_DFF_PN0_``
+     - ``g_history[2].u_hist_port/u_sram/rdata[19]$_DFF_PN0_``
    * - 5
      - 1
      - 52 (S15)
      - 51 (S16)
      - 879
-     - ``g_history[2].u_hist_port/u_sram/rdata[24]$_DFF_PN0_``
-     - ``g_history[2].u_hist_port/u_sram/rdata[29]$_DFF_PN0_``
+     - ``g_history[2].u_hist_port/u_sram/expect_s4$_DFF_PN0_``
+     - ``g_history[2].u_hist_port/u_sram/rdata[12]$_DFF_PN0_``
    * - 6
      - 2
      - 43 (E05)
      - 42 (E06)
      - 826
-     - ``g_slice[2].u_slice/g_channel[1].u_channel/u_dump_buffer/dump[158]$_DFF_PN0_``
-     - ``g_slice[2].u_slice/g_channel[0].u_channel/u_dump_buffer/dump[158]$_DFF_PN0_``
+     - ``g_slice[2].u_slice/g_tap[3].u_tap/g_lane[0].value_a[12]$_DFF_PN0_``
+     - ``g_slice[2].u_slice/g_tap[3].u_tap/g_lane[0].value_a[14]$_DFF_PN0_``
    * - 7
      - 2
      - 41 (E07)
      - 40 (E08)
      - 826
-     - ``g_slice[2].u_slice/g_channel[0].u_channel/u_code_nco/chip[13]$_DFFE_PN0P_``
-     - ``g_slice[2].u_slice/epoch_length[13]$_DFF_PN0_``
+     - ``g_slice[2].u_slice/g_channel[0].u_channel/u_code_nco/chip[10]$_DFFE_PN0P_``
+     - ``g_slice[2].u_slice/g_channel[0].u_channel/u_code_nco/chip[9]$_DFFE_PN0P_``
    * - 8
      - 2
      - 39 (E09)
@@ -109,23 +109,23 @@ The chains are listed below.
      - 3
      - 37 (E11)
      - 36 (E12)
-     - 882
-     - ``u_product_unit/u_symbol_decision/sum[87]$_DFFE_PN0P_``
-     - ``u_product_unit/u_symbol_decision/sum[58]$_DFFE_PN0P_``
+     - 893
+     - ``u_product_unit/u_symbol_decision/sum[89]$_DFFE_PN0P_``
+     - ``u_product_unit/u_symbol_decision/sum[61]$_DFFE_PN0P_``
    * - 10
      - 3
      - 35 (E13)
      - 34 (E14)
-     - 882
-     - ``u_product_unit/u_symbol_decision/sum[90]$_DFFE_PN0P_``
-     - ``u_product_unit/u_symbol_decision/sum[61]$_DFFE_PN0P_``
+     - 892
+     - ``u_product_unit/u_symbol_decision/sum[93]$_DFFE_PN0P_``
+     - ``u_product_unit/u_symbol_decision/sum[122]$_DFFE_PN0P_``
    * - 11
      - 3
      - 33 (E15)
      - 32 (E16)
-     - 881
+     - 892
      - ``u_product_unit/u_symbol_decision/sum[91]$_DFFE_PN0P_``
-     - ``u_product_unit/u_symbol_decision/sum[62]$_DFFE_PN0P_``
+     - ``u_product_unit/u_symbol_decision/sum[64]$_DFFE_PN0P_``
 
 2. Groups
 =========
@@ -160,5 +160,5 @@ lengths.
    * - 3
      - ``shift_clk3``
      - 9, 10, 11
-     - 2645
-     - 881 to 882
+     - 2677
+     - 892 to 893

@@ -114,3 +114,102 @@ slew limit (0.595 ns) and 4 within 2% of it. Routed, round two read
 took both (two long-net buffers, two drivers up a size), and the timer
 then read +0.10 ns; its sizing moved one cell, and its limit step one
 flop output (300.3 fF). Round four made no edit.
+
+3. Sign-off
+-----------
+
+The core's full ``signoff run`` (``--record``, the Makefile's step) ends::
+
+    PASS  slack        36 of 36 items passed, 374 s
+    PASS  electrical   19 of 19 items passed, 370 s
+    PASS  drc          3 of 3 items passed, 2571 s
+    SIGNOFF PASS veneer_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``lock`` was compared and passed. Setup +0.1036 ns (func, slow,
+``g_slice[2].u_slice/cfg_rdata[24]``), hold +0.0597 ns (func, fast),
+shift +1.849 ns and +0.060 ns. The frequency loop's endpoints are no
+longer among the five worst. The worst load is an SRAM output at 62.35 fF
+against 64 fF and the worst slew an SRAM input at 0.576 ns against
+0.595 ns. Mutants 90% (27 of 30) and 95% (19 of 20), coverage 98.65% of
+lines and 98.77% of branches, ``rtl`` 10,556 of 10,556 registers, power
+44.19 mW, 72,212 placed cells.
+
+The chip, built around this core's views (one corner a session), ends::
+
+    PASS  lvs          24 of 24 items passed, 288 s
+    PASS  drc          3 of 3 items passed, 1073 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS veneer_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Both runs wrote ``runs/signoff.csv``. The shift workload's power and IR
+passed at both levels (core 38.96 mW, 0.043%; chip 44.23 mW).
+
+4. The project's scripts
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Step of ``make signoff``
+     - Exit
+     - Result
+   * - ``scan_shift_sim``
+     - 0
+     - 12 chains of 826 to 893 flops, 11,225 bits compared, 10,414
+       positions probed
+   * - ``bist_netlist_sim``, ``chip_bist_sim``
+     - 0, 0
+     - no fault flags no SRAM; 8 of 8 injected faults flagged alone
+   * - ``ir_reports``
+     - 0
+     - func 0.217% VDD, shift 0.105% VDD at 1.25 times power
+   * - ``targets``
+     - 1
+     - skew 0.349, 0.526, 0.360, 0.382 ns slow (at most 0.206 ns fast),
+       hold buffers 0.85%; utilisation 53.02% FAIL; every insertion and
+       flat run stopped (``Error 100: flat_load.tcl line 92, unsupported
+       object type Port``)
+   * - ``chip_scan_sim``
+     - 1
+     - ``c++: fatal error: Killed signal terminated program cc1plus``
+       (out of memory at 24 GB, beside the chip's sign-off and the
+       targets)
+
+``make signoff`` therefore ended with ``Error 1`` after 312 minutes.
+
+The flat runs' error came from the annotation check in
+``scripts/targets/corners.tcl``: a chip port listed as an unannotated
+driver went to ``get_nets -of_objects``, which takes no port. Run core-p's
+targets step had stopped the same way. Commit a5058dd finds a port's net
+by its name. ``scripts/targets/run_targets.sh --only insertion,flat`` on
+run core-q's databases then passes::
+
+    insertion group3 slow  3.441 ns  limit 3.500  PASS  (2583 registers, earliest 2.707)
+    flat setup func  slow WNS    0.104 ns  TNS      0.000 ns  PASS
+    flat hold  func  fast WNS    0.060 ns  TNS      0.000 ns  PASS
+    flat setup shift slow WNS    0.153 ns  TNS      0.000 ns  PASS
+    flat hold  shift fast WNS    0.060 ns  TNS      0.000 ns  PASS
+    targets: PASS
+
+5. Open
+-------
+
+* Utilisation: cells and SRAM take 1,793,084 um2 of 3,382,008 um2
+  (53.02%). Run core-p's final core took 1,791,567 um2 (52.97%). The
+  frequency loop's 32-bit stage-3 register and its multiplexer were
+  added since (61,900 cells at synthesis against 61,198).
+* The chip-level scan simulation of this pair was run again alone
+  (section 6).
+* Release 1.0 needs one ``make signoff`` whose every step passes.
+
+Area recovery on the final core (trial, stopped)
+  To judge a further area recovery round, ``eco.tcl`` ran on run core-q's
+  final core with sign-off's SPEF, power recovery and sizing alone
+  (variant ``eco5t``, four threads, not in the Makefile). Power recovery
+  sized 274 cells down for -0.0% of cell area and left the timer at
+  +0.052 ns; sizing then took 21 cells up to +0.091 ns, and the limit step
+  found the recovery had again taken repair buffers past their load limit
+  (``wire8198/X`` at 534.5 fF against 300 fF, as a ``sg13g2_buf_1``). The
+  trial was stopped there: a second recovery round wins far less than the
+  700 um2 that utilisation needs.

@@ -52,3 +52,6 @@ core-o-eco9,core,6,1870,trial ECO round five (sizing alone) on round four with t
 chip-eco9,chip,6,2630,chip around trial core eco9; full sign-off SIGNOFF PASS (with --record),1.437,0,0.508,0,0,-,core_closure_p.rst
 core-p,core,6,1870,global route (make signoff from an empty build on 2b03173),-0.099,-0.3,-,0,-,-,core_closure_p.rst
 core-p-eco4,core,6,1870,final (ECO round four; continued on 7fc4a7c after round two stopped); SIGNOFF FAIL on slack and one load,-0.0004,-0.0004,0.049,0,0,1791567,core_closure_p.rst
+core-q,core,6,1870,global route (make signoff from an empty build on 2a42d0e),0.058,0.0,-,0,-,-,core_closure_q.rst
+core-q-eco4,core,6,1870,final (ECO round four); full sign-off SIGNOFF PASS with lock compared; utilisation 53.02%,0.104,0,0.060,0,0,1793084,core_closure_q.rst
+chip-q,chip,6,2630,chip around core-q; full sign-off SIGNOFF PASS (30 checks),1.722,0,0.545,0,0,-,core_closure_q.rst
