@@ -199,8 +199,8 @@ run core-q's databases then passes::
   (53.02%). Run core-p's final core took 1,791,567 um2 (52.97%). The
   frequency loop's 32-bit stage-3 register and its multiplexer were
   added since (61,900 cells at synthesis against 61,198).
-* The chip-level scan simulation of this pair was run again alone
-  (section 6).
+* The chip-level scan simulation of this pair passes only with the
+  eight-group build of section 6, which ``make signoff`` has not run.
 * Release 1.0 needs one ``make signoff`` whose every step passes.
 
 Area recovery on the final core (trial, stopped)
@@ -213,3 +213,17 @@ Area recovery on the final core (trial, stopped)
   (``wire8198/X`` at 534.5 fF against 300 fF, as a ``sg13g2_buf_1``). The
   trial was stopped there: a second recovery round wins far less than the
   700 um2 that utilisation needs.
+
+6. Chip scan simulation
+-----------------------
+
+Run again alone on the same netlists, the build was killed the same way
+(two compilers of about 24 GB each). Verilator's model in eight groups
+(commit 43e815a) kept every compiler under 4.4 GB::
+
+    CHIP SCAN SHIFT PASS: ... through the pads, 12 chains of 826 to 893 flops, two loads of 1802
+    shifts a group around a capture that changed 2115 flops, 32864 bits compared, 10414 flop
+    positions probed, group 0 first after each SCAN_EN rise, build 1708 s, run 2 s, total 1711 s
+
+The core's scan and BIST simulations and the bad-input runs of the
+chip-level benches were not run again with the eight-group build.
