@@ -28,7 +28,8 @@ CORE_RESULTS = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/base
 CORE_ECO1    = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/eco
 CORE_ECO2    = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/eco2
 CORE_ECO3    = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/eco3
-CORE_FINAL   = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/eco4
+CORE_ECO4    = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/eco4
+CORE_FINAL   = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/eco5
 CORE_FLOW    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/core/config.mk WORK_HOME=$(CORE_WORK)
 
 CHIP_WORK    = $(CURDIR)/build/veneer_chip
@@ -53,7 +54,7 @@ CORE_SYNTH_INPUTS     = flow/core/config.mk $(filter-out rtl/veneer_chip.sv,$(wi
 CHIP_FLOORPLAN_INPUTS = flow/chip/config.mk flow/chip/floorplan.tcl flow/chip/pdn.tcl \
                         flow/scripts/make_tracks.tcl
 
-.PHONY: targets all synth floorplan place global-place place-repair cts route base-final final eco eco2 eco3 eco4 abstract abstract-early timing pictures \
+.PHONY: targets all synth floorplan place global-place place-repair cts route base-final final eco eco2 eco3 eco4 eco5 abstract abstract-early timing pictures \
         chip chip-synth chip-floorplan chip-route chip-final ci ci-flow check-floorplan early signoff \
         clean-core clean-chip
 
@@ -110,10 +111,11 @@ cts: place $(CORE_WORK)/stamps/cts
 route: cts
 	$(CORE_FLOW) route
 
-final: eco4
+final: eco5
 
 # Timing ECO on the routed core in four rounds, variants 'eco', 'eco2',
-# 'eco3' and 'eco4'; the fourth is the final core. Round one: sign-off's own
+# 'eco3' and 'eco4', then tie-cell sharing (variant 'eco5', the final
+# core). Round one: sign-off's own
 # parasitics of the routed base variant
 # (one --only parasitics run); buffers after weak drivers of long nets
 # and on the scan outputs, built in the database (flow/scripts/eco_edit.tcl,
@@ -199,7 +201,7 @@ eco2: $(CORE_ECO2)/6_final.gds
 
 eco3: $(CORE_ECO3)/6_final.gds
 
-# Round four (variant eco4, the final core): the same again on sign-off's
+# Round four (variant eco4): the same again on sign-off's
 # SPEF of round three. On run core-o round three's repair ended at
 # +0.096 ns in the timer, and sign-off read -0.053 ns at three endpoints
 # after its 1,373 nets were routed again.
@@ -208,7 +210,7 @@ ECO4_SIGNOFF = $(CURDIR)/build/signoff/veneer_core_eco3
 $(ECO4_SIGNOFF)/parasitics/slow_1p08V_125C.spef: $(CORE_ECO3)/6_final.gds
 	signoff run signoff/veneer_core.toml -D variant=eco3 --only parasitics --out $(ECO4_SIGNOFF)
 
-$(CORE_FINAL)/6_final.gds: $(ECO4_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_SCRIPTS)
+$(CORE_ECO4)/6_final.gds: $(ECO4_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_SCRIPTS)
 	$(CORE_FLOW) run FLOW_VARIANT=eco4_edit RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_edit.tcl ECO_BASE=eco3 \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO4_SIGNOFF)/parasitics
 	$(CORE_FLOW) run FLOW_VARIANT=eco4 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_BASE=eco4_edit \
@@ -216,7 +218,22 @@ $(CORE_FINAL)/6_final.gds: $(ECO4_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO4_SIGNOFF)/parasitics
 	$(CORE_FLOW) FLOW_VARIANT=eco4 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-eco4: $(CORE_FINAL)/6_final.gds
+eco4: $(CORE_ECO4)/6_final.gds
+
+# Tie-cell sharing (variant eco5, the final core): each tie cell takes
+# over its neighbours' loads within 40 um, up to six, and the emptied tie
+# cells go (flow/scripts/eco_ties.tcl). The flow's tie repair gives each
+# constant pin a cell of its own: 1,386 on run core-q's core, 10,059 um2,
+# which with the frequency loop's stage-3 register put the core at
+# 53.02% against the specification's 53%. No cell moves and only the tie
+# nets are routed again, so timing stays that of round four.
+ECO_TIE_SCRIPTS = flow/scripts/eco_ties.tcl flow/scripts/unrouted_nets.tcl
+
+$(CORE_FINAL)/6_final.gds: $(CORE_ECO4)/6_final.gds $(ECO_TIE_SCRIPTS)
+	$(CORE_FLOW) run FLOW_VARIANT=eco5 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_ties.tcl ECO_BASE=eco4
+	$(CORE_FLOW) FLOW_VARIANT=eco5 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+eco5: $(CORE_FINAL)/6_final.gds
 
 # Views of the core for the chip: the abstract LEF and one Liberty
 # view per corner, each corner in a session of its own, from the routed
@@ -341,6 +358,10 @@ TARGET_ARGS    = --core-odb $(CORE_FINAL)/6_final.odb --core-signoff build/signo
                  --chip-odb $(CHIP_FINAL)/6_final.odb --chip-signoff build/signoff/veneer_chip \
                  --core-logs "$$(echo $(CORE_WORK)/logs/ihp-sg13g2/veneer_core/base/*.log)"
 step = ( $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo "$(1) $$?" >> $(SIGNOFF_STATUS) )
+# Flags of the two full sign-off runs; a release run adds --release
+# (make signoff SIGNOFF_FLAGS="--record --release"), which fails on any
+# open item
+SIGNOFF_FLAGS ?= --record
 
 signoff: abstract
 	mkdir -p $(SIGNOFF_LOGS)
@@ -349,13 +370,13 @@ signoff: abstract
 	$(call step,scan_shift_sim,scripts/scan_shift_sim.sh --netlist $(CORE_FINAL)/6_final.v --chains $(CORE_RESULTS)/scan_chains.tsv) & \
 	$(call step,bist_netlist_sim,scripts/bist_netlist_sim.sh --netlist $(CORE_FINAL)/6_final.v --fault all) & \
 	$(call step,veneer_core_shift,signoff run signoff/veneer_core_shift.toml --only power$(,)ir) & \
-	$(call step,veneer_core,signoff run signoff/veneer_core.toml --record) ; \
+	$(call step,veneer_core,signoff run signoff/veneer_core.toml $(SIGNOFF_FLAGS)) ; \
 	wait $$chip_build; \
 	$(call step,chip_scan_sim,scripts/chip_scan_sim.sh --netlist $(CHIP_FINAL)/6_final.v --core-netlist $(CORE_FINAL)/6_final.v --chains $(CORE_RESULTS)/scan_chains.tsv) & \
 	$(call step,chip_bist_sim,scripts/chip_bist_sim.sh --netlist $(CHIP_FINAL)/6_final.v --core-netlist $(CORE_FINAL)/6_final.v --fault all) & \
 	$(call step,ir_reports,$(MAKE) --no-print-directory ir-reports) & \
 	$(call step,veneer_chip_shift,signoff run signoff/veneer_chip_shift.toml --only power$(,)ir) & \
-	$(call step,veneer_chip,signoff run signoff/veneer_chip.toml --record) ; \
+	$(call step,veneer_chip,signoff run signoff/veneer_chip.toml $(SIGNOFF_FLAGS)) ; \
 	$(call step,targets,scripts/targets/run_targets.sh $(TARGET_ARGS) --only skew$(,)insertion$(,)area$(,)flat --out build/targets/run) ; \
 	wait
 	cat $(SIGNOFF_STATUS)

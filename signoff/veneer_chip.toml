@@ -12,7 +12,7 @@ design  = "designs/veneer_chip.json"
 # the shift workload in veneer_chip_shift.toml.
 [vars]
 chip_work    = "build/veneer_chip"
-core_results = "build/veneer_core/results/ihp-sg13g2/veneer_core/eco4"
+core_results = "build/veneer_core/results/ihp-sg13g2/veneer_core/eco5"
 core_slow    = "slow"
 core_fast    = "fast"
 

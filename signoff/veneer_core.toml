@@ -7,7 +7,7 @@ design  = "designs/veneer_core.json"
 
 # Flow variant of the routed core
 [vars]
-variant = "eco4"
+variant = "eco5"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
