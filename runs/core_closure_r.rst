@@ -1,0 +1,46 @@
+.. ------------------------------------------------------------------
+.. core_closure_r.rst   Run core-r: tie-cell sharing and the release run
+.. ------------------------------------------------------------------
+
+Run core-r: tie-cell sharing and the release run
+================================================
+
+1. Cause and fix
+----------------
+
+Run core-q's final core read 53.02% utilisation against the
+specification's 53% (``runs/core_closure_q.rst``): cells and SRAM took
+1,793,084 um2 of the 3,382,008 um2 of the core less the keep-out, about
+700 um2 too many. A second area recovery round won almost nothing (trial
+``eco5t``). The cell count of run core-q's final core by master, read
+from its database, showed 1,386 ``sg13g2_tiehi`` cells, 10,059 um2, each
+with exactly one load: 795 reset pins of flops without a reset and 591
+SRAM inputs held high (byte masks, ``A_DLY``, ``B_DLY``). The flow's tie
+repair at the floorplan (``repair_tie_fanout`` without a fanout bound)
+gives every constant pin a cell of its own.
+
+``flow/scripts/eco_ties.tcl`` is a stage on the routed core after ECO
+round four (variant ``eco5``, now the final core of the Makefile): in
+order of position, each tie cell takes over the loads of its nearest
+neighbours within 40 um (Manhattan, cell origins) while the loads fit in
+six, under the Liberty's fanout limit of 8; the emptied tie cells and
+their nets are removed. No cell moves, and only the tie nets are routed
+again. Tie nets carry no timing arc. The stage stops with an error when
+the cell count does not add up or any tie net has more than eight loads;
+on a copy of round four's database with one tie net given nine loads it
+stopped with ``[ERROR FLW-0973] eco_ties: net12 has 9 loads``.
+
+On run core-q's round-four database (commit dbd04d8, eight threads)::
+
+    eco_ties: 1386 sg13g2_tiehi cells before, 293 after; 1093 removed (7932.6 um2),
+    1093 loads moved, 271 nets to route again
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    unrouted: none
+
+and the project's area script on its final database::
+
+    hold_buffers     0.85 %  limit below 8.0  PASS  (704 cells, 11496 of 1346521 um2)
+    utilisation     52.78 %  limit 53.0  PASS  (cells and SRAM 1785151 um2 over 3382008 um2, core less keep-out)
+
+The stage took ten minutes.
