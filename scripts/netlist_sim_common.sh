@@ -100,16 +100,17 @@ cell_models() {
 # Two threads at most. Warnings are expected from the kit models and
 # stop nothing; errors do. A build whose sources and options are
 # unchanged is kept, since it takes minutes and a run takes seconds.
-# The model is compiled in eight groups: in two, each compiler of the
-# chip's model took 24 GB, and the pair was killed for memory on run
-# core-q's netlists.
+# The model is compiled in eight groups and without optimisation. The
+# bench's initial block becomes one coroutine of 840,000 lines at the
+# chip level, whose compile at -Os took 24 GB and was killed for memory
+# beside a second one; a run takes seconds either way.
 verilate() {
   local top=$1
   shift
   local started=$SECONDS
   local argument
   local stamp
-  local options=(--binary --timing --timescale 1ns/1ps -j 2 --output-groups 8 -Wno-fatal -Wno-lint -Wno-style
+  local options=(--binary --timing --timescale 1ns/1ps -j 2 --output-groups 8 -MAKEFLAGS OPT_FAST=-O0 -Wno-fatal -Wno-lint -Wno-style
                  -Wno-UNOPTFLAT -DFUNCTIONAL --Mdir "$out_dir/obj" --top-module "$top" -o sim)
   stamp=$( {
     echo "${options[*]} $* $(verilator --version)"
