@@ -44,3 +44,50 @@ and the project's area script on its final database::
     utilisation     52.78 %  limit 53.0  PASS  (cells and SRAM 1785151 um2 over 3382008 um2, core less keep-out)
 
 The stage took ten minutes.
+
+2. Netlist simulations
+----------------------
+
+The chip-level scan simulation, run again on run core-q/chip-q netlists
+with the eight-group build beside ECO rounds of the flow, was killed for
+memory once more::
+
+    c++: fatal error: Killed signal terminated program cc1plus
+    Out of memory: Killed process 13329 (cc1plus) ... anon-rss:23545280kB
+
+The grouping had not split the large file. The bench's initial block
+becomes one timing coroutine of 843,839 lines
+(``..._eval_initial__TOP__chip_scan_tb__Vtiming__0__1``), which Verilator
+cannot split, and its compile at ``-Os`` takes about 24 GB. Commit 522f06a
+compiles the model at ``-O0`` (``-MAKEFLAGS OPT_FAST=-O0``). On the same
+netlists the largest compiler then took 5.4 GB (6.9 GB for both), and::
+
+    CHIP SCAN SHIFT PASS: ... 12 chains of 826 to 893 flops, two loads of 1802 shifts a group
+    around a capture that changed 2115 flops, 32864 bits compared, 10414 flop positions probed,
+    group 0 first after each SCAN_EN rise, build 547 s, run 6 s, total 554 s
+
+which matches the ``-Os`` build's result of the last session.
+
+Each of the four netlist simulations was run once on a bad input with the
+eight-group build (core runs at ``-Os``, the chip scan run at ``-O0``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Script
+     - Bad input
+     - Result
+   * - ``scan_shift_sim.sh``
+     - ``--swap 0,1`` (two chains read on each other's ``SCAN_OUT``)
+     - ``SCAN SHIFT FAIL: 964 bit errors``
+   * - ``bist_netlist_sim.sh``
+     - fault in history SRAM 0, ``--expect`` history SRAM 1
+     - ``BIST NETLIST FAIL: 1 of 2 runs failed``
+   * - ``chip_scan_sim.sh``
+     - ``--swap 0:5,1:7`` (two chain-map positions exchanged)
+     - ``CHIP SCAN SHIFT FAIL: 2 bit errors, 18 probe errors``
+   * - ``chip_bist_sim.sh``
+     - fault in product bank 1, ``--expect`` product bank 0
+     - ``CHIP BIST FAIL: 2 of 2 runs failed`` (``--expect`` binds the run
+       without a fault too)
