@@ -54,7 +54,7 @@ CORE_SYNTH_INPUTS     = flow/core/config.mk $(filter-out rtl/veneer_chip.sv,$(wi
 CHIP_FLOORPLAN_INPUTS = flow/chip/config.mk flow/chip/floorplan.tcl flow/chip/pdn.tcl \
                         flow/scripts/make_tracks.tcl
 
-.PHONY: targets all synth floorplan place global-place place-repair cts route base-final final eco eco2 eco3 eco4 eco5 abstract abstract-early timing pictures \
+.PHONY: release targets all synth floorplan place global-place place-repair cts route base-final final eco eco2 eco3 eco4 eco5 abstract abstract-early timing pictures \
         chip chip-synth chip-floorplan chip-route chip-final ci ci-flow check-floorplan early signoff \
         clean-core clean-chip
 
@@ -358,10 +358,6 @@ TARGET_ARGS    = --core-odb $(CORE_FINAL)/6_final.odb --core-signoff build/signo
                  --chip-odb $(CHIP_FINAL)/6_final.odb --chip-signoff build/signoff/veneer_chip \
                  --core-logs "$$(echo $(CORE_WORK)/logs/ihp-sg13g2/veneer_core/base/*.log)"
 step = ( $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo "$(1) $$?" >> $(SIGNOFF_STATUS) )
-# Flags of the two full sign-off runs; a release run adds --release
-# (make signoff SIGNOFF_FLAGS="--record --release"), which fails on any
-# open item
-SIGNOFF_FLAGS ?= --record
 
 signoff: abstract
 	mkdir -p $(SIGNOFF_LOGS)
@@ -370,19 +366,26 @@ signoff: abstract
 	$(call step,scan_shift_sim,scripts/scan_shift_sim.sh --netlist $(CORE_FINAL)/6_final.v --chains $(CORE_RESULTS)/scan_chains.tsv) & \
 	$(call step,bist_netlist_sim,scripts/bist_netlist_sim.sh --netlist $(CORE_FINAL)/6_final.v --fault all) & \
 	$(call step,veneer_core_shift,signoff run signoff/veneer_core_shift.toml --only power$(,)ir) & \
-	$(call step,veneer_core,signoff run signoff/veneer_core.toml $(SIGNOFF_FLAGS)) ; \
+	$(call step,veneer_core,signoff run signoff/veneer_core.toml --record) ; \
 	wait $$chip_build; \
 	$(call step,chip_scan_sim,scripts/chip_scan_sim.sh --netlist $(CHIP_FINAL)/6_final.v --core-netlist $(CORE_FINAL)/6_final.v --chains $(CORE_RESULTS)/scan_chains.tsv) & \
 	$(call step,chip_bist_sim,scripts/chip_bist_sim.sh --netlist $(CHIP_FINAL)/6_final.v --core-netlist $(CORE_FINAL)/6_final.v --fault all) & \
 	$(call step,ir_reports,$(MAKE) --no-print-directory ir-reports) & \
 	$(call step,veneer_chip_shift,signoff run signoff/veneer_chip_shift.toml --only power$(,)ir) & \
-	$(call step,veneer_chip,signoff run signoff/veneer_chip.toml $(SIGNOFF_FLAGS)) ; \
+	$(call step,veneer_chip,signoff run signoff/veneer_chip.toml --record) ; \
 	$(call step,targets,scripts/targets/run_targets.sh $(TARGET_ARGS) --only skew$(,)insertion$(,)area$(,)flat --out build/targets/run) ; \
 	wait
 	cat $(SIGNOFF_STATUS)
 	grep -h "SIGNOFF PASS\|SIGNOFF FAIL" $(SIGNOFF_LOGS)/veneer_*.log || true
 	test `wc -l < $(SIGNOFF_STATUS)` -eq $(SIGNOFF_STEPS)
 	! awk '$$2 != 0 {bad = 1} END {exit !bad}' $(SIGNOFF_STATUS)
+
+# Release runs of both levels after make signoff, each in a folder of its
+# own. signoff refuses --record with --release, and the chip's run reads
+# the core's report of make signoff.
+release:
+	signoff run signoff/veneer_core.toml --release --out build/signoff/release_veneer_core
+	signoff run signoff/veneer_chip.toml --release --out build/signoff/release_veneer_chip
 
 # The project's own targets alone, on views that sign-off has written
 targets:
