@@ -91,3 +91,51 @@ eight-group build (core runs at ``-Os``, the chip scan run at ``-O0``):
      - fault in product bank 1, ``--expect`` product bank 0
      - ``CHIP BIST FAIL: 2 of 2 runs failed`` (``--expect`` binds the run
        without a fault too)
+
+3. Run
+------
+
+Run core-r is ``make signoff SIGNOFF_FLAGS="--record --release"`` from an
+empty build folder on commit dbd04d8, in the project folder, eight threads,
+started at 08:31. Commit 522f06a (the simulations' build at ``-O0``) landed
+at 10:55, before any simulation step of the run started, so the run read
+that commit's scripts. The stages ended at these times:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Stage
+     - Ended
+     - Against run core-q
+   * - Synthesis, floorplan, placement, clock tree
+     - 08:41
+     - ``4_cts.odb`` byte for byte the same
+   * - Routed base
+     - 09:23
+     - ``6_final.odb`` byte for byte the same
+   * - ECO rounds one to four
+     - 10:09, 10:48, 11:30, 12:02
+     - each round's log the same but for times and memory; round four's
+       DEF and netlist byte for byte the same
+   * - Tie-cell sharing (``eco5``)
+     - 12:16
+     - DEF byte for byte that of the trial on run core-q's database
+   * - Core views, chip (run chip-r) to GDS with seal ring and fill
+     - 12:19, 12:24
+     -
+
+Every sign-off step then stopped at once::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+``signoff`` refuses ``--record`` together with ``--release``, and the chip's
+runs, which read the core's report, failed behind it. Commit 5c9b49c puts
+``--record`` back into ``make signoff`` and adds ``make release``, which runs
+``--release`` at each level in a folder of its own. The steps still running
+(IR reports, chip scan simulation) were stopped, and ``make -o abstract
+signoff`` was run at 12:29 on the same build, so that every step of the
+recipe ran again without rebuilding anything: the views were kept
+(``-o abstract``), and the chip's recursive build found its floorplan and
+route up to date and wrote its GDS steps again. ``signoff run
+signoff/veneer_core.toml --release`` ran beside it.
