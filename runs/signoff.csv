@@ -9,11 +9,11 @@ veneer_chip,core_area_um2,3.53489e+06
 veneer_chip,die_area_um2,6.9169e+06
 veneer_chip,excepted_endpoints,70
 veneer_chip,exceptions,17
-veneer_chip,hold_slack_ns,0.545113
+veneer_chip,hold_slack_ns,0.545374
 veneer_chip,max_delays_ns,7.3
 veneer_chip,period_ns,7.3
 veneer_chip,power_mw,44.5086
-veneer_chip,setup_slack_ns,1.72169
+veneer_chip,setup_slack_ns,1.71718
 veneer_chip,synth_cells,44
 veneer_chip,timed_endpoints,32
 veneer_chip,wire_length_um,15462.6
@@ -22,16 +22,16 @@ veneer_core,bench_shift_end_ns,239681
 veneer_core,bench_shift_start_ns,235681
 veneer_core,bench_workload_from_ns,122104
 veneer_core,bench_workload_to_ns,420722
-veneer_core,cell_area_um2,1.35445e+06
+veneer_core,cell_area_um2,1.34652e+06
 veneer_core,core_area_um2,3.47701e+06
 veneer_core,die_area_um2,3.4969e+06
 veneer_core,excepted_endpoints,719
 veneer_core,exceptions,11
-veneer_core,hold_slack_ns,0.059657
+veneer_core,hold_slack_ns,0.059595
 veneer_core,max_delays_ns,7.3
 veneer_core,period_ns,7.3
-veneer_core,power_mw,44.1853
-veneer_core,setup_slack_ns,0.103561
+veneer_core,power_mw,44.1902
+veneer_core,setup_slack_ns,0.103773
 veneer_core,synth_cells,61900
 veneer_core,timed_endpoints,52200
-veneer_core,wire_length_um,4.27185e+06
+veneer_core,wire_length_um,4.26945e+06
