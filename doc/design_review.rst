@@ -14,14 +14,15 @@ cases through it: ordinary operation, limits, errors and mode changes, and the
 area, pin, timing, clock and power budgets. A second review of the fixed plan
 added DR-12 to DR-16, and DR-17 and DR-18 were found while the arithmetic was
 specified. Every fix is in the specification, and every fix of the logic is
-in the RTL. DR-19 to DR-29 were found in the runs up to sign-off and are listed
+in the RTL. DR-19 to DR-30 were found in the runs up to sign-off and are listed
 in section 2.
 
 The last column names the check that covers each finding. Bench runs are those
 of the top-level testbench, named by their ``+test=`` argument, and model
 tests are those of the reference model. Runs are named as in the run table.
-The final core is run core-q (variant ``eco4``) and the final chip run chip-q,
-both from ``make signoff`` on commit 2a42d0e, and both end in SIGNOFF PASS. A finding whose
+The final core is run core-r (variant ``eco5``) and the final chip run chip-r,
+both from the release run on commit 5c9b49c, which ends in SIGNOFF PASS at
+both levels. A finding whose
 check is not yet in a run is marked open, with the check that would cover it.
 
 .. list-table::
@@ -155,10 +156,9 @@ check is not yet in a run is marked open, with the check that would cover it.
      - Utilization counted over the core less the keep-out; the core edge is
        computed by the flow from the synthesis at six channels.
      - Floorplan check in CI: utilization over the core less the keep-out.
-       Run core-n measures 53.05% (``scripts/targets``), 0.05 points over
-       53%. Run core-p's final core measures 52.97%, run core-q's 53.02%
-       (the frequency loop's register of DR-28 added since). Open: run
-       core-q misses by 0.02 points.
+       Run core-n measures 53.05% (``scripts/targets``), run core-q's
+       round-four core 53.02%, and run core-r's final core 52.78% after the
+       tie-cell sharing of DR-30.
    * - DR-11
      - A 10 pF board load exceeds every kit output pad's Liberty capacitance
        limit (0.66, 2.10 and 2.63 pF at the slow corner) and its 1.2 ns
@@ -389,6 +389,20 @@ flow or the floorplan, and the last column names the run that covers it.
        (``flow/scripts/limit_drivers.tcl``, commit 2a42d0e).
      - Run core-q round two: 34 drivers sized up; the core's ``electrical``
        check (``runs/core_closure_q.rst``).
+
+   * - DR-30
+     - The flow's tie repair gives every constant pin a tie cell of its own.
+       Run core-q's round-four core held 1,386 ``sg13g2_tiehi`` cells
+       (10,059 um\ :sup:`2`), each with one load, and utilisation read
+       53.02% against 53%.
+     - medium
+     - A stage after ECO round four lets each tie cell take over its
+       neighbours' loads within 40 um, up to six, and removes the emptied
+       cells; only tie nets are routed again (``flow/scripts/eco_ties.tcl``,
+       variant ``eco5``, commit dbd04d8).
+     - On run core-q's round-four core: 293 tie cells left, utilisation
+       52.78% (``scripts/targets`` area), and the core's full sign-off of
+       the result passes. Run core-r (``runs/core_closure_r.rst``).
 
 3. Budgets found sound
 ======================

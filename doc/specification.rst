@@ -259,14 +259,13 @@ against 0.34, 0.57, 0.40 and 0.42 ns.
 Run core-o is the first build with both steps. On sign-off's parasitics of its
 routed base the groups spread 0.321, 0.434, 0.399 and 0.401 ns (slow corner,
 the ECO session's timer), and ECO round one took out eight delay buffers and
-put 11 buffers ahead of early leaf gates. The skew of its final core is not
-yet measured, because its sign-off is not yet recorded.
+put 11 buffers ahead of early leaf gates.
 
 The skew limit is 0.6 ns inside each shift group at every corner, and the
 balance aims at 0.5 ns at the slow corner on extracted parasitics. The skew of
 a group is the spread of the clock arrivals at its sinks, late and early
 arrivals taken apart, so the derates do not count as skew. The skew measured on
-run core-n's final core, with sign-off's parasitics read as written, is given
+run core-r's final core, with sign-off's parasitics read as written, is given
 below.
 
 .. list-table::
@@ -279,19 +278,15 @@ below.
      - Group 2 (ns)
      - Group 3 (ns)
    * - Slow
-     - 0.336
-     - 0.570
-     - 0.399
-     - 0.420
+     - 0.350
+     - 0.526
+     - 0.362
+     - 0.384
    * - Fast
-     - 0.143
-     - 0.211
-     - 0.155
-     - 0.177
-
-Group 1 has the least margin (0.030 ns). Its bank SRAM branch kept every one
-of the builder's delay buffers, because the first step of run core-n did not
-match their hierarchical names.
+     - 0.134
+     - 0.206
+     - 0.152
+     - 0.166
 
 2.3 Shift clocking
 ------------------
@@ -354,10 +349,11 @@ core edge, which is 935 um at the edge of 1,870 um (section 9.1). The plan's
 
 The insertion is measured flat, on the chip netlist linked with the core
 netlist, each with its own sign-off parasitics. The latest late arrival of each
-group lies between 2.995 and 3.388 ns at the slow corner and between 1.218 and
-1.364 ns at the fast corner (runs core-n and chip-n). The slowest group is
-0.32 ns over the derated budget and 0.112 ns inside the limit of 3.5 ns. Per
-stage figures were not measured.
+group lies between 3.076 ns and 3.444 ns at the
+slow corner and between 1.243 ns and 1.380 ns at
+the fast corner (runs core-r and chip-r). The slowest group is
+0.374 ns over the derated budget and 0.056 ns
+inside the limit of 3.5 ns. Per stage figures were not measured.
 
 3. Sample path
 ==============
@@ -1184,10 +1180,11 @@ of run core-g.
      - 2,616
 
 Group sizes are within 7% of each other, and chain lengths within a group
-differ by at most one flop. Runs core-l to core-n put 10,382 flops into the
-chains, 826 to 882 flops a chain on run core-m, and the scan chain table lists
-the chains of the final core. A load takes four ``TEST_CLK`` periods for each
-flop of the longest chain, 882 x 40 ns = 35.3 us on run core-m.
+differ by at most one flop. Run core-r puts 10,414 flops into
+the chains, 826 to 893 flops a chain, and the scan
+chain table lists the chains of the final core. A load takes four
+``TEST_CLK`` periods for each flop of the longest chain, 893 x
+40 ns = 35.7 us on run core-r.
 
 Chains are stitched by placement. They stay inside their group, start and end
 near their pads, follow the leaf clock nets, and never end on the first stage of
@@ -1235,17 +1232,17 @@ synthesis at six channels set the edge.
      - Plan
      - Eight channels
      - Six channels
-     - Run core-n
+     - Run core-r
    * - Instances
      - about 32,000
      - 96,318
      - 71,652
-     - 61,198 at synthesis, 71,908 placed
+     - 61,900 at synthesis, 71,119 placed
    * - Flops
      - about 10,000
      - 13,083
      - 10,117
-     - 10,524 registers
+     - 10,556 registers
    * - Cells with scan flops (um\ :sup:`2`)
      - 
      - 1,506,355
@@ -1255,7 +1252,7 @@ synthesis at six channels set the edge.
      - 1,080,000
      - 1,769,967
      - 1,349,429
-     - 1,355,520
+     - 1,346,521
    * - SRAM (um\ :sup:`2`)
      - 537,620
      - 537,608
@@ -1275,7 +1272,7 @@ synthesis at six channels set the edge.
      - 53%
      - 
      - 
-     - 53.05%
+     - 52.78%
 
 At six channels (1,148,451 x 1.175 + 438,631) um\ :sup:`2` over
 0.53 x 35/36 is 3.470 mm\ :sup:`2`, an edge of 1,863 um, which is rounded up
@@ -1284,16 +1281,23 @@ to 1,870 um. The locked limits hold the core at 1,870 um square and the die at
 channel and the macro sizes, so the flow scripts give it in terms of *E*, and
 this section gives both.
 
-Run core-n maps with the speed script of synthesis, whose netlist carries 0.7%
-more cell area than the area script's at global route. Its standard cells take
-1,355,520 um\ :sup:`2`, 0.45% over the estimate, and utilization is 53.05%,
-0.05 points over the 53% of the specification. Area recovery in ECO round two
-(cells with slack sized down before the setup repair) is in the flow since
-commit 1fe3719. A trial on round two of run core-n sized 1,015 cells down and
-saved 5,151 um\ :sup:`2`. In run core-o it sized 997 cells down (0.3% of the
-cell area), and utilization is 52.87% after round two and 52.88% after round
-three. The sign-off of run core-o is not yet recorded. Hold buffers take 0.94% of
-the cell area (778 cells) over both modes, against the limit of 8%.
+The final core, run core-r, is mapped with the speed script of synthesis,
+which gave 0.7% more cell area at global route than the area script on run
+core-n. Its standard cells take 1,346,521 um\ :sup:`2`, 0.22% under the
+estimate, and cells and SRAM take 1,785,151 um\ :sup:`2` of the
+3,382,008 um\ :sup:`2` of the core less the keep-out, a utilization of
+52.78%. Area recovery in ECO round two sizes cells with slack down before
+the setup repair.
+
+Tie-cell sharing is the last step of the core flow. The tie repair at the
+floorplan gives every constant pin a tie cell of its own. After ECO round
+four, each tie cell takes over the loads of its neighbours within 40 um, up to
+six loads, and the emptied tie cells are removed. No cell moves and only
+the tie nets are routed again. On run core-q's round-four core, which carries
+the frequency loop's stage-3 register, utilization was 53.02%. The step left
+293 of the 1,386 tie cells and brought utilization to 52.78%. Hold buffers
+take 0.85% of the cell area (704 cells) over both modes, against the limit of
+8%.
 
 9.2 Regions
 -----------
@@ -1642,28 +1646,30 @@ figures measured by sign-off at the typical corner are given below.
      - IR drop, share of 1.20 V
      - Run
    * - ``veneer_core``, ``func``
-     - 44.01
-     - VSS 0.13%, VDD 0.11%
-     - core-n
+     - 44.19
+     - VSS 0.145%, VDD 0.125%
+     - core-r
    * - ``veneer_core``, ``shift``
-     - 38.88
-     - Passes against 1.0%
-     - core-n
+     - 38.96 mW
+     - VSS 0.043%, VDD 0.041%, against 1.0%
+     - core-r
    * - ``veneer_chip``, ``func``
-     - 44.51
-     - Passes against 0.6%
-     - chip-n
+     - 44.51 mW
+     - VDD 0.048%, VSS 0.028%, against 0.6%
+     - chip-r
    * - ``veneer_chip``, ``shift``
-     - 44.23
-     - Passes against 0.6%
-     - chip-n
+     - 44.23 mW
+     - VDD 0.048%, VSS 0.028%, against 0.6%
+     - chip-r
 
 The chip's runs count the core block at 44.12 mW in both modes, the functional
 power of run core-k, so its figures are estimates that rest on that number
-rather than on run core-n's 44.01 mW. The drop of both levels added, with the
+rather than on run core-r's 44.19 mW. The drop of both levels added, with the
 current scaled by 1.25, is judged against 2% of 1.20 V (``make ir-reports``).
-On runs core-n and chip-n it is 2.396 mV in ``func`` (10.0% of the limit) and
-1.267 mV in ``shift`` (5.3%).
+On runs core-r and chip-r it is 0.217% on ``VDD`` and
+0.216% on ``VSS`` in ``func`` (10.8% of the limit on
+the worse rail), and 0.105% on ``VDD`` and 0.085% on
+``VSS`` in ``shift`` (5.2%), each a share of 1.20 V.
 
 11. Channel count
 =================
@@ -1734,8 +1740,9 @@ The flops at six channels are divided among the units as below.
 ================================
 
 The figures that the plan estimated are compared below with those measured on
-the final core (run core-n, variant ``eco3``) and the chip around it (run
-chip-n). Timing and skew are measured on sign-off's extracted parasitics.
+the final core (run core-r, variant ``eco5``) and the chip around it (run
+chip-r), the release run of commit 5c9b49c. Timing and skew are measured on
+sign-off's extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -1747,48 +1754,51 @@ chip-n). Timing and skew are measured on sign-off's extracted parasitics.
      - Run
    * - Cells
      - about 32,000 instances, at most 64,000
-     - 61,198 at synthesis
-     - core-n
+     - 61,900 at synthesis
+     - core-r
    * - Core and die edge
      - 1,863 um at 53%, set to 1,870 um; die 2,630 um
      - 1,870 um and 2,630 um
-     - core-n, chip-n
+     - core-r, chip-r
    * - Utilization, core less keep-out
      - 53%
-     - 53.05%
-     - core-n
+     - 52.78%
+     - core-r
    * - Clock insertion from the ``CLK`` pad
      - 3.07 ns derated at a 935 um trunk, at most 3.5 ns
-     - 2.995 to 3.388 ns slow, 1.218 to 1.364 ns fast
-     - core-n, chip-n
+     - 3.076 ns to 3.444 ns slow,
+       1.243 ns to 1.380 ns fast
+     - core-r, chip-r
    * - Skew inside a shift group
      - 0.5 ns aimed, at most 0.6 ns
-     - 0.336 to 0.570 ns slow, 0.143 to 0.211 ns fast
-     - core-n
+     - 0.350, 0.526, 0.362 and
+       0.384 ns slow (groups 0 to 3), section 2.2
+     - core-r
    * - Accumulate and code generator paths
      - 4.44 ns and 5.00 ns without wires, against 5.3 ns
-     - Every path meets setup, worst +0.119 ns (``func``, slow)
-     - core-n
+     - Every path meets setup, worst +0.104 ns (``func``, slow)
+     - core-r
    * - Hold
      - 0 ns at slow and fast
-     - +0.033 ns (``func``, fast), +0.048 ns (``shift``, fast)
-     - core-n
+     - +0.060 ns (``func``, fast), +0.060 ns (``shift``, fast)
+     - core-r
    * - Hold buffers
      - Under 8% of the cell area
-     - 0.94% (778 cells)
-     - core-n
+     - 0.85% (704 cells)
+     - core-r
    * - Power, ``func`` and ``shift``
      - 100 mW at eight channels
-     - 44.01 mW and 38.88 mW, typical corner
-     - core-n
+     - 44.19 mW and 38.96 mW mW, typical corner
+     - core-r
    * - IR drop at 1.25 times the power, both levels
      - 2% of 1.20 V
-     - 10.0% of the limit (``func``), 5.3% (``shift``)
-     - core-n, chip-n
+     - 10.8% of the limit (``func``), 5.2%
+       (``shift``)
+     - core-r, chip-r
    * - Sample throughput
      - 61.38 Msps
      - 61.386 Msps in the bench's workload run
-     - core-n
+     - core-r
    * - Coincident dumps at six channels
      - about 656 cycles
      - Not measured
@@ -1797,10 +1807,10 @@ chip-n). Timing and skew are measured on sign-off's extracted parasitics.
 13. RTL freeze
 ==============
 
-The RTL is frozen at commit d012c6b. On the final core of run core-n the
-netlist matches this RTL register by register (10,524 registers), the bench
-passes at the core and chip levels (18 of 18 items at the core), the benches
-cover 98.6% of the lines and 98.8% of the branches, and the two mutant draws
-catch 86.7% and 95%, above their bars. A later change to the RTL needs a
+The RTL is frozen at commit 2a42d0e. On the final core of run core-r the
+netlist matches this RTL register by register (10,556 registers), the bench
+passes 18 of 18 items at the core and 18 of 18 items at the chip, the benches
+cover 98.7% of the lines and 98.8% of the branches, and the two mutant draws
+catch 90% and 95%, above their bars. A later change to the RTL needs a
 reason from a sign-off report, a design review finding or a failing test, and
 its commit names that reason.

@@ -66,7 +66,8 @@ netlists the largest compiler then took 5.4 GB (6.9 GB for both), and::
     around a capture that changed 2115 flops, 32864 bits compared, 10414 flop positions probed,
     group 0 first after each SCAN_EN rise, build 547 s, run 6 s, total 554 s
 
-which matches the ``-Os`` build's result of the last session.
+which matches the ``-Os`` build's result on the same netlists
+(``runs/core_closure_q.rst``, section 6).
 
 Each of the four netlist simulations was run once on a bad input with the
 eight-group build (core runs at ``-Os``, the chip scan run at ``-O0``):
@@ -139,3 +140,83 @@ recipe ran again without rebuilding anything: the views were kept
 (``-o abstract``), and the chip's recursive build found its floorplan and
 route up to date and wrote its GDS steps again. ``signoff run
 signoff/veneer_core.toml --release`` ran beside it.
+
+4. Sign-off
+-----------
+
+``make -o abstract signoff`` ran from 12:29 to 13:52 and exited 0, every
+step with status 0. The core's run (``--record``) ends::
+
+    PASS  slack        36 of 36 items passed, 426 s
+    PASS  electrical   19 of 19 items passed, 422 s
+    PASS  lvs          11 of 11 items passed, 1424 s
+    SIGNOFF PASS veneer_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with ``lock`` compared. Its figures equal those of the trial sign-off of
+variant ``eco5`` on run core-q's database (section 1): setup +0.1038 ns
+(func, slow), hold +0.0596 ns (func and shift, fast), shift setup
++1.850 ns, power 44.19 mW, IR VSS 0.145% and VDD 0.125%, 71,119 placed
+cells, 1,346,521 um2 of cells, mutants 90% (27 of 30) and 95% (19 of 20),
+coverage 98.65% and 98.77%, ``rtl`` 10,556 of 10,556 registers. The
+chip's run ends::
+
+    PASS  lvs          24 of 24 items passed, 360 s
+    PASS  drc          3 of 3 items passed, 1268 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS veneer_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+with setup +1.717 ns and hold +0.545 ns through the core's views (run
+chip-q +1.722 ns and +0.545 ns). The project's steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Step
+     - Result
+   * - ``scan_shift_sim``
+     - 12 chains of 826 to 893 flops, 11,225 bits compared, 10,414
+       positions probed (simulator kept from the first invocation)
+   * - ``bist_netlist_sim``, ``chip_bist_sim``
+     - no SRAM flagged without a fault; 8 of 8 injected faults flagged
+       alone, on the core and over the chip's SPI pads
+   * - ``chip_scan_sim``
+     - 32,864 bits compared, 10,414 positions probed, capture changed
+       2,115 flops, group 0 first after each ``SCAN_EN`` rise, build 687 s
+   * - ``ir_reports``
+     - func VDD 0.217%, VSS 0.216% (10.8% of the limit); shift VDD 0.105%,
+       VSS 0.085% (5.2%), at 1.25 times power
+   * - ``veneer_core_shift``, ``veneer_chip_shift``
+     - power and IR pass; core 38.96 mW, VSS 0.043%; chip 44.23 mW
+   * - ``targets``
+     - skew 0.350, 0.526, 0.362, 0.384 ns slow and at most 0.206 ns fast;
+       insertion 3.076 to 3.444 ns slow, 1.243 to 1.380 ns fast; flat
+       setup +0.104 ns func and +0.153 ns shift slow, hold +0.060 ns
+       fast in both modes; hold buffers 0.85%; utilisation 52.78%;
+       ``targets: PASS``
+
+5. Release
+----------
+
+``signoff run --release`` ran at each level in a folder of its own, the
+core's beside the core's ``--record`` run from 12:30, the chip's after the
+core's report was written, from 13:18::
+
+    SIGNOFF PASS veneer_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS veneer_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+``lock`` and ``record`` pass at both levels, and ``signoff/pending`` is
+empty. The core's release run ended five minutes before the ``--record``
+run rewrote ``runs/signoff.csv``, so its ``record`` check compared with run
+core-q's figures. A release run of this size leaves out the kit's extra
+DRC rules (1,295 s against 2,894 s); the ``--record`` runs of ``make
+signoff`` include them and pass.
+
+6. Not done
+-----------
+
+* The release is not one uninterrupted ``make signoff``. The build and
+  the sign-off steps ran in two invocations on the same build folder.
+* The core's netlist simulations kept the simulator built by the first
+  invocation (same sources and options), so their build is not timed
+  here.

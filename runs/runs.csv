@@ -55,3 +55,6 @@ core-p-eco4,core,6,1870,final (ECO round four; continued on 7fc4a7c after round 
 core-q,core,6,1870,global route (make signoff from an empty build on 2a42d0e),0.058,0.0,-,0,-,-,core_closure_q.rst
 core-q-eco4,core,6,1870,final (ECO round four); full sign-off SIGNOFF PASS with lock compared; utilisation 53.02%,0.104,0,0.060,0,0,1793084,core_closure_q.rst
 chip-q,chip,6,2630,chip around core-q; full sign-off SIGNOFF PASS (30 checks),1.722,0,0.545,0,0,-,core_closure_q.rst
+core-q-eco5,core,6,1870,trial: tie-cell sharing on core-q's round-four core (eco_ties.tcl); full sign-off SIGNOFF PASS (29 checks; lock not compared); utilisation 52.78%,0.104,0,0.060,0,0,1785151,core_closure_r.rst
+core-r,core,6,1870,final (eco5; make signoff from an empty build on dbd04d8 then its sign-off steps on 5c9b49c); SIGNOFF PASS 29 with lock compared; release run SIGNOFF PASS 30; utilisation 52.78%,0.104,0,0.060,0,0,1785151,core_closure_r.rst
+chip-r,chip,6,2630,chip around core-r; SIGNOFF PASS (30 checks); release run SIGNOFF PASS 31,1.717,0,0.545,0,0,-,core_closure_r.rst
