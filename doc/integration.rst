@@ -18,10 +18,13 @@ die, in a ring of 66 pads, with seal ring and fill. Both levels use the port
 names and the chip-level budgets of the interface document, and the
 specification (section 9) derives every size.
 
-The final core is run core-n (variant ``eco3``, the third ECO round) and the
-final chip is run chip-n, built around the views and GDS of run core-n. Both
-full sign-off runs end in SIGNOFF PASS, with 29 checks at the core and 30 at
-the chip (commits 2de5087 and 92a6fe6).
+The final core is run core-r (variant ``eco5``, ECO round four followed by
+tie-cell sharing) and the final chip is run chip-r, built around the views and
+GDS of run core-r. ``make signoff`` built both from an empty build folder, and
+its sign-off steps then ran on that build with the Makefile of commit 5c9b49c,
+the release commit. The core's full sign-off ends in SIGNOFF PASS with 29
+checks and the chip's with 30. The release runs (``make release``) end in
+SIGNOFF PASS with 30 and 31 checks, ``lock`` and ``record`` included.
 
 2. Core ports and budgets
 =========================
@@ -122,10 +125,11 @@ are idle in a mode (the scan ports in ``func``, the functional ports in
 
 These budgets rest on planned delays, so they are checked where the chip and
 the core are timed together. Flat timing of the chip netlist with the core
-netlist, each with its own sign-off parasitics, meets setup (+0.119 ns in
-``func`` and +0.127 ns in ``shift`` at the slow corner) and hold (+0.033 ns in
-``func`` and +0.048 ns in ``shift`` at the fast corner) on runs core-n and
-chip-n. The places of the core pins are given in the specification,
+netlist, each with its own sign-off parasitics, gives setup slack of
++0.104 ns in ``func`` and +0.153 ns in ``shift``
+at the slow corner and hold slack of +0.060 ns in ``func`` and
++0.060 ns in ``shift`` at the fast corner on runs core-r and
+chip-r. The places of the core pins are given in the specification,
 section 9.3.
 
 3. Clocks and resets
@@ -170,12 +174,13 @@ hold uncertainty is 50 ps.
      - 1.2
      - One a shift group, 25 MHz, edges 10 ns apart
 
-The insertion delay from the ``CLK`` pad to the registers lies between 2.995
-and 3.388 ns at the slow corner for every group, against 3.5 ns, and between
-1.218 and 1.364 ns at the fast corner (flat, runs core-n and chip-n). Of the
-3.5 ns, 0.5 ns was budgeted for the pad and the chip route, so the chip keeps
-the ``CLK`` route from its pad (north, position 7) to the core pin short and
-straight over the central channel.
+The insertion delay from the ``CLK`` pad to the registers lies between
+3.076 ns and 3.444 ns at the slow corner for every
+group, against 3.5 ns, and between 1.243 ns and
+1.380 ns at the fast corner (flat, runs core-r and chip-r). Of
+the 3.5 ns, 0.5 ns was budgeted for the pad and the chip route, so the chip
+keeps the ``CLK`` route from its pad (north, position 7) to the core pin short
+and straight over the central channel.
 
 ``RST_N`` is asynchronous and active low. It must stay low for at least 50 ns.
 It clears every domain at once and is released in ``core_clk`` and
@@ -215,21 +220,21 @@ figures measured by sign-off are listed below, at the typical corner.
      - IR drop
      - Run
    * - Core, ``func``
-     - 44.01
-     - VSS 0.13%, VDD 0.11%
-     - core-n
+     - 44.19
+     - VSS 0.145%, VDD 0.125%
+     - core-r
    * - Core, ``shift``
-     - 38.88
-     - Passes against 1.0%
-     - core-n
+     - 38.96
+     - VSS 0.043%, VDD 0.041%, against 1.0%
+     - core-r
    * - Chip, ``func``
      - 44.51
-     - Passes against 0.6%
-     - chip-n
+     - VDD 0.048%, VSS 0.028%, against 0.6%
+     - chip-r
    * - Chip, ``shift``
      - 44.23
-     - Passes against 0.6%
-     - chip-n
+     - VDD 0.048%, VSS 0.028%, against 0.6%
+     - chip-r
 
 The chip's runs take the core as a load of 44.12 mW in both modes, which is
 the functional power of run core-k, so the chip's figures are estimates on
@@ -237,10 +242,12 @@ that load. The functional workload is all six channels tracking, four lags and
 the loop on. The shift workload is random patterns shifting continuously.
 
 ``make ir-reports`` adds the drops of both levels with the current scaled by
-1.25 and judges them against 2% of 1.20 V. On runs core-n and chip-n the
-functional drop is 2.396 mV (10.0% of the limit) with its hot spot in the core
-beside product bank 1, and the shift drop is 1.267 mV (5.3%) with its hot spot
-in the south channel between history SRAMs 1 and 2.
+1.25 and judges them against 2% of 1.20 V. On runs core-r and chip-r the
+functional drop is 0.217% on ``VDD`` and 0.216% on
+``VSS`` (10.8% of the limit on the worse rail), with its hot
+spot in the core at a clock buffer of group 3, 12 um south of product bank 1. The shift drop is 0.105% on ``VDD``
+and 0.085% on ``VSS`` (5.2%), with its hot spot
+in the core at the clock root buffer, 168 um west of product bank 0. Every percentage is of 1.20 V.
 
 5. Test access
 ==============
@@ -292,19 +299,20 @@ for chain *c* against the rising ``TEST_CLK`` edges that clock group *c*/3.
    * - ``SCAN_EN``, ``TEST_MODE``
      - Static during a load and during a capture
 
-The shift mode meets setup (+2.330 ns, slow) and hold (+0.048 ns, fast) on run
-core-n. The gate-level shift simulation (``scripts/scan_shift_sim.sh``) on run
-core-n's final netlist drives random data through all twelve chains with
+The shift mode meets setup (+1.850 ns, slow) and hold (+0.060 ns, fast) on run
+core-r. The gate-level shift simulation (``scripts/scan_shift_sim.sh``) on run
+core-r's final netlist drives random data through all twelve chains with
 ``SPI_CS_N`` high, checks that each ``TEST_CLK`` edge clocks only its own
-group, compares 10,993 bits and probes 10,382 flop positions, with no error.
+group, compares 11,225 bits and probes 10,414 flop
+positions, with no error.
 
 The chip-level shift simulation (``scripts/chip_scan_sim.sh``) drives the
-steps above through the pads of run chip-n's netlist with run core-n's core.
+steps above through the pads of run chip-r's netlist with run core-r's core.
 It shifts all twelve chains staggered, makes a capture between two loads and
-unloads the captured pattern. It compares 32,368 bits, probes 10,382 flop
-positions, sees group 0 first after each ``SCAN_EN`` rise, and the capture
-changes 1,732 flops, with no error. Both simulations use zero-delay cells, so
-no timing is checked by them.
+unloads the captured pattern. It compares 32,864 bits, probes
+10,414 flop positions, sees group 0 first after each
+``SCAN_EN`` rise, and the capture changes 2,115 flops, with no
+error. Both simulations use zero-delay cells, so no timing is checked by them.
 
 5.2 Memory BIST
 ---------------
@@ -332,12 +340,12 @@ memory windows read 0 and ignore writes while the global registers keep
 working. History counts, symbols and loop integrators restart after the run,
 the carrier words are kept, and the SRAM contents are not specified. The
 gate-level BIST simulation (``scripts/bist_netlist_sim.sh``) runs steps 1 to 4
-on run core-n's final netlist. It passes with no SRAM flagged and flags each
-of eight injected stuck bits alone, naming its SRAM. The chip-level BIST
-simulation (``scripts/chip_bist_sim.sh``) runs the same steps over the SPI
-pads of run chip-n's netlist with run core-n's core and flags each of 8
-injected faults alone. The SRAMs are simulated with the kit's behavioural
-core, wrapped to hold one bit stuck.
+on run core-r's final netlist. Without a fault it flags no SRAM,
+and it flags 8 of 8 injected stuck bits alone, each naming its
+SRAM. The chip-level BIST simulation (``scripts/chip_bist_sim.sh``) runs the
+same steps over the SPI pads of run chip-r's netlist with run core-r's core
+and flags 8 of 8 injected faults alone. The SRAMs are simulated
+with the kit's behavioural core, wrapped to hold one bit stuck.
 
 6. Hand-off views
 =================
@@ -346,8 +354,8 @@ core, wrapped to hold one bit stuck.
 manifest of every file's size and SHA-256. It rebuilds nothing. It takes each
 view from the final databases and the sign-off folders as they stand, and it
 stops when an input is missing or older than the database that it comes
-from. None of the views is committed. On runs core-n and chip-n it took
-6 min 42 s.
+from. None of the views is committed. On runs core-r and chip-r it took
+6 min 7 s and wrote 23 files, 671.9 MB.
 
 .. list-table::
    :header-rows: 1
@@ -364,8 +372,9 @@ from. None of the views is committed. On runs core-n and chip-n it took
        merged in.
    * - GDS
      - Core
-     - ``make final``: the routed core after ECO round three, with the
-       block's own Metal1 to Metal5 fill 1 um clear of its edge
+     - ``make final``: the routed core after ECO round four and tie-cell
+       sharing (variant ``eco5``), with the block's own Metal1 to Metal5 fill
+       1 um clear of its edge
    * - LEF
      - Core
      - ``make abstract``: OpenROAD ``write_abstract_lef`` on the final core,
@@ -401,13 +410,13 @@ from. None of the views is committed. On runs core-n and chip-n it took
    * - Pinout
      - Chip
      - From the chip database: every pad with its cell, signal and place.
-       The same table stands in the pinout table, generated from runs core-n
-       and chip-n.
+       The same table stands in the pinout table, generated from runs core-r
+       and chip-r.
    * - Chain map
      - Core
      - From the core database and the flow's chain file: each chain's group,
        ports, length, first and last flop. The same table stands in the scan
-       chain table, generated from run core-n.
+       chain table, generated from run core-r.
 
 The core's SPEF names flat instances that contain ``/`` and therefore uses
 ``|`` as its divider. OpenROAD reads it on the database as written. A timer
@@ -418,9 +427,9 @@ leaves the gated clock trees without parasitics (DR-23), so the annotation
 must be checked (``report_parasitic_annotation``) after every read.
 
 The Liberty views rest on the flow's extraction and the chip's own timing
-through them is an estimate (+2.363 ns setup and +0.513 ns hold on run
-chip-n). Flat timing with sign-off's parasitics of both levels (section 2) is
-the measured figure.
+through them is an estimate (setup +1.717 ns and hold +0.545 ns on
+run chip-r). Flat timing with sign-off's parasitics of both levels
+(section 2) is the measured figure.
 
 7. Runs behind the views
 ========================
@@ -436,49 +445,47 @@ table.
      - Result
      - Run
    * - Core sign-off
-     - SIGNOFF PASS, 29 checks. Setup +0.119 ns, hold +0.033 ns over both
+     - SIGNOFF PASS, 29 checks. Setup +0.104 ns, hold +0.060 ns over both
        modes and three corners. DRC clean with the kit's extra rules, LVS
        11 of 11.
-     - core-n (``eco3``)
+     - core-r (``eco5``)
    * - Chip sign-off
-     - SIGNOFF PASS, 30 checks. DRC clean, LVS 24 of 24 with the core block
-       proven by its own run on the same GDS, ``levels`` 1 of 1.
-     - chip-n
+     - SIGNOFF PASS, 30 checks. DRC clean (3 of 3), LVS
+       24 of 24 with the core block proven by its own run on the same
+       GDS, ``levels`` 1 of 1.
+     - chip-r
    * - Flat timing, chip with core
-     - Met in both modes at both corners (section 2)
-     - core-n, chip-n
+     - Setup +0.104 ns (``func``) and +0.153 ns
+       (``shift``) slow, hold +0.060 ns and
+       +0.060 ns fast (section 2)
+     - core-r, chip-r
    * - Clock insertion, skew
-     - 2.995 to 3.388 ns slow; skew 0.336 to 0.570 ns slow (specification,
-       section 2.2)
-     - core-n, chip-n
+     - 3.076 ns to 3.444 ns slow; skew per shift
+       group in the specification, section 2.2
+     - core-r, chip-r
    * - Scan shift simulation, core netlist
-     - 12 chains, 10,993 bits, no error
-     - core-n
+     - 12 chains, 11,225 bits, no error
+     - core-r
    * - Scan shift simulation through the pads
-     - 32,368 bits with a capture between two loads, no error
-     - core-n, chip-n
+     - 32,864 bits with a capture between two loads, no error
+     - core-r, chip-r
    * - Memory BIST simulation, core netlist
-     - No fault flagged without one, 8 of 8 faults flagged alone
-     - core-n
+     - no SRAM flagged without a fault, 8 of 8
+       faults flagged alone
+     - core-r
    * - Memory BIST simulation over SPI, chip netlist
      - 8 of 8 faults flagged alone
-     - core-n, chip-n
+     - core-r, chip-r
    * - IR drop at 1.25 times the power (``make ir-reports``)
-     - ``func`` 2.396 mV (10.0% of the 2% limit), ``shift`` 1.267 mV (5.3%)
-     - core-n, chip-n
+     - ``func`` 10.8% of the 2% limit, ``shift``
+       5.2%, worse rail of each
+     - core-r, chip-r
    * - Hand-off views (``make handoff``)
-     - Every view of section 6 written, 6 min 42 s
-     - core-n, chip-n
+     - Every view of section 6 written, 6 min 7 s
+     - core-r, chip-r
 
-The items below are not yet finished, and no figure of theirs stands for the
-hand-off.
-
-* Run core-o, built by ``make signoff`` from an empty build folder with the
-  flow of commit 1fe3719, trims the group skew in ECO round one and recovers
-  area in round two. It measures 52.88% utilisation after ECO round three.
-  Its sign-off is not yet recorded, and no chip has been built around it.
-* The gate-level simulations use zero-delay cells. Timing of shift and
-  capture rests on sign-off and flat timing alone.
+The gate-level simulations use zero-delay cells, so timing of shift and
+capture rests on sign-off and flat timing alone.
 
 8. Board
 ========

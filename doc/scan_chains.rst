@@ -13,7 +13,7 @@ is not edited by hand.
 .. code-block:: sh
 
    openroad -python -no_init -exit scripts/handoff/scan_chains.py \
-     --odb build/veneer_core/results/ihp-sg13g2/veneer_core/eco4/6_final.odb \
+     --odb build/veneer_core/results/ihp-sg13g2/veneer_core/eco5/6_final.odb \
      --chains build/veneer_core/results/ihp-sg13g2/veneer_core/base/scan_chains.tsv \
      --pinout build/handoff/veneer_chip/veneer_chip_pinout.csv \
      --csv build/handoff/veneer_core/veneer_core_scan_chains.csv \

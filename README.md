@@ -168,6 +168,7 @@ flow through global placement with its floorplan and scan check, and
 | `make eco` ... `make eco4`, `make eco5` | the four ECO rounds, then tie-cell sharing; `eco5` is the final core |
 | `make pictures` | layout pictures in `runs/` |
 | `make signoff` | both levels to GDS, every `signoff run`, the targets, IR at 1.25 times power and the gate-level simulations of core and chip; fails at the end if any step fails |
+| `make release` | `signoff run --release` at each level, after `make signoff` |
 | `make ir-reports` | IR drop of both modes at 1.25 times power, reports in `build/ir_reports/`, maps in `runs/` |
 | `make handoff` | hand-off views in `build/handoff/` and the pinout and scan chain tables |
 | `make targets` | the target scripts and flat timing on views that sign-off has written |
