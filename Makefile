@@ -46,7 +46,7 @@ CORE_FLOORPLAN_INPUTS = flow/core/config.mk flow/core/plan.tcl flow/core/floorpl
                         flow/scripts/scan_replace.tcl
 CORE_PLACE_INPUTS     = flow/scripts/global_place_post.tcl flow/scripts/scan_order.py \
                         flow/scripts/flow_checks.tcl constraints/veneer_core_shift.sdc
-CORE_CTS_INPUTS       = flow/scripts/cts_post.tcl flow/scripts/clock_balance.tcl \
+CORE_CTS_INPUTS       = flow/scripts/cts_post.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_entry.tcl \
                         flow/scripts/scan_input_hold.tcl flow/scripts/layer_rc.tcl
 # Synthesis settings live in the same file as the floorplan's, and ORFS
 # does not track them
@@ -54,7 +54,7 @@ CORE_SYNTH_INPUTS     = flow/core/config.mk $(filter-out rtl/veneer_chip.sv,$(wi
 CHIP_FLOORPLAN_INPUTS = flow/chip/config.mk flow/chip/floorplan.tcl flow/chip/pdn.tcl \
                         flow/scripts/make_tracks.tcl
 
-.PHONY: release targets all synth floorplan place global-place place-repair cts route base-final final eco eco2 eco3 eco4 eco5 abstract abstract-early timing pictures \
+.PHONY: release targets all synth floorplan place global-place place-repair cts route base-final final eco eco2 eco3 eco4 eco5 abstract abstract-early timing pictures signoff-status release-core release-chip \
         chip chip-synth chip-floorplan chip-route chip-final ci ci-flow check-floorplan early signoff \
         clean-core clean-chip
 
@@ -317,8 +317,7 @@ chip: $(CHIP_RESULTS)/6_4_fill.gds
 # ------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------
-pictures: final chip
-	klayout -zz -r flow/scripts/gds_picture.py -rd gds=$(CORE_FINAL)/6_final.gds -rd png=runs/veneer_core.png
+pictures: chip
 	klayout -zz -r flow/scripts/gds_picture.py -rd gds=$(CHIP_RESULTS)/6_4_fill.gds -rd png=runs/veneer_chip.png
 
 # ------------------------------------------------------------------
@@ -339,17 +338,20 @@ early: global-place
 	signoff run signoff/veneer_chip.toml --early $(CHIP_RESULTS)/1_2_yosys.v \
 	  -D core_results=build/veneer_core/results/ihp-sg13g2/veneer_core/base
 
-# Sign-off of both levels: every check at each level and the shift
-# workload's power and IR drop, then the project's own scripts on the
-# signed-off views (targets, flat timing, IR at 1.25 times each mode's
-# power, the gate-level shift and BIST simulations of the final core
-# and of the chip through its pads).
+# Sign-off of both levels: every check at each level, in the functional
+# configuration and in the shift workload's, then the project's own
+# scripts on the signed-off views (targets, flat timing, IR at 1.25
+# times each mode's power, the gate-level shift and BIST simulations of
+# the final core and of the chip through its pads).
 # The core's runs start once its views are written, beside the chip's
 # build, which takes those views as they stand (CHIP_ABSTRACT empty) and
-# does not revisit the core's stages. The chip's run takes the core as a black box from the core's
-# report, so it follows the core's. Every step runs, and the recipe
-# fails at the end when any verdict is not SIGNOFF PASS or any script
-# fails. build/signoff/status.txt lists each step's exit status.
+# does not revisit the core's stages. The chip's runs take the core as a
+# black box from the core's report, so they follow the core's. Every
+# step runs, and the recipe fails at the end when a step fails.
+# build/signoff/status.txt lists each step's exit status.
+# A sign-off run passes only on its SIGNOFF PASS line, because signoff
+# exits 0 on SIGNOFF OPEN (misses on the pending list) and PARTIAL as
+# well; any other verdict is written to the status as 'verdict'.
 SIGNOFF_STATUS = build/signoff/status.txt
 SIGNOFF_LOGS   = build/signoff/logs
 SIGNOFF_STEPS  = 11
@@ -358,6 +360,9 @@ TARGET_ARGS    = --core-odb $(CORE_FINAL)/6_final.odb --core-signoff build/signo
                  --chip-odb $(CHIP_FINAL)/6_final.odb --chip-signoff build/signoff/veneer_chip \
                  --core-logs "$$(echo $(CORE_WORK)/logs/ihp-sg13g2/veneer_core/base/*.log)"
 step = ( $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo "$(1) $$?" >> $(SIGNOFF_STATUS) )
+verdict = ( signoff run $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && grep '^SIGNOFF ' $(SIGNOFF_LOGS)/$(1).log | tail -n 1 | grep -q '^SIGNOFF PASS '; \
+	  then echo "$(1) 0"; else echo "$(1) verdict $$code"; fi >> $(SIGNOFF_STATUS) )
 
 signoff: abstract
 	mkdir -p $(SIGNOFF_LOGS)
@@ -365,27 +370,42 @@ signoff: abstract
 	$(call step,chip_build,$(MAKE) --no-print-directory chip CHIP_ABSTRACT=) & chip_build=$$!; \
 	$(call step,scan_shift_sim,scripts/scan_shift_sim.sh --netlist $(CORE_FINAL)/6_final.v --chains $(CORE_RESULTS)/scan_chains.tsv) & \
 	$(call step,bist_netlist_sim,scripts/bist_netlist_sim.sh --netlist $(CORE_FINAL)/6_final.v --fault all) & \
-	$(call step,veneer_core_shift,signoff run signoff/veneer_core_shift.toml --only power$(,)ir) & \
-	$(call step,veneer_core,signoff run signoff/veneer_core.toml --record) ; \
+	$(call verdict,veneer_core_shift,signoff/veneer_core_shift.toml) & \
+	$(call verdict,veneer_core,signoff/veneer_core.toml --record) ; \
 	wait $$chip_build; \
 	$(call step,chip_scan_sim,scripts/chip_scan_sim.sh --netlist $(CHIP_FINAL)/6_final.v --core-netlist $(CORE_FINAL)/6_final.v --chains $(CORE_RESULTS)/scan_chains.tsv) & \
 	$(call step,chip_bist_sim,scripts/chip_bist_sim.sh --netlist $(CHIP_FINAL)/6_final.v --core-netlist $(CORE_FINAL)/6_final.v --fault all) & \
 	$(call step,ir_reports,$(MAKE) --no-print-directory ir-reports) & \
-	$(call step,veneer_chip_shift,signoff run signoff/veneer_chip_shift.toml --only power$(,)ir) & \
-	$(call step,veneer_chip,signoff run signoff/veneer_chip.toml --record) ; \
+	$(call verdict,veneer_chip_shift,signoff/veneer_chip_shift.toml) & \
+	$(call verdict,veneer_chip,signoff/veneer_chip.toml --record) ; \
 	$(call step,targets,scripts/targets/run_targets.sh $(TARGET_ARGS) --only skew$(,)insertion$(,)area$(,)flat --out build/targets/run) ; \
 	wait
+	$(MAKE) --no-print-directory signoff-status
+
+# The verdict of make signoff, from its status and logs alone
+signoff-status:
 	cat $(SIGNOFF_STATUS)
-	grep -h "SIGNOFF PASS\|SIGNOFF FAIL" $(SIGNOFF_LOGS)/veneer_*.log || true
+	for name in `awk '{print $$1}' $(SIGNOFF_STATUS)`; do grep -H "^SIGNOFF " $(SIGNOFF_LOGS)/$$name.log; done || true
 	test `wc -l < $(SIGNOFF_STATUS)` -eq $(SIGNOFF_STEPS)
 	! awk '$$2 != 0 {bad = 1} END {exit !bad}' $(SIGNOFF_STATUS)
 
-# Release runs of both levels after make signoff, each in a folder of its
-# own. signoff refuses --record with --release, and the chip's run reads
-# the core's report of make signoff.
+# Release runs of both levels after make signoff, side by side, each in
+# a folder of its own. signoff refuses --record with --release, and the
+# chip's run reads the core's report of make signoff, not the release
+# run's. Each must print SIGNOFF PASS.
+RELEASE_STATUS = build/signoff/release_status.txt
+
 release:
-	signoff run signoff/veneer_core.toml --release --out build/signoff/release_veneer_core
-	signoff run signoff/veneer_chip.toml --release --out build/signoff/release_veneer_chip
+	mkdir -p $(SIGNOFF_LOGS)
+	rm -f $(RELEASE_STATUS)
+	$(MAKE) --no-print-directory SIGNOFF_STATUS=$(RELEASE_STATUS) release-core release-chip -j 2
+	$(MAKE) --no-print-directory SIGNOFF_STATUS=$(RELEASE_STATUS) SIGNOFF_STEPS=2 signoff-status
+
+release-core:
+	$(call verdict,release_veneer_core,signoff/veneer_core.toml --release --out build/signoff/release_veneer_core)
+
+release-chip:
+	$(call verdict,release_veneer_chip,signoff/veneer_chip.toml --release --out build/signoff/release_veneer_chip)
 
 # The project's own targets alone, on views that sign-off has written
 targets:

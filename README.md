@@ -12,18 +12,13 @@ block) and `veneer_chip` (66 pads around the block). The channel count is six:
 the specification allows six to eight, and six comes nearest the estimate of
 about 32,000 instances (eight channels synthesized to about 96,000 cells).
 
-![Routed core](runs/veneer_core.png)
-
-The picture shows the routed core of run core-r (variant `eco5`, the final
-core of the Makefile): history SRAMs in the north and south rows beside the
-central channel, each pair 10 um apart, the two product banks with the
-product unit between them, and the keep-out in the north-east corner; the
-block's metal fill covers the rest.
-
 ![Chip](runs/veneer_chip.png)
 
-The chip (run chip-r): 66 pads with corners, fill and bond pads, the core
-ring and pad straps, the core block in the middle.
+The chip of run chip-r: 66 pads with corners, fill and bond pads, the
+core ring and pad straps, and the core block of run core-r in the middle,
+with its history SRAMs in the north and south rows, the two product banks
+with the product unit between them, and the keep-out in the north-east
+corner.
 
 **Release 1.0** is commit 5c9b49c, with the figures of run core-r/chip-r.
 `make signoff` passed every step and `make release` (`signoff run
