@@ -86,11 +86,20 @@ proc clock_balance::walk {net above {muxes 0}} {
 
 proc clock_balance::group_gates {} {
   variable block
-  set clk_net [[$block findBTerm CLK] getNet]
-  foreach iterm [$clk_net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match *_mux2_* [[$inst getMaster] getName]]} {
-      set root $inst
+  # The root multiplexer, behind the clock entry buffer
+  set todo [list [[$block findBTerm CLK] getNet]]
+  while {![info exists root] && [llength $todo] > 0} {
+    set todo [lassign $todo net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match *_mux2_* [[$inst getMaster] getName]]} {
+        set root $inst
+      } elseif {[string match *_buf_* [[$inst getMaster] getName]]} {
+        lappend todo [[clock_balance::output_of $inst] getNet]
+      }
     }
   }
   # The tree builder may have buffered the root net: walk down buffers
@@ -239,8 +248,34 @@ proc clock_balance::mux_selects {} {
   return $pins
 }
 
+# Each group gate drives one strong buffer beside it. The
+# sg13g2_slgcp_1 gate drove its branch's wire directly, with 0.45 ns
+# and a 0.44 ns slew into the next buffer at the slow corner (run
+# core-r, group 3).
+proc clock_balance::drive_gates {} {
+  variable block
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  dict for {group gate} [clock_balance::group_gates] {
+    set output [clock_balance::output_of $gate]
+    set net [$output getNet]
+    set name "clock_gate_drive_$group"
+    set buffer [odb::dbInst_create $block $master $name]
+    set stub [odb::dbNet_create $block "${name}_net"]
+    $stub setSigType CLOCK
+    $output disconnect
+    $output connect $stub
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm X] connect $net
+    set box [$gate getBBox]
+    $buffer setLocation [$box xMax] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+  utl::info FLW 965 "clock_balance: [dict size [clock_balance::group_gates]] group gates drive a buffer beside them"
+}
+
 proc clock_balance::run {} {
   variable rounds
+  clock_balance::drive_gates
   # Inside a group the balance counts every sink that shifts with it:
   # the root multiplexer passes core_clk from CLK, and the sample and
   # SPI multiplexers pass the group's clock to their sinks, as in

@@ -8,6 +8,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
+# Clock pins buffered at the pins
+source [file join [file dirname [info script]] clock_entry.tcl]
+
 # Group trees balanced on the slow corner's estimates: late delay
 # buffers out, then the groups aligned at their gates
 source [file join [file dirname [info script]] clock_balance.tcl]
