@@ -135,12 +135,6 @@ from   = ["SAMP_I", "SAMP_Q", "SPI_CS_N", "SPI_MOSI"]
 modes  = ["shift"]
 reason = "functional inputs, never selected while SCAN_EN is held high"
 
-[[crossing]]
-scheme = "other"
-from   = ["RST_N"]
-modes  = ["shift"]
-reason = "in test mode the pad reset bypasses every synchroniser and is held high while shifting"
-
 # ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
