@@ -1,47 +1,80 @@
 # ------------------------------------------------------------------
-# clock_insertion.tcl   Insertion from the CLK pad per core group
+# clock_insertion.tcl   Clock arrivals from every clock pad
 # ------------------------------------------------------------------
-# sta -exit scripts/targets/clock_insertion.tcl with the inputs of
-# flat_load.tcl (the chip's functional SDC) and FLAT_OUT set;
-# FLAT_LIMIT is optional. One corner per session.
 
 source [file join [file dirname [info script]] flat_load.tcl]
 
 set limit [expr {[info exists ::env(FLAT_LIMIT)] ? $::env(FLAT_LIMIT) : 3.5}]
+set mode  $::env(FLAT_MODE)
 set out   $::env(FLAT_OUT)
 file mkdir [file dirname $out]
 
-if {[llength [get_clocks -quiet core_clk]] == 0} {
-  puts "insertion $corner: no clock core_clk in $::env(FLAT_SDC) FAIL"
+# Clocks of each mode and the pad or core pin each one enters by. On
+# the chip the group clocks are generated at the core's TEST_CLK pin,
+# so test_clk itself reaches no register there.
+set entries(func)  {core_clk CLK samp_clk SAMP_CLK spi_clk SPI_SCK}
+set entries(shift) {shift_clk0 TEST_CLK shift_clk1 TEST_CLK shift_clk2 TEST_CLK shift_clk3 TEST_CLK}
+if {$level eq "core"} {
+  set entries(shift) [linsert $entries(shift) 0 test_clk TEST_CLK]
+}
+if {![info exists entries($mode)]} {
+  puts "insertion $mode $corner: unknown mode FAIL"
   exit 2
+}
+foreach {clock pad} $entries($mode) {
+  if {[llength [get_clocks -quiet $clock]] == 0} {
+    puts "insertion $mode $corner: no clock $clock in $::env(FLAT_SDC) FAIL"
+    exit 2
+  }
 }
 
 # ------------------------------------------------------------------
-# Arrivals at the core registers
+# Arrivals at the register clock pins
 # ------------------------------------------------------------------
-# core_clk rises at 0 at the CLK port, so a clock pin's arrival is its
-# insertion through the pad, the chip route and the core tree.
-set late  [dict create]
-set early [dict create]
+# Sign-off leaves the database's block masters out of its mean, and
+# the timer alone has no database, so the SRAMs are named here.
+proc ::clock_arrival::macros {} {
+  return $::srams
+}
+
+# Sign-off's own procs: the midpoint of early and late at each
+# register, in seconds, and the registers' mean per clock
+set means [::clock_arrival::latencies [::clock_arrival::macros]]
+set sinks [::clock_arrival::latencies {}]
+
+set arrivals [dict create]
 set unknown {}
-foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
-  set name [get_full_name $pin]
-  # all_registers ignores case analysis, which holds the sample and SPI
-  # multiplexers on their own clocks; those registers are left out.
-  if {[lmap clock [get_property $pin clocks] {get_name $clock}] ne "core_clk"} {
+dict for {clock pins} $sinks {
+  if {![dict exists $entries($mode) $clock]} {
     continue
   }
-  set max [get_property $pin arrival_max_rise]
-  set min [get_property $pin arrival_min_rise]
-  if {![string is double -strict $max] || ![string is double -strict $min] || abs($max) > 1e6} {
-    lappend unknown $name
-    continue
+  dict for {pin corners} $pins {
+    set name [get_full_name $pin]
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    set late {}
+    set early {}
+    dict for {key time} [::clock_arrival::edges $vertex $edge max] {
+      if {[lindex $key 0] eq $clock} {
+        lappend late $time
+      }
+    }
+    dict for {key time} [::clock_arrival::edges $vertex $edge min] {
+      if {[lindex $key 0] eq $clock} {
+        lappend early $time
+      }
+    }
+    if {[llength $late] == 0 || [llength $early] == 0} {
+      lappend unknown "$clock $name"
+      continue
+    }
+    set macro [expr {![dict exists $means $clock $pin]}]
+    set middle [expr {$macro ? "" : [dict get $means $clock $pin $corner]}]
+    dict set arrivals $clock $name [list [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early] $middle]
   }
-  dict set late  $name $max
-  dict set early $name $min
 }
 if {[llength $unknown] > 0} {
-  puts "insertion $corner: [llength $unknown] register clock pins without an arrival, first [lindex $unknown 0] FAIL"
+  puts "insertion $mode $corner: [llength $unknown] register clock pins without both arrivals, first [lindex $unknown 0] FAIL"
   exit 1
 }
 
@@ -59,70 +92,103 @@ foreach cell [get_cells -hierarchical * -filter "ref_name == sg13g2_slgcp_1"] {
   }
 }
 if {[lsort [dict keys $gates]] ne {0 1 2 3}} {
-  puts "insertion $corner: group gates found [lsort [dict keys $gates]], not 0 to 3 FAIL"
+  puts "insertion $mode $corner: group gates found [lsort [dict keys $gates]], not 0 to 3 FAIL"
   exit 1
 }
 
+set group_of [dict create]
 dict for {group cell} $gates {
   set source [get_pins -of_objects $cell -filter "name == CLK"]
   set output [get_pins -of_objects $cell -filter "name == GCLK"]
+  set present [lmap clock [get_property $source clocks] {get_name $clock}]
+  foreach master [list shift_clk$group core_clk test_clk] {
+    if {$master in $present} {
+      break
+    }
+  }
   create_generated_clock -name group_probe$group -add -divide_by 1 \
-    -source $source -master_clock [get_clocks core_clk] $output
+    -source $source -master_clock [get_clocks $master] $output
+  foreach pin [all_registers -clock group_probe$group -clock_pins -edge_triggered] {
+    if {"group_probe$group" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      dict set group_of [get_full_name $pin] $group
+    }
+  }
 }
 
 # ------------------------------------------------------------------
-# Insertion per group
+# Latest, earliest and mean per clock and group
 # ------------------------------------------------------------------
+# The latest arrival is the insertion judged against the limit. The
+# mean leaves the SRAMs out, as sign-off's port budgets do.
+proc summary {rows} {
+  set late {}
+  set early {}
+  set middle {}
+  foreach row $rows {
+    lassign $row name max min mid
+    lappend late  [list $max $name]
+    lappend early [list $min $name]
+    if {$mid ne ""} {
+      lappend middle $mid
+    }
+  }
+  set late  [lsort -real -index 0 $late]
+  set early [lsort -real -index 0 $early]
+  set mean  [expr {[llength $middle] ? [tcl::mathop::+ {*}$middle] / [llength $middle] : "nan"}]
+  return [list [lindex $late end] [lindex $early 0] $mean [llength $middle] [expr {[llength $rows] - [llength $middle]}]]
+}
+
 set report [open $out w]
-puts $report "Clock insertion from the CLK pad, corner $corner"
+puts $report "Clock arrivals from the clock pads, $level level, mode $mode, corner $corner"
 puts $report "Chip netlist  $::env(FLAT_CHIP_NETLIST)"
 puts $report "Core netlist  $::env(FLAT_CORE_NETLIST)"
 puts $report "Chip SPEF     $::env(FLAT_CHIP_SPEF)"
 puts $report "Core SPEF     $::env(FLAT_CORE_SPEF)"
-puts $report "Constraints   $::env(FLAT_SDC)\n"
+puts $report "Constraints   $::env(FLAT_SDC)"
+puts $report "$annotation_line\n"
 
 set failed 0
-set outside $late
-foreach group {0 1 2 3} {
-  set members {}
-  foreach pin [all_registers -clock group_probe$group -clock_pins -edge_triggered] {
-    set name [get_full_name $pin]
-    if {[dict exists $late $name] && "group_probe$group" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-      dict unset outside $name
-      lappend members [list [dict get $late $name] [dict get $early $name] $name]
-    }
-  }
-  if {[llength $members] == 0} {
-    puts "insertion group$group $corner: no registers FAIL"
+foreach {clock pad} $entries($mode) {
+  if {![dict exists $arrivals $clock]} {
+    puts "insertion $level $pad $clock $mode $corner: the clock reaches no register FAIL"
     incr failed
     continue
   }
-
-  set by_late  [lsort -real -index 0 $members]
-  set by_early [lsort -real -index 1 $members]
-  set longest  [lindex $by_late end 0]
-  set shortest [lindex $by_early 0 1]
-  set verdict  [expr {$longest <= $limit ? "PASS" : "FAIL"}]
-  if {$verdict eq "FAIL"} {
-    incr failed
+  set rows [dict create]
+  dict for {name values} [dict get $arrivals $clock] {
+    set group [expr {[dict exists $group_of $name] ? "group[dict get $group_of $name]" : "root"}]
+    dict lappend rows all [list $name {*}$values]
+    dict lappend rows $group [list $name {*}$values]
   }
-  puts [format "insertion group%d %-4s %6.3f ns  limit %5.3f  %s  (%d registers, earliest %.3f)" \
-    $group $corner $longest $limit $verdict [llength $members] $shortest]
-  puts $report "group $group: [llength $members] registers"
-  puts $report [format "  latest  %.3f ns at %s" $longest [lindex $by_late end 2]]
-  puts $report [format "  earliest %.3f ns at %s" $shortest [lindex $by_early 0 2]]
-  puts $report "  $verdict against $limit ns\n"
-}
-
-# The shift phase counter runs on the root clock, ahead of the group
-# gates, so a few core_clk registers belong to no group; they are
-# listed and not counted.
-puts $report "core_clk registers on no group clock: [dict size $outside]"
-foreach name [dict keys $outside] {
-  puts $report "  $name"
+  # A group clock is shown on its own group; on the chip it reaches
+  # the other groups too, through gates that the timer takes as open.
+  set groups [lsort [dict keys $rows]]
+  if {[regexp {^shift_clk(\d)$} $clock -> own]} {
+    set groups [list all group$own]
+  } elseif {[llength $groups] == 2} {
+    set groups all
+  }
+  foreach group $groups {
+    lassign [summary [dict get $rows $group]] latest earliest mean registers macros
+    set ns [expr {1e9 * [lindex $latest 0]}]
+    set verdict [expr {$ns <= $limit ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+      incr failed
+    }
+    set mean_ns nan
+    if {$mean ne "nan"} {
+      set mean_ns [format %.3f [expr {1e9 * $mean}]]
+    }
+    puts [format "insertion %-4s %-8s %-10s %-6s %-5s %-4s latest %6.3f  earliest %6.3f  mean %6s ns  registers %5d  sram %2d  limit %.3f  %s" \
+      $level $pad $clock $group $mode $corner $ns [expr {1e9 * [lindex $earliest 0]}] $mean_ns $registers $macros $limit $verdict]
+    puts $report [format "%s %s %s: %d registers, %d SRAM clock pins" $clock $group $pad $registers $macros]
+    puts $report [format "  latest   %.3f ns at %s" $ns [lindex $latest 1]]
+    puts $report [format "  earliest %.3f ns at %s" [expr {1e9 * [lindex $earliest 0]}] [lindex $earliest 1]]
+    puts $report "  mean     $mean_ns ns, midway between early and late, SRAMs left out"
+    puts $report "  $verdict against $limit ns\n"
+  }
 }
 close $report
-puts "insertion $corner: [dict size $outside] core_clk registers on no group clock, first [lindex [dict keys $outside] 0]"
 
 if {$failed} {
   exit 1

@@ -102,6 +102,7 @@ proc check_annotation {out limit_percent} {
   set line [format "annotation: %d of %d loaded nets without parasitics (%.2f%%, at most %.2f%%; %d drivers listed), %s partially, %s" \
               $bare $total $share $limit_percent $listed $partial $verdict]
   puts $line
+  set ::annotation_line $line
   set stream [open $out w]
   puts $stream $line
   puts $stream $text

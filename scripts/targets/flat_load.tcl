@@ -1,12 +1,19 @@
 # ------------------------------------------------------------------
 # flat_load.tcl   Chip and core linked flat, with both parasitics
 # ------------------------------------------------------------------
-# Sourced by flat_timing.tcl and clock_insertion.tcl. FLAT_CHIP_NETLIST,
-# FLAT_CORE_NETLIST, FLAT_CHIP_SPEF, FLAT_CORE_SPEF, FLAT_SDC and
-# FLAT_CORNER name the inputs; every one of them is required.
-# FLAT_EXTRA_SDC may list files read after FLAT_SDC.
+# Sourced by flat_timing.tcl and clock_insertion.tcl. With FLAT_LEVEL
+# set to core the core is loaded alone and the chip's inputs are not
+# needed. FLAT_EXTRA_SDC may list files read after FLAT_SDC.
 
-foreach name {FLAT_CHIP_NETLIST FLAT_CORE_NETLIST FLAT_CHIP_SPEF FLAT_CORE_SPEF FLAT_SDC FLAT_CORNER} {
+set level [expr {[info exists ::env(FLAT_LEVEL)] ? $::env(FLAT_LEVEL) : "chip"}]
+set inputs {FLAT_CORE_NETLIST FLAT_CORE_SPEF FLAT_SDC FLAT_CORNER}
+if {$level eq "chip"} {
+  lappend inputs FLAT_CHIP_NETLIST FLAT_CHIP_SPEF
+} elseif {$level ne "core"} {
+  puts "flat: unknown level $level FAIL"
+  exit 2
+}
+foreach name $inputs {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "flat: $name is not set FAIL"
     exit 2
@@ -14,6 +21,11 @@ foreach name {FLAT_CHIP_NETLIST FLAT_CORE_NETLIST FLAT_CHIP_SPEF FLAT_CORE_SPEF 
   if {$name ne "FLAT_CORNER" && ![file readable $::env($name)]} {
     puts "flat: $name $::env($name) cannot be read FAIL"
     exit 2
+  }
+}
+foreach name {FLAT_CHIP_NETLIST FLAT_CHIP_SPEF} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) ""
   }
 }
 set corner $::env(FLAT_CORNER)
@@ -38,12 +50,16 @@ foreach lib [concat $corner_views($corner) $pad_views($corner)] {
 # to its cells and not to an abstract. Bond pads and I/O fill have no
 # Liberty and stay black boxes.
 read_verilog $::env(FLAT_CORE_NETLIST)
-read_verilog $::env(FLAT_CHIP_NETLIST)
-link_design veneer_chip
-
-set core_instances [llength [get_cells -quiet u_core/*]]
+if {$level eq "chip"} {
+  read_verilog $::env(FLAT_CHIP_NETLIST)
+  link_design veneer_chip
+  set core_instances [llength [get_cells -quiet u_core/*]]
+} else {
+  link_design veneer_core
+  set core_instances [llength [get_cells -quiet *]]
+}
 if {$core_instances == 0} {
-  puts "flat: u_core holds no cells after linking FAIL"
+  puts "flat: the core holds no cells after linking FAIL"
   exit 2
 }
 
@@ -52,8 +68,12 @@ if {$core_instances == 0} {
 # ------------------------------------------------------------------
 # A net that crosses the core's boundary keeps the file read last, so
 # the core's wiring from its pin inwards wins over the short chip route.
-read_parasitics $corner $::env(FLAT_CHIP_SPEF)
-read_parasitics $corner $::env(FLAT_CORE_SPEF) -path u_core
+if {$level eq "chip"} {
+  read_parasitics $corner $::env(FLAT_CHIP_SPEF)
+  read_parasitics $corner $::env(FLAT_CORE_SPEF) -path u_core
+} else {
+  read_parasitics $corner $::env(FLAT_CORE_SPEF)
+}
 
 if {[info exists ::env(FLAT_OUT)]} {
   file mkdir [file dirname $::env(FLAT_OUT)]

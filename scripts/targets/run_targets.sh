@@ -182,11 +182,17 @@ for corner in slow fast; do
   export FLAT_CHIP_NETLIST=$CHIP_NETLIST FLAT_CORE_NETLIST=$CORE_NETLIST
   export FLAT_CHIP_SPEF=${!chip_spef_var} FLAT_CORE_SPEF=${!core_spef_var} FLAT_CORNER=$corner
 
+  # The core alone is read as sign-off reads it, with the test
+  # controls held by the functional SDC
   if wants insertion; then
-    FLAT_SDC=$ROOT/constraints/veneer_chip_func.sdc FLAT_LIMIT=$INSERTION_LIMIT \
-    FLAT_OUT=$OUT/insertion_$corner.txt \
-      measure insertion_$corner '^insertion ' \
-      sta -threads $THREADS -no_init -no_splash -exit "$TARGETS/clock_insertion.tcl"
+    for level in chip core; do
+      for mode in func shift; do
+        TEST_CONTROLS_FREE=0 FLAT_LEVEL=$level FLAT_MODE=$mode FLAT_LIMIT=$INSERTION_LIMIT \
+        FLAT_SDC=$ROOT/constraints/veneer_${level}_$mode.sdc FLAT_OUT=$OUT/insertion_${level}_${mode}_$corner.txt \
+          measure insertion_${level}_${mode}_$corner '^(insertion|annotation) ' \
+          sta -threads $THREADS -no_init -no_splash -exit "$TARGETS/clock_insertion.tcl"
+      done
+    done
   fi
 
   if wants flat; then
