@@ -55,52 +55,78 @@ proc read_parasitics {corner spef args} {
   file delete $copy
 }
 
-# Share of driver pins without parasitics, judged after reading both
-# levels: a level whose names failed to match leaves most of its nets
-# bare. The floating outputs of the tree's dummy loads stay bare.
+# Share of loaded nets without parasitics, judged after reading every
+# level. A net whose driver has parasitics for only part of its loads
+# counts as bare. Two kinds of net are allowed bare and counted apart:
+# the floating outputs of the tree's dummy loads, and the net from a
+# chip port to its pad cell's pad pin, which has no extracted wire
+# because the bond pad is a black box.
 proc check_annotation {out limit_percent} {
   set total [llength [get_nets -hierarchical *]]
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
+  if {![regexp {Found (\d+) unannotated drivers} $text -> listed]
+      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     puts "annotation: report not understood FAIL"
     return 1
   }
-  regexp {Found (\d+) partially unannotated drivers} $text -> partial
 
-  # Drivers without loads (the tree builder's clkload cells) count for
-  # nothing
   set bare 0
+  set allowed 0
+  set first ""
   set section ""
   foreach line [split $text "\n"] {
     if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
       continue
     }
-    set name [string trim $line]
-    if {$section ne "unannotated" || $name eq ""} {
+    # Loads under a partially annotated driver are indented further
+    if {$line eq "" || [string match "  *" $line]} {
       continue
     }
+    set name [string trim $line]
     # A port's net bears the port's name: the timer takes no port in
     # get_nets -of_objects (a chip input pad listed here stopped every
     # flat run of runs core-p and core-q)
     set pin [get_pins -quiet $name]
+    set port {}
     if {[llength $pin] > 0} {
       set net [get_nets -quiet -of_objects $pin]
-    } elseif {[llength [get_ports -quiet $name]] > 0} {
+    } elseif {[llength [set port [get_ports -quiet $name]]] > 0} {
       set net [get_nets -quiet $name]
     } else {
       puts "annotation: driver $name not found FAIL"
       return 1
     }
-    if {[llength $net] > 0 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
-      incr bare
+    set loads {}
+    if {[llength $net] > 0} {
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set to_pads [expr {[llength $port] > 0}]
+    foreach load $loads {
+      if {[get_name $load] ne "pad"} {
+        set to_pads 0
+      }
+    }
+    if {$section eq "unannotated" && $to_pads} {
+      incr allowed
+      continue
+    }
+    incr bare
+    if {$first eq ""} {
+      set first $name
     }
   }
   set share [expr {$total > 0 ? 100.0 * $bare / $total : 100.0}]
   set verdict [expr {$share <= $limit_percent ? "PASS" : "FAIL"}]
-  set line [format "annotation: %d of %d loaded nets without parasitics (%.2f%%, at most %.2f%%; %d drivers listed), %s partially, %s" \
-              $bare $total $share $limit_percent $listed $partial $verdict]
+  set line [format "annotation: %d of %d loaded nets without parasitics (%.3f%%, at most %.3f%%; %d partially annotated), %d chip port nets to their pads allowed bare, %s" \
+              $bare $total $share $limit_percent $partial $allowed $verdict]
+  if {$bare > 0} {
+    append line " (first $first)"
+  }
   puts $line
   set ::annotation_line $line
   set stream [open $out w]

@@ -64,13 +64,25 @@ if {$core_instances == 0} {
 }
 
 # ------------------------------------------------------------------
-# Parasitics, each level's own
+# Parasitics
 # ------------------------------------------------------------------
-# A net that crosses the core's boundary keeps the file read last, so
-# the core's wiring from its pin inwards wins over the short chip route.
+# The chip's SPEF and the core's are joined into one flat file first.
+# Read one after the other, the core's file (under -path u_core) drops
+# every network that touches the core, so each of the 44 nets between
+# the pads and the core kept only its core part, cut off from the pad
+# that drives it or from the pad it drives.
 if {$level eq "chip"} {
-  read_parasitics $corner $::env(FLAT_CHIP_SPEF)
-  read_parasitics $corner $::env(FLAT_CORE_SPEF) -path u_core
+  set tmp [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}]
+  set joined [file join $tmp "flat_[pid]_$corner.spef"]
+  if {[catch {exec python3 [file join [file dirname [info script]] join_spef.py] \
+                --chip $::env(FLAT_CHIP_SPEF) --core $::env(FLAT_CORE_SPEF) --out $joined} message]} {
+    puts "flat: the chip and core SPEF could not be joined: $message FAIL"
+    file delete $joined
+    exit 2
+  }
+  puts $message
+  read_parasitics $corner $joined
+  file delete $joined
 } else {
   read_parasitics $corner $::env(FLAT_CORE_SPEF)
 }
@@ -81,7 +93,7 @@ if {[info exists ::env(FLAT_OUT)]} {
 } else {
   set annotation /dev/null
 }
-if {[check_annotation $annotation 5.0]} {
+if {[check_annotation $annotation 0.1]} {
   exit 2
 }
 
