@@ -115,6 +115,9 @@ dict for {group cell} $gates {
   }
 }
 
+# The probes are ideal, so they go before any path is reported
+delete_generated_clock [get_clocks group_probe*]
+
 # ------------------------------------------------------------------
 # Latest, earliest and mean per clock and group
 # ------------------------------------------------------------------
@@ -148,6 +151,7 @@ puts $report "Constraints   $::env(FLAT_SDC)"
 puts $report "$annotation_line\n"
 
 set failed 0
+set slowest {}
 foreach {clock pad} $entries($mode) {
   if {![dict exists $arrivals $clock]} {
     puts "insertion $level $pad $clock $mode $corner: the clock reaches no register FAIL"
@@ -186,9 +190,19 @@ foreach {clock pad} $entries($mode) {
     puts $report [format "  earliest %.3f ns at %s" [expr {1e9 * [lindex $earliest 0]}] [lindex $earliest 1]]
     puts $report "  mean     $mean_ns ns, midway between early and late, SRAMs left out"
     puts $report "  $verdict against $limit ns\n"
+    if {$verdict eq "FAIL" && $group ne "all"} {
+      lappend slowest [lindex $latest 1]
+    }
   }
 }
 close $report
+
+# Clock path to the latest register of each failing group, stage by
+# stage: a setup path launched there carries the late clock arrival.
+foreach name [lsort -unique $slowest] {
+  report_checks -path_delay max -from [get_pins $name] -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 -group_path_count 1 >> $out
+}
 
 if {$failed} {
   exit 1

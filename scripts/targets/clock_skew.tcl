@@ -29,9 +29,6 @@ read_db $odb
 if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
   read_parasitics $corner $::env(SKEW_SPEF)
   set parasitics "spef [file tail $::env(SKEW_SPEF)]"
-  if {[check_annotation $::env(SKEW_OUT).annotation 0.1]} {
-    exit 2
-  }
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   set parasitics "estimated from placement"
@@ -41,6 +38,8 @@ set ::clock_tree_built 1
 read_sdc $sdc
 if {$parasitics eq "estimated from placement"} {
   estimate_parasitics -placement
+} elseif {[check_annotation $::env(SKEW_OUT).annotation 0.1]} {
+  exit 2
 }
 
 # ------------------------------------------------------------------
@@ -52,7 +51,11 @@ if {$parasitics eq "estimated from placement"} {
 set report [open $out w]
 puts $report "Clock arrival spread per shift group, corner $corner, $parasitics"
 puts $report "Database $odb"
-puts $report "Constraints $sdc\n"
+puts $report "Constraints $sdc"
+if {[info exists annotation_line]} {
+  puts $report $annotation_line
+}
+puts $report ""
 
 set failed 0
 foreach group $groups {

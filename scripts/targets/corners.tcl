@@ -60,7 +60,8 @@ proc read_parasitics {corner spef args} {
 # counts as bare. Two kinds of net are allowed bare and counted apart:
 # the floating outputs of the tree's dummy loads, and the net from a
 # chip port to its pad cell's pad pin, which has no extracted wire
-# because the bond pad is a black box.
+# because the bond pad is a black box. A bare net that carries a clock
+# fails whatever the share, so the constraints must be read first.
 proc check_annotation {out limit_percent} {
   set total [llength [get_nets -hierarchical *]]
   sta::redirect_string_begin
@@ -74,6 +75,7 @@ proc check_annotation {out limit_percent} {
 
   set bare 0
   set allowed 0
+  set clock_nets {}
   set first ""
   set section ""
   foreach line [split $text "\n"] {
@@ -99,7 +101,7 @@ proc check_annotation {out limit_percent} {
       return 1
     }
     set loads {}
-    if {[llength $net] > 0} {
+    if {[llength $net] > 0 && $net ne "NULL"} {
       set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     }
     if {[llength $loads] == 0} {
@@ -119,12 +121,20 @@ proc check_annotation {out limit_percent} {
     if {$first eq ""} {
       set first $name
     }
+    foreach load $loads {
+      if {[sta::is_clock $load]} {
+        lappend clock_nets $name
+        break
+      }
+    }
   }
   set share [expr {$total > 0 ? 100.0 * $bare / $total : 100.0}]
-  set verdict [expr {$share <= $limit_percent ? "PASS" : "FAIL"}]
-  set line [format "annotation: %d of %d loaded nets without parasitics (%.3f%%, at most %.3f%%; %d partially annotated), %d chip port nets to their pads allowed bare, %s" \
-              $bare $total $share $limit_percent $partial $allowed $verdict]
-  if {$bare > 0} {
+  set verdict [expr {$share <= $limit_percent && [llength $clock_nets] == 0 ? "PASS" : "FAIL"}]
+  set line [format "annotation: %d of %d loaded nets without parasitics (%.3f%%, at most %.3f%%; %d partially annotated, %d on a clock), %d chip port nets to their pads allowed bare, %s" \
+              $bare $total $share $limit_percent $partial [llength $clock_nets] $allowed $verdict]
+  if {[llength $clock_nets] > 0} {
+    append line " (first clock net at [lindex $clock_nets 0])"
+  } elseif {$bare > 0} {
     append line " (first $first)"
   }
   puts $line

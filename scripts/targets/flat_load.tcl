@@ -87,16 +87,6 @@ if {$level eq "chip"} {
   read_parasitics $corner $::env(FLAT_CORE_SPEF)
 }
 
-if {[info exists ::env(FLAT_OUT)]} {
-  file mkdir [file dirname $::env(FLAT_OUT)]
-  set annotation $::env(FLAT_OUT).annotation
-} else {
-  set annotation /dev/null
-}
-if {[check_annotation $annotation 0.1]} {
-  exit 2
-}
-
 # ------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------
@@ -108,4 +98,17 @@ if {[info exists ::env(FLAT_EXTRA_SDC)]} {
   foreach extra $::env(FLAT_EXTRA_SDC) {
     read_sdc $extra
   }
+}
+
+# ------------------------------------------------------------------
+# Annotation
+# ------------------------------------------------------------------
+if {[info exists ::env(FLAT_OUT)]} {
+  file mkdir [file dirname $::env(FLAT_OUT)]
+  set annotation $::env(FLAT_OUT).annotation
+} else {
+  set annotation /dev/null
+}
+if {[check_annotation $annotation 0.1]} {
+  exit 2
 }

@@ -29,7 +29,8 @@ puts $report "Core netlist  $::env(FLAT_CORE_NETLIST)"
 puts $report "Chip SPEF     $::env(FLAT_CHIP_SPEF)"
 puts $report "Core SPEF     $::env(FLAT_CORE_SPEF)"
 puts $report "Constraints   $::env(FLAT_SDC) [expr {[info exists ::env(FLAT_EXTRA_SDC)] ? $::env(FLAT_EXTRA_SDC) : {}}]"
-puts $report "Core cells    $core_instances\n"
+puts $report "Core cells    $core_instances"
+puts $report "$annotation_line\n"
 
 foreach {check path_delay} {setup max hold min} {
   set wns [sta::worst_slack -$path_delay]

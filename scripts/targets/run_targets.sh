@@ -156,7 +156,7 @@ if wants skew && need "skew core database" "$CORE_ODB"; then
     spef=${!spef_var}
     SKEW_ODB=$CORE_ODB SKEW_SDC=$ROOT/constraints/veneer_core_shift.sdc SKEW_CORNER=$corner \
     SKEW_SPEF=$spef SKEW_LIMIT=$SKEW_LIMIT SKEW_OUT=$OUT/skew_$corner.txt \
-      measure skew_$corner '^skew ' \
+      measure skew_$corner '^(skew |annotation:)' \
       openroad -threads $THREADS -no_init -no_splash -exit "$TARGETS/clock_skew.tcl"
   done
 fi
@@ -189,7 +189,7 @@ for corner in slow fast; do
       for mode in func shift; do
         TEST_CONTROLS_FREE=0 FLAT_LEVEL=$level FLAT_MODE=$mode FLAT_LIMIT=$INSERTION_LIMIT \
         FLAT_SDC=$ROOT/constraints/veneer_${level}_$mode.sdc FLAT_OUT=$OUT/insertion_${level}_${mode}_$corner.txt \
-          measure insertion_${level}_${mode}_$corner '^(insertion|annotation) ' \
+          measure insertion_${level}_${mode}_$corner '^(insertion |annotation:)' \
           sta -threads $THREADS -no_init -no_splash -exit "$TARGETS/clock_insertion.tcl"
       done
     done
@@ -199,11 +199,22 @@ for corner in slow fast; do
     for mode in func shift; do
       FLAT_SDC=$ROOT/constraints/veneer_chip_$mode.sdc FLAT_EXTRA_SDC=$TARGETS/flat_$mode.sdc FLAT_MODE=$mode \
       FLAT_OUT=$OUT/flat_${mode}_$corner.txt \
-        measure flat_${mode}_$corner '^flat ' \
+        measure flat_${mode}_$corner '^(flat |annotation:)' \
         sta -threads $THREADS -no_init -no_splash -exit "$TARGETS/flat_timing.tcl"
     done
   fi
 done
+
+# Mean clock arrivals, one line per pad, clock, group, mode and corner,
+# from which the core's port budgets are derived
+if wants insertion; then
+  {
+    printf '%-5s %-9s %-11s %-7s %-6s %-6s %8s %9s %7s %10s %5s %s\n' \
+      level pad clock group mode corner latest earliest mean registers sram verdict
+    grep '^insertion ' "$SUMMARY" | awk '{printf "%-5s %-9s %-11s %-7s %-6s %-6s %8s %9s %7s %10s %5s %s\n",
+      $2, $3, $4, $5, $6, $7, $9, $11, $13, $16, $18, $21}'
+  } > "$OUT/mean_arrivals.txt"
+fi
 
 # ------------------------------------------------------------------
 # Hold-buffer area and utilisation, core
