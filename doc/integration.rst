@@ -64,6 +64,12 @@ below.
      - 1.3
      -
 
+The measured insertion exceeds the planned one (section 3): at the slow
+corner the registers' mean arrival lies 3.252 ns after the ``CLK`` pad and
+3.445 ns to 3.772 ns after the ``TEST_CLK`` pad, per shift group (runs
+core-r and chip-r, flat). The budgets below have not been derived again from
+these figures.
+
 The core budgets derived this way are listed below. Every core input is
 driven as by ``sg13g2_buf_4``, and every core output sees 250 fF (an output
 pad's ``c2p`` pin and up to 1 mm of chip route).
@@ -174,13 +180,18 @@ hold uncertainty is 50 ps.
      - 1.2
      - One a shift group, 25 MHz, edges 10 ns apart
 
-The insertion delay from the ``CLK`` pad to the registers lies between
-3.076 ns and 3.444 ns at the slow corner for every
-group, against 3.5 ns, and between 1.243 ns and
-1.380 ns at the fast corner (flat, runs core-r and chip-r). Of
-the 3.5 ns, 0.5 ns was budgeted for the pad and the chip route, so the chip
-keeps the ``CLK`` route from its pad (north, position 7) to the core pin short
-and straight over the central channel.
+The latest insertion at the slow corner, measured flat on the sign-off
+views of runs core-r and chip-r with the chip and core parasitics joined
+(``scripts/targets/clock_insertion.tcl``), is 3.880 ns from ``CLK``
+(group 3, mean 3.252 ns over every group) and 4.172 ns from ``TEST_CLK``
+(``shift_clk3``, mean of group 3 3.772 ns), against 3.5 ns. Both miss.
+``SAMP_CLK`` gives 1.156 ns and ``SPI_SCK`` 1.790 ns. Of the 3.5 ns, 0.5 ns
+was budgeted for the pad and the chip route, but the pads drive the core's
+own feed to the root multiplexer near the core's centre (1.1 mm from
+``CLK``, 1.0 mm from ``TEST_CLK``), and that feed takes 0.76 ns and 0.92 ns
+from the pad's ``p2c`` pin. The earlier figure of 3.444 ns left out the
+core's part of the ``CLK`` net. ``runs/clock_insertion.rst`` gives every
+pad, group and corner.
 
 ``RST_N`` is asynchronous and active low. It must stay low for at least 50 ns.
 It clears every domain at once and is released in ``core_clk`` and

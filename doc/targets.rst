@@ -10,7 +10,7 @@ Veneer-Demod targets
 ==========
 
 Veneer-Demod has four design targets beyond sign-off's own checks: skew
-inside each scan shift group, clock insertion from the ``CLK`` pad, the area
+inside each scan shift group, clock insertion from every clock pad, the area
 of hold buffers, and static IR drop at 1.25 times the power of each mode's
 workload. Utilisation over the core less the keep-out and flat timing across
 the chip and the core are measured alongside them. Sign-off times each level
@@ -36,10 +36,10 @@ or when a figure cannot be measured. The limits are listed below.
      - core
      - shift
      - ``clock_skew.tcl``
-   * - Insertion from the ``CLK`` pad
+   * - Insertion from every clock pad
      - 3.5 ns
      - chip and core, flat
-     - func
+     - func, shift
      - ``clock_insertion.tcl``
    * - Hold-buffer area
      - below 8% of cell area
@@ -86,19 +86,36 @@ Parasitics are sign-off's extracted SPEF of the routed core, per corner.
 Before sign-off has run they come from ``write_views.tcl`` (section 3), and
 the figure is then an estimate.
 
-2.2 Clock insertion from the pad
---------------------------------
+2.2 Clock insertion from the pads
+---------------------------------
 
-The chip netlist and the core netlist are linked flat and timed with
-``constraints/veneer_chip_func.sdc``, each level with its own parasitics.
-``core_clk`` rises at 0 ns at the ``CLK`` port, so the arrival at a
-register's clock pin is its insertion through the driving cell of the SDC,
-the input pad, the chip route, the root multiplexer, the group gate, the
-group tree and any leaf gate. The insertion of a group is the latest late
-arrival over its registers. A register belongs to group *g* when a clock
-generated at the output of ``u_group_gate``\ *g* reaches it. These probe
-clocks are created only after the arrivals have been read. A group that no
-register joins fails the measurement.
+The chip netlist and the core netlist are linked flat and timed with each
+mode's chip SDC and the joined parasitics of section 2.6. Each clock rises
+at 0 ns at its port, so the arrival at a register's clock pin is its
+insertion through the driving cell of the SDC, the input pad, the chip
+route and the core's tree. The functional mode gives ``core_clk`` from
+``CLK``, ``samp_clk`` from ``SAMP_CLK`` and ``spi_clk`` from ``SPI_SCK``.
+The shift mode gives ``shift_clk0`` to ``shift_clk3`` from ``TEST_CLK``,
+each on its own group. The chip SDC generates the four group clocks at the
+core's ``TEST_CLK`` pin, so each of them also reaches the other groups
+through gates that the timer takes as open, and its line over all groups is
+reported too.
+
+For every pad, clock, group and corner the script reports the latest late
+arrival (the insertion, judged against the limit), the earliest early
+arrival, and the mean arrival as sign-off's port budgets compute it
+(``::clock_arrival`` of ``/opt/signoff/sdc.tcl``: midway between early and
+late at each register, then averaged, with the SRAM clock pins left out).
+A register belongs to group *g* when a clock generated at the output of
+``u_group_gate``\ *g* reaches it. These probe clocks are created only after
+the arrivals have been read and are deleted before any path is reported.
+A group that no register joins fails the measurement. The report of a
+failing group holds the clock path to its latest register, stage by stage.
+
+The same script times the core alone from its own clock pins, with the
+core's SDC of each mode (test controls held, as sign-off reads them), so
+that the core's mean arrivals can be set beside the chip's. The driver
+writes every line to ``mean_arrivals.txt``.
 
 2.3 Hold-buffer area
 --------------------
@@ -155,9 +172,12 @@ to its shift part when the window is given (``--shift-window``).
 2.6 Flat timing
 ---------------
 
-The chip netlist and the core netlist are linked flat in OpenSTA, the chip's
-parasitics are read at the top and the core's with ``read_spef -path
-u_core``, and each mode's chip SDC is read with propagated clocks. Two
+The chip netlist and the core netlist are linked flat in OpenSTA, and each
+mode's chip SDC is read with propagated clocks. The chip's SPEF and the
+core's are joined into one flat file by ``join_spef.py`` and read once.
+Read one after the other, the core's file (under ``-path u_core``) drops
+every network that touches the core, and each of the 44 boundary nets kept
+only its core part, cut off from its pad. Two
 short files in ``scripts/targets/`` follow it, because the chip SDCs are
 written for the core's Liberty view and say nothing about paths inside it:
 
@@ -172,6 +192,18 @@ The figures are the setup and the hold WNS and TNS of each mode at each
 corner, with the number of failing endpoints and the worst one. The report
 holds the worst paths of every path group in both directions, the parasitic
 annotation and ``check_setup``. A negative WNS fails.
+
+2.7 Parasitic annotation
+------------------------
+
+Every flat script and the skew script check the annotation after the
+constraints are read, and stop before measuring on a miss. At most 0.1% of
+the loaded nets may lack parasitics. A partially annotated driver counts as
+bare, and a bare net that carries a clock fails whatever the share. Two
+kinds of net are allowed bare and counted apart: the floating outputs of
+the tree's dummy loads, and the net from a chip input port to its pad
+cell's ``pad`` pin, which has no extracted wire because the bond pad is a
+black box (29 nets). Each report prints the counts.
 
 3. Running
 ==========
@@ -196,7 +228,7 @@ placement if it is not; the same file serves both corners. Sign-off's SPEF
 of a flat layout uses ``|`` as its divider, and the scripts read each SPEF
 with its own divider. Each limit can be given on the command line, and
 ``--only`` selects measurements (``skew``, ``insertion``, ``area``, ``flat``,
-``ir``). The driver uses at most two threads.
+``ir``). The driver uses at most two threads by default (``--threads``).
 
 4. Limitations
 ==============
@@ -211,10 +243,39 @@ The bench prints no time for the start and end of shifting in the
 over the whole run, functional start-up included, and the shift IR figure is
 then an estimate.
 
-The 44 signal nets that cross the core's boundary appear in both SPEF files.
-OpenSTA keeps one parasitic network for each, and the core's is read last,
-so the core's wiring from its pin inwards stands for the whole net and the
-chip's route in the ring channel (under 10 fF a net) is left out.
-
 Figures on a database before routing rest on parasitics estimated from
 placement and are estimates.
+
+5. Figures
+==========
+
+Run core-r's and run chip-r's sign-off views were measured with these
+scripts (``run_targets.sh --only insertion,flat``). The insertion from
+every clock pad at the slow corner is listed below, in ns. ``CLK`` and
+``TEST_CLK`` miss the limit, and ``runs/clock_insertion.rst`` traces the
+paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Pad
+     - Clock
+     - Latest
+     - Mean
+   * - ``CLK``
+     - ``core_clk``, group 3
+     - 3.880
+     - 3.495
+   * - ``TEST_CLK``
+     - ``shift_clk3``, group 3
+     - 4.172
+     - 3.772
+   * - ``SAMP_CLK``
+     - ``samp_clk``
+     - 1.156
+     - 1.062
+   * - ``SPI_SCK``
+     - ``spi_clk``
+     - 1.790
+     - 1.647
