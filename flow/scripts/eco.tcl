@@ -158,8 +158,21 @@ if {$eco_buffering} {
 # limit go one size up, ahead of the hold repair.
 source [file join [file dirname [info script]] limit_drivers.tcl]
 puts "eco: [eco_limit_drivers] drivers near a limit sized up"
+
+# A hold repair that stops part way leaves its buffers in and the rest
+# of the endpoints open, so it stops the stage. Endpoints that the
+# repair leaves without an error are counted: under 0 ns the stage
+# stops, under the margin alone (RSZ-0064) it goes on.
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -verbose} message]} {
-  puts "eco: hold repair stopped: $message"
+  utl::error FLW 975 "eco: hold repair failed: $message"
+}
+set hold_slack [sta::worst_slack -min]
+set hold_failing [sta::endpoint_violation_count min]
+if {$hold_failing > 0} {
+  utl::error FLW 976 "eco: $hold_failing hold endpoints under 0 ns after repair, worst [format %.4f $hold_slack] ns"
+}
+if {$hold_slack < $eco_hold_margin} {
+  puts "eco: hold repair left [format %.4f $hold_slack] ns, under the margin of $eco_hold_margin ns"
 }
 
 # Unchanged cells held in place while the new ones are legalised

@@ -9,20 +9,34 @@
 # library has). 'report_check_types -violators' leaves out a pin that
 # is over by less than its rounding (wire7754/X at 300.3 fF against
 # 300 fF in run core-p's final core), so the worst pin is read instead,
-# with four digits. Returns the number of drivers sized up. A report
-# line that cannot be read stops the run.
+# with four digits. A pin whose driver cannot be sized is logged and
+# passed over, and the next worst pin of its check is taken; the pins
+# passed over are counted at the end. Returns the number of drivers
+# sized up. A report line that cannot be read stops the run.
 
-proc eco_limit_worst {check} {
+proc eco_limit_worst {check skipped} {
   # The body runs in the helper's own scope: the check goes in as text
-  set result [sta::with_output_to_variable out "report_check_types -$check -digits 4"]
+  set count [expr {[llength $skipped] + 1}]
+  set command "report_check_types -$check -digits 4"
+  if {$count > 1} {
+    append command " -max_count $count"
+  }
+  set result [sta::with_output_to_variable out $command]
   if {[string match "*no such variable*" $result] || [string match "*rror*" $result]} {
     utl::error FLW 974 "limit_drivers: report_check_types -$check: $result"
   }
+  set pins 0
   foreach line [split $out "\n"] {
     if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((VIOLATED|MET)\)} $line \
            -> name limit value slack]} {
-      return [list $name $limit $value $slack]
+      incr pins
+      if {$name ni $skipped} {
+        return [list $name $limit $value $slack]
+      }
     }
+  }
+  if {$pins > 0} {
+    return {}
   }
   if {[string trim $out] ne ""} {
     utl::error FLW 972 "limit_drivers: no pin line in the $check report:\n$out"
@@ -49,15 +63,11 @@ proc eco_limit_drivers {} {
   set margin [expr {[info exists ::env(ECO_LIMIT_MARGIN)] ? $::env(ECO_LIMIT_MARGIN) : 0.02}]
   set db [ord::get_db]
   set sized 0
-  # A check whose worst pin cannot be sized is left at that pin
-  set done {}
+  set skipped [dict create max_capacitance {} max_slew {}]
   for {set round 0} {$round < 200} {incr round} {
     set worst {}
     foreach check {max_capacitance max_slew} {
-      if {$check in $done} {
-        continue
-      }
-      set entry [eco_limit_worst $check]
+      set entry [eco_limit_worst $check [dict get $skipped $check]]
       if {$entry eq ""} {
         continue
       }
@@ -68,13 +78,17 @@ proc eco_limit_drivers {} {
       }
     }
     if {$worst eq ""} {
+      set left [concat {*}[dict values $skipped]]
+      if {[llength $left] > 0} {
+        puts "eco: [llength $left] pins near or over a limit left as they are: $left"
+      }
       return $sized
     }
     lassign $worst check name limit value slack
     set pin [eco_limit_driver_of $name]
     if {$pin eq ""} {
-      puts "eco: $check worst pin $name ($value against $limit) has no driver cell to size"
-      lappend done $check
+      puts "eco: $check pin $name ($value against $limit) has no driver cell to size, passed over"
+      dict lappend skipped $check $name
       continue
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -89,8 +103,8 @@ proc eco_limit_drivers {} {
       continue
     }
     if {[$inst isDoNotTouch] || ![regexp {^(sg13g2_\w+?)_([0-9]+)$} $master -> base size]} {
-      puts "eco: $check worst pin $name ($value against $limit): driver $master left as it is"
-      lappend done $check
+      puts "eco: $check pin $name ($value against $limit): driver $master left as it is, passed over"
+      dict lappend skipped $check $name
       continue
     }
     set bigger "NULL"
@@ -103,8 +117,8 @@ proc eco_limit_drivers {} {
       }
     }
     if {$bigger eq "NULL"} {
-      puts "eco: $check worst pin $name ($value against $limit): no size above $master"
-      lappend done $check
+      puts "eco: $check pin $name ($value against $limit): no size above $master, passed over"
+      dict lappend skipped $check $name
       continue
     }
     $inst swapMaster $bigger
