@@ -133,15 +133,12 @@ ECO_SETUP_MARGIN  ?= 0.1
 ECO_CLOCK_SKEW    ?= 1
 ECO_RECOVER_POWER ?= 100
 ECO_SIGNOFF    = $(CURDIR)/build/signoff/veneer_core_base
-# Nets that round one routes again: the routed base's wires on them break
-# a rule of the kit's deck that the router's own check passes
-ECO_REROUTE_FILE = flow/core/eco_reroute.txt
 BASE_RESULTS   = $(CORE_WORK)/results/ihp-sg13g2/veneer_core/base
 
 ECO_SCRIPTS    = flow/scripts/eco.tcl flow/scripts/eco_edit.tcl flow/scripts/scan_input_hold.tcl \
                  flow/scripts/unrouted_nets.tcl flow/scripts/clock_skew_eco.tcl flow/scripts/clock_balance.tcl \
                  flow/scripts/density_fill_pre.tcl flow/scripts/density_fill_post.tcl flow/scripts/limit_drivers.tcl \
-                 $(ECO_REROUTE_FILE)
+                 flow/scripts/metal2_notches.tcl flow/scripts/metal2_notches.py
 
 # File targets from here on: the ECO and sign-off's extraction run again
 # only when the routed base or the ECO's scripts change (route is phony,
@@ -158,8 +155,7 @@ eco: $(CORE_ECO1)/6_final.gds
 
 $(CORE_ECO1)/6_final.gds: $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_SCRIPTS)
 	$(CORE_FLOW) run FLOW_VARIANT=eco_edit RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_edit.tcl ECO_BASE=base \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW) \
-	  ECO_REROUTE_FILE=$(CURDIR)/$(ECO_REROUTE_FILE)
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW)
 	$(CORE_FLOW) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl ECO_BASE=eco_edit \
 	  ECO_BUFFERING=$(ECO_BUFFERING) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO_SIGNOFF)/parasitics

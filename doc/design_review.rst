@@ -347,12 +347,15 @@ flow or the floorplan, and the last column names the run that covers it.
        5 nm off its vias' track, which the router's own check passed. Every
        ECO round kept it, since none touched the net.
      - medium
-     - ECO round one routes the nets listed in ``flow/core/eco_reroute.txt``
-       again; the list names this net.
+     - Every ECO round checks each signal net's routed Metal2 for a space
+       under the kit's M2.b value with KLayout and routes the nets it finds
+       again (``flow/scripts/metal2_notches.tcl``). This replaced a list
+       that named the net by hand.
      - Trial variant ``eco9`` (run core-o round four with the net routed
        again and a fifth sizing round): full sign-off passes, ``drc`` 3 of 3
-       with no marker; run core-p's final core, from the Makefile, DRC 3 of
-       3 with no marker (``runs/core_closure_p.rst``).
+       with no marker (``runs/core_closure_p.rst``). The check finds this
+       net with the notch rebuilt on a copy of run core-r's routed base, and
+       no net on that base itself (``runs/eco_steps.rst``).
    * - DR-27
      - The ECO marks a net without wires for the incremental route by taking
        its first pin off and putting it back. Round two of run core-p met

@@ -279,32 +279,21 @@ foreach inst [$block getInsts] {
 }
 puts "eco_edit: [expr {[llength [$block getInsts]] - [llength $held]}] new cells, $rerouted nets lose their wires"
 
-# Nets listed in ECO_REROUTE_FILE (one database name a line, '#' for
-# comments) lose their wires too: the router left them with geometry
-# that its own check passes and the kit's deck does not. A listed name
-# that the database does not hold stops the stage.
-if {[info exists ::env(ECO_REROUTE_FILE)] && $::env(ECO_REROUTE_FILE) ne ""} {
-  set source [open $::env(ECO_REROUTE_FILE)]
-  set listed 0
-  foreach line [split [read $source] "\n"] {
-    set name [string trim [regsub {#.*$} $line {}]]
-    if {$name eq ""} {
-      continue
-    }
+# Nets whose own Metal2 breaks the kit's M2.b rule lose their wires too:
+# the router's check passes such a notch and sign-off's DRC does not
+# (run core-o). ECO_METAL2_NOTCHES = 0 leaves the scan out.
+set notch_nets {}
+if {![info exists ::env(ECO_METAL2_NOTCHES)] || $::env(ECO_METAL2_NOTCHES)} {
+  source [file join [file dirname [info script]] metal2_notches.tcl]
+  set notch_nets [metal2_notch_nets $block $::env(OBJECTS_DIR)/eco_metal2_boxes.txt \
+                    $::env(REPORTS_DIR)/eco_metal2_notches.txt]
+  foreach name $notch_nets {
     set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      utl::error FLW 968 "eco_edit: listed net $name is not in the database"
-    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    incr listed
-    puts "eco_edit: listed net $name routed again"
   }
-  close $source
-  if {$listed == 0} {
-    utl::error FLW 969 "eco_edit: $::env(ECO_REROUTE_FILE) lists no net"
-  }
+  puts "eco_edit: [llength $notch_nets] nets with a Metal2 notch under M2.b routed again"
 }
 # The new nets are routed here: a global route of a database with
 # unrouted nets gave the repair session broken estimates (every wire
@@ -322,6 +311,15 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 if {[check_antennas] > 0} {
   utl::error FLW 965 "eco_edit: antenna faults remain after $round rounds"
+}
+
+if {$notch_nets ne {}} {
+  set nets [lmap name $notch_nets {$block findNet $name}]
+  set left [metal2_notch_nets $block $::env(OBJECTS_DIR)/eco_metal2_boxes_after.txt \
+              $::env(REPORTS_DIR)/eco_metal2_notches_after.txt $nets]
+  if {$left ne {}} {
+    utl::warn FLW 982 "eco_edit: [llength $left] nets keep a Metal2 notch after routing: $left"
+  }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
