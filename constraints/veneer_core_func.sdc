@@ -59,44 +59,45 @@ set_load 0.25 [all_outputs]
 # ------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------
-# The chip's budgets count at its pads. The core's follow from them
-# with the kit's pad Liberty, derated by 5%:
-#   input pad (sg13g2_IOPadIn) pad to p2c       0.17 ns slow, 0.07 ns fast
-#   output pad (sg13g2_IOPadOut30mA) into 10 pF 4.30 ns slow, 1.75 ns fast
-#   chip route, pad to core pin                 0.20 ns slow, 0.05 ns fast
-#   CLK pad and route to the core pin           0.50 ns slow
-#   core insertion from CLK to the registers    2.55 ns slow (derated)
-# Data and its clock enter through like pads, so the pads cancel. The
-# core's delays count from the registers' mean clock arrival, which
-# lies one clock insertion after the clock pin, so a maximum may stand
-# as at the pad (it is then pessimistic), and a minimum falls by the
-# part of the insertion that the chip's clock route does not match.
-# That part was read from flat timing of the chip with the routed core
-# of run core-g: 0.6 ns for the SPI inputs and 3.1 ns for the scan
-# inputs at the slow corner, each taken with a margin. An output
-# budget grows by its pad and route, by its clock's pad and route, and
-# by the planned insertion.
+# The chip's budgets count at its pads. The core's count from the mean
+# clock arrival at its registers, which lies a mean arrival P after the
+# clock's pad edge, measured flat from the pad with sign-off's
+# parasitics. With the data pad and chip route d (kit Liberty, derated
+# by 5%), at each corner:
+#   input  = pad budget + d - P        output = pad budget + d + P
+#
+#   d, ns                          slow late  slow early  fast late  fast early
+#   input pad and route              0.37       0.33        0.13       0.12
+#   output pad into 10 pF and route  4.50       4.07        1.99       1.80
+#
+#   P from the pad, ns (run core-r/chip-r)   slow    fast
+#   core_clk                                 3.252   1.304
+#   samp_clk                                 1.062   0.428
+#   spi_clk                                  1.647   0.683
+#
+# Each budget takes the tighter of the two corners, since the constraints
+# hold one value for every corner.
 
-# Sample port: 1.0 to 7.3 ns at the pads, 0.5 to 7.4 ns at the core
+# Sample port: 1.0 to 7.3 ns at the pads
 set samp_inputs [get_ports {SAMP_I[*] SAMP_Q[*]}]
-set_input_delay {*}[at_mean_arrival samp_clk] -max 7.4 $samp_inputs
-set_input_delay {*}[at_mean_arrival samp_clk] -min 0.5 $samp_inputs
+set_input_delay {*}[at_mean_arrival samp_clk] -max 7.01 $samp_inputs
+set_input_delay {*}[at_mean_arrival samp_clk] -min 0.26 $samp_inputs
 
-# SPI select and data in: -0.1 to 20 ns at the pads, -0.8 to 20.1 ns at the core
+# SPI select and data in: 0.0 to 20.0 ns at the pads
 set spi_inputs [get_ports {SPI_CS_N SPI_MOSI}]
-set_input_delay {*}[at_mean_arrival spi_clk] -max 20.1 $spi_inputs
-set_input_delay {*}[at_mean_arrival spi_clk] -min -0.8 $spi_inputs
+set_input_delay {*}[at_mean_arrival spi_clk] -max 19.45 $spi_inputs
+set_input_delay {*}[at_mean_arrival spi_clk] -min -1.32 $spi_inputs
 
-# MISO: 25 ns at the pad, plus the SPI_SCK pad and route (0.5), the
-# SPI insertion (1.3), the route (0.2) and the pad (4.3)
-set_output_delay {*}[at_mean_arrival spi_clk] -max 31.3 [get_ports SPI_MISO]
-set_output_delay {*}[at_mean_arrival spi_clk] -min 0.0  [get_ports SPI_MISO]
+# MISO: 0.0 to 25.0 ns at the pad
+set_output_delay {*}[at_mean_arrival spi_clk] -max 31.15 [get_ports SPI_MISO]
+set_output_delay {*}[at_mean_arrival spi_clk] -min 2.48 [get_ports SPI_MISO]
 
 # IRQ and time pulse: 12 ns from the CLK pad to their pads, that is
-# -4.7 ns on core_clk, plus 0.5 + 2.55 + 0.2 + 4.3 ns
+# -4.7 ns on core_clk. The minimum (3.10 ns) is held at the maximum,
+# since sign-off takes no window whose minimum lies above its maximum.
 set status_outputs [get_ports {IRQ TPULSE}]
-set_output_delay {*}[at_mean_arrival core_clk] -max 2.85 $status_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0.0  $status_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -max 3.06 $status_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min 3.06 $status_outputs
 
 # ------------------------------------------------------------------
 # Scan ports
@@ -105,10 +106,10 @@ set_output_delay {*}[at_mean_arrival core_clk] -min 0.0  $status_outputs
 # period, and with the shift mode's minimum, so that the flow repairs
 # their hold; their own budgets stand in the shift mode. With SCAN_EN held
 # low the scan inputs reach nothing.
-set_input_delay  {*}[at_mean_arrival core_clk] -max 2.0  [get_ports {SCAN_IN[*]}]
-set_input_delay  {*}[at_mean_arrival core_clk] -min -3.2 [get_ports {SCAN_IN[*]}]
-set_output_delay {*}[at_mean_arrival core_clk] -max 2.0  [get_ports {SCAN_OUT[*]}]
-set_output_delay {*}[at_mean_arrival core_clk] -min 0.0  [get_ports {SCAN_OUT[*]}]
+set_input_delay  {*}[at_mean_arrival core_clk] -max 2.0 [get_ports {SCAN_IN[*]}]
+set_input_delay  {*}[at_mean_arrival core_clk] -min -3.45 [get_ports {SCAN_IN[*]}]
+set_output_delay {*}[at_mean_arrival core_clk] -max 2.0 [get_ports {SCAN_OUT[*]}]
+set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {SCAN_OUT[*]}]
 if {[info exists ::env(TEST_CONTROLS_FREE)] && $::env(TEST_CONTROLS_FREE)} {
   # Scan inputs: their setup stands in the shift mode at 40 ns
   set_false_path -setup -from [get_ports {SCAN_IN[*]}]

@@ -58,17 +58,39 @@ set_load 0.25 [all_outputs]
 # ------------------------------------------------------------------
 # Scan ports
 # ------------------------------------------------------------------
-# 16 ns at the pads against the group clock. The inputs gain the
-# mismatch of the data and TEST_CLK pads (0.2 ns), and their minimum
-# falls by the slow corner's shift insertion (3.1 ns). The outputs add
-# the TEST_CLK pad and route (0.5), the planned shift insertion
-# (2.55), the route (0.2) and the output pad into 10 pF (4.3).
+# 16 ns at the pads against the group clock. Each budget follows from
+# the pad's with the data pad and chip route and the group's mean
+# clock arrival P from the TEST_CLK pad, as in the functional mode's
+# constraints:
+#   input = 16 + d - P        output = 16 + d + P
+#
+#   P from the pad, ns (run core-r/chip-r)   slow    fast
+#   shift_clk0                               3.445   1.382
+#   shift_clk1                               3.451   1.383
+#   shift_clk2                               3.447   1.368
+#   shift_clk3                               3.772   1.486
+# Each budget takes the tighter of the two corners.
+#
+#           group  input max      input min      output max     output min
+#                  slow   fast    slow   fast    slow   fast    slow  fast
+#             0    12.93  14.75   -3.12  -1.27   23.95  19.38   7.51  3.18
+#             1    12.92  14.75   -3.13  -1.27   23.96  19.38   7.52  3.18
+#             2    12.93  14.77   -3.12  -1.25   23.95  19.36   7.51  3.16
+#             3    12.60  14.65   -3.45  -1.37   24.28  19.48   7.84  3.28
+set budgets {
+  0  14.75  -3.12  23.95  3.18
+  1  14.75  -3.13  23.96  3.18
+  2  14.77  -3.12  23.95  3.16
+  3  14.65  -3.45  24.28  3.28
+}
 foreach chain {0 1 2 3 4 5 6 7 8 9 10 11} {
-  set clock shift_clk[expr {$chain / 3}]
-  set_input_delay  {*}[at_mean_arrival $clock] -max 16.2 [get_ports "SCAN_IN\[$chain\]"]
-  set_input_delay  {*}[at_mean_arrival $clock] -min -3.2 [get_ports "SCAN_IN\[$chain\]"]
-  set_output_delay {*}[at_mean_arrival $clock] -max 23.6 [get_ports "SCAN_OUT\[$chain\]"]
-  set_output_delay {*}[at_mean_arrival $clock] -min 0.0  [get_ports "SCAN_OUT\[$chain\]"]
+  set group [expr {$chain / 3}]
+  set clock shift_clk$group
+  lassign [lrange $budgets [expr {5 * $group + 1}] [expr {5 * $group + 4}]] in_max in_min out_max out_min
+  set_input_delay  {*}[at_mean_arrival $clock] -max $in_max  [get_ports "SCAN_IN\[$chain\]"]
+  set_input_delay  {*}[at_mean_arrival $clock] -min $in_min  [get_ports "SCAN_IN\[$chain\]"]
+  set_output_delay {*}[at_mean_arrival $clock] -max $out_max [get_ports "SCAN_OUT\[$chain\]"]
+  set_output_delay {*}[at_mean_arrival $clock] -min $out_min [get_ports "SCAN_OUT\[$chain\]"]
 }
 
 # ------------------------------------------------------------------

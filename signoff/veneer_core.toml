@@ -30,11 +30,11 @@ sdc  = ["constraints/veneer_core_shift.sdc"]
 # Port budgets at the core boundary
 # ------------------------------------------------------------------
 # Derived from the chip's budgets at its pads with the kit's pad
-# Liberty and the chip route, as the SDC of each mode states. They
-# count from the registers' mean clock arrival, so each input's minimum
-# lies one clock insertion below the chip's. Every input is driven
+# Liberty, the chip route and each clock's mean arrival from its pad
+# at the slow and fast corners (run core-r/chip-r), as the SDC of each
+# mode states; the tighter corner's value stands. Every input is driven
 # by an input pad and every output loads an output pad's c2p pin and
-# up to 1 mm of chip route.
+# up to 1 mm of chip route. The scan entries hold for all four groups.
 [[timing.port]]
 name    = ["*"]
 driver  = "sg13g2_buf_4"
@@ -43,37 +43,37 @@ load_ff = 250
 [[timing.port]]
 name     = ["SAMP_I*", "SAMP_Q*"]
 modes    = ["func"]
-input_ns = [0.5, 7.4]
+input_ns = [0.26, 7.01]
 driver   = "sg13g2_buf_4"
 
 [[timing.port]]
 name     = ["SPI_CS_N", "SPI_MOSI"]
 modes    = ["func"]
-input_ns = [-0.8, 20.1]
+input_ns = [-1.32, 19.45]
 driver   = "sg13g2_buf_4"
 
 [[timing.port]]
 name      = ["SPI_MISO"]
 modes     = ["func"]
-output_ns = [0.0, 31.3]
+output_ns = [2.48, 31.15]
 load_ff   = 250
 
 [[timing.port]]
 name      = ["IRQ", "TPULSE"]
 modes     = ["func"]
-output_ns = [0.0, 2.85]
+output_ns = [3.06, 3.06]
 load_ff   = 250
 
 [[timing.port]]
 name     = ["SCAN_IN*"]
 modes    = ["shift"]
-input_ns = [-3.2, 16.2]
+input_ns = [-3.12, 14.65]
 driver   = "sg13g2_buf_4"
 
 [[timing.port]]
 name      = ["SCAN_OUT*"]
 modes     = ["shift"]
-output_ns = [0.0, 23.6]
+output_ns = [3.28, 23.95]
 load_ff   = 250
 
 # Ports idle in a mode: the scan ports in func and the functional
@@ -82,7 +82,7 @@ load_ff   = 250
 [[timing.port]]
 name     = ["SCAN_IN*"]
 modes    = ["func"]
-input_ns = [-3.2, 2.0]
+input_ns = [-3.45, 2.0]
 
 [[timing.port]]
 name      = ["SCAN_OUT*"]
