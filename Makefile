@@ -232,23 +232,30 @@ $(CORE_FINAL)/6_final.gds: $(CORE_ECO4)/6_final.gds $(ECO_TIE_SCRIPTS)
 eco5: $(CORE_FINAL)/6_final.gds
 
 # Views of the core for the chip: the abstract LEF and one Liberty
-# view per corner, each corner in a session of its own, from the routed
-# core and its extracted parasitics.
-ABSTRACT_ODB  ?= $(CORE_FINAL)/6_final.odb
-ABSTRACT_SPEF ?= $(CORE_FINAL)/6_final.spef
-WRITE_ABSTRACT = for corner in slow fast typ; do \
+# view per mode and corner, each in a session of its own, from the
+# mode's sign-off SDC with the test controls held and from sign-off's
+# own parasitics of the final core at that corner.
+ABSTRACT_ODB     ?= $(CORE_FINAL)/6_final.odb
+ABSTRACT_SIGNOFF  = $(CURDIR)/build/signoff/veneer_core_final
+WRITE_ABSTRACT = for mode in func shift; do for corner in slow fast typ; do \
 	  $(CORE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl \
-	    ABSTRACT_ODB=$(1) ABSTRACT_SPEF=$(2) \
+	    ABSTRACT_ODB=$(1) ABSTRACT_SPEF_DIR=$(2) ABSTRACT_MODE=$$mode \
 	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(3) || exit 1; \
-	done
+	done; done
 
-abstract: final
-	$(call WRITE_ABSTRACT,$(ABSTRACT_ODB),$(ABSTRACT_SPEF),$(CORE_FINAL))
+# The chip's build takes the views before the core's full sign-off run
+# ends, so sign-off's parasitics of the final core come from a run of
+# their own
+$(ABSTRACT_SIGNOFF)/parasitics/slow_1p08V_125C.spef: $(CORE_FINAL)/6_final.gds
+	signoff run signoff/veneer_core.toml --only parasitics --out $(ABSTRACT_SIGNOFF)
+
+abstract: final $(ABSTRACT_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+	$(call WRITE_ABSTRACT,$(ABSTRACT_ODB),$(ABSTRACT_SIGNOFF)/parasitics,$(CORE_FINAL))
 
 # Views of the globally placed core, on which the chip's early checks
-# in CI start
+# in CI start, with placement estimates for parasitics
 abstract-early: global-place
-	$(call WRITE_ABSTRACT,$(CORE_RESULTS)/3_3_place_gp.odb,none,$(CORE_RESULTS))
+	$(call WRITE_ABSTRACT,$(CORE_RESULTS)/3_3_place_gp.odb,,$(CORE_RESULTS))
 
 CHIP_ABSTRACT ?= abstract
 

@@ -48,16 +48,23 @@ HANDOFF_SRAMS    = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bi
 
 handoff_core_libs = $(HANDOFF_KIT_LIB)/sg13g2_stdcell_$(HANDOFF_PVT_$(1)).lib \
                     $(foreach sram,$(HANDOFF_SRAMS),$(HANDOFF_SRAM_LIB)/$(sram)_$(HANDOFF_SRAM_PVT_$(1)).lib)
+# The chip reads the core's view of the same mode: $(1) corner, $(2) mode
 handoff_chip_libs = $(HANDOFF_KIT_LIB)/sg13g2_stdcell_$(HANDOFF_PVT_$(1)).lib \
                     $(HANDOFF_IO_LIB)/sg13g2_io_$(HANDOFF_IO_PVT_$(1)).lib \
-                    $(CORE_FINAL)/veneer_core_$(1).lib
+                    $(CORE_FINAL)/veneer_core_$(2)_$(1).lib
 
 # ------------------------------------------------------------------
 # Inputs
 # ------------------------------------------------------------------
 HANDOFF_CORE_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CORE_SIGNOFF)/parasitics/$(HANDOFF_PVT_$(corner)).spef)
 HANDOFF_CHIP_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHIP_SIGNOFF)/parasitics/$(HANDOFF_PVT_$(corner)).spef)
-HANDOFF_CORE_LIBS  = $(foreach corner,$(HANDOFF_CORNERS),$(CORE_FINAL)/veneer_core_$(corner).lib)
+HANDOFF_MODES      = func shift
+HANDOFF_CORE_LIBS  = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(CORE_FINAL)/veneer_core_$(mode)_$(corner).lib))
+
+# Each Liberty view is handed off under its mode and the kit's corner
+# name (veneer_core_shift_fast_1p32V_m40C.lib), as source:copy pairs
+HANDOFF_CORE_LIB_COPIES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                            $(CORE_FINAL)/veneer_core_$(mode)_$(corner).lib:$(HANDOFF_CORE)/veneer_core_$(mode)_$(HANDOFF_PVT_$(corner)).lib))
 
 HANDOFF_INPUTS = $(CHIP_RESULTS)/6_4_fill.gds $(CHIP_RESULTS)/6_final.odb $(CHIP_RESULTS)/6_final.v \
                  $(CORE_FINAL)/6_final.gds $(CORE_FINAL)/6_final.odb $(CORE_FINAL)/6_final.v \
@@ -101,7 +108,7 @@ handoff-views: handoff-inputs
 	cp $(CORE_FINAL)/6_final.gds    $(HANDOFF_CORE)/veneer_core.gds
 	cp $(CORE_FINAL)/6_final.v      $(HANDOFF_CORE)/veneer_core.v
 	cp $(CORE_FINAL)/veneer_core.lef $(HANDOFF_CORE)/veneer_core.lef
-	cp $(HANDOFF_CORE_LIBS) $(HANDOFF_CORE)/
+	for copy in $(HANDOFF_CORE_LIB_COPIES); do cp $${copy%%:*} $${copy#*:} || exit 1; done
 	for corner in $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PVT_$(corner))); do \
 	  cp $(HANDOFF_CORE_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_CORE)/veneer_core_$$corner.spef && \
 	  cp $(HANDOFF_CHIP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_CHIP)/veneer_chip_$$corner.spef || exit 1; \
@@ -115,7 +122,7 @@ handoff-views: handoff-inputs
 # session on the hand-off netlist with the typical views, without the
 # sign-off SDC library (/opt/signoff/sdc.tcl) or the project environment.
 # A warning in either log fails it.
-handoff_views_env = $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_$(1)_libs,$(corner))" \
+handoff_views_env = $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_$(1)_libs,$(corner),$(3))" \
                       HANDOFF_SPEF_$(corner)=$(HANDOFF_$(2)_SIGNOFF)/parasitics/$(HANDOFF_PVT_$(corner)).spef)
 
 # $(1) level, $(2) mode, $(3) database, $(4) netlist, $(5) typical views,
@@ -138,12 +145,12 @@ HANDOFF_CHIP_SDCS   = $(foreach mode,func shift,$(HANDOFF_CHIP)/veneer_chip_$(mo
 
 $(HANDOFF_CORE_SDCS): $(HANDOFF_CORE)/veneer_core_%.sdc: constraints/veneer_core_%.sdc \
     $(CORE_FINAL)/6_final.odb $(CORE_FINAL)/6_final.v $(HANDOFF_CORE_SPEFS) $(HANDOFF_SDC_SCRIPTS) | handoff-inputs
-	$(call handoff_sdc,veneer_core,$*,$(CORE_FINAL)/6_final.odb,$(CORE_FINAL)/6_final.v,$(call handoff_core_libs,typ),$(HANDOFF_LOGS)/veneer_core_$*,$(call handoff_views_env,core,CORE))
+	$(call handoff_sdc,veneer_core,$*,$(CORE_FINAL)/6_final.odb,$(CORE_FINAL)/6_final.v,$(call handoff_core_libs,typ),$(HANDOFF_LOGS)/veneer_core_$*,$(call handoff_views_env,core,CORE,$*))
 
 $(HANDOFF_CHIP_SDCS): $(HANDOFF_CHIP)/veneer_chip_%.sdc: constraints/veneer_chip_%.sdc \
     $(CHIP_RESULTS)/6_final.odb $(CHIP_RESULTS)/6_final.v $(HANDOFF_CHIP_SPEFS) $(HANDOFF_CORE_LIBS) \
     $(HANDOFF_SDC_SCRIPTS) | handoff-inputs
-	$(call handoff_sdc,veneer_chip,$*,$(CHIP_RESULTS)/6_final.odb,$(CHIP_RESULTS)/6_final.v,$(call handoff_chip_libs,typ),$(HANDOFF_LOGS)/veneer_chip_$*,$(call handoff_views_env,chip,CHIP))
+	$(call handoff_sdc,veneer_chip,$*,$(CHIP_RESULTS)/6_final.odb,$(CHIP_RESULTS)/6_final.v,$(call handoff_chip_libs,typ,$*),$(HANDOFF_LOGS)/veneer_chip_$*,$(call handoff_views_env,chip,CHIP,$*))
 
 # ------------------------------------------------------------------
 # Pinout and chain map

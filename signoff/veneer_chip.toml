@@ -13,8 +13,6 @@ design  = "designs/veneer_chip.json"
 [vars]
 chip_work    = "build/veneer_chip"
 core_results = "build/veneer_core/results/ihp-sg13g2/veneer_core/eco5"
-core_slow    = "slow"
-core_fast    = "fast"
 
 # ------------------------------------------------------------------
 # Macros
@@ -33,10 +31,16 @@ lef    = "$chip_work/core_view/veneer_core.lef"
 gds    = "$core_results/6_final.gds"
 report = "build/signoff/veneer_core/report.json"
 
+# The core's Liberty views are written per mode. A macro's Liberty is
+# chosen by corner, so the shift mode is timed at corners of its own
+# (shift_*), which read the shift views and are otherwise the kit's.
 [macro.lib]
-slow    = "$core_results/veneer_core_$core_slow.lib"
-typical = "$core_results/veneer_core_typ.lib"
-fast    = "$core_results/veneer_core_$core_fast.lib"
+slow_1p08V_125C       = "$core_results/veneer_core_func_slow.lib"
+typ_1p20V_25C         = "$core_results/veneer_core_func_typ.lib"
+fast_1p32V_m40C       = "$core_results/veneer_core_func_fast.lib"
+shift_slow_1p08V_125C = "$core_results/veneer_core_shift_slow.lib"
+shift_typ_1p20V_25C   = "$core_results/veneer_core_shift_typ.lib"
+shift_fast_1p32V_m40C = "$core_results/veneer_core_shift_fast.lib"
 
 # ------------------------------------------------------------------
 # Pad views per corner
@@ -54,15 +58,41 @@ name      = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # ------------------------------------------------------------------
+# Shift corners
+# ------------------------------------------------------------------
+[[corner]]
+name      = "shift_slow_1p08V_125C"
+role      = "slow"
+rc        = "max"
+lib       = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "shift_typ_1p20V_25C"
+role      = "typical"
+rc        = "nom"
+lib       = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "shift_fast_1p32V_m40C"
+role      = "fast"
+rc        = "min"
+lib       = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 [[mode]]
-name = "func"
-sdc  = ["constraints/veneer_chip_func.sdc"]
+name    = "func"
+sdc     = ["constraints/veneer_chip_func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
-name = "shift"
-sdc  = ["constraints/veneer_chip_shift.sdc"]
+name    = "shift"
+sdc     = ["constraints/veneer_chip_shift.sdc"]
+corners = ["shift_slow_1p08V_125C", "shift_typ_1p20V_25C", "shift_fast_1p32V_m40C"]
 
 # ------------------------------------------------------------------
 # Ports

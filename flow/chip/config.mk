@@ -18,9 +18,10 @@ export DESIGN_NICKNAME = veneer_chip
 # The core is a hardened block, read by its abstract: the LEF gives
 # its outline, pins and obstructions, the Liberty its ports and arcs.
 # The LEF is a copy with the antenna areas of the block's pins
-# (core_view.py).
+# (core_view.py). The flow times the functional mode alone, so it
+# reads the functional view.
 export ADDITIONAL_LEFS  = $(CORE_VIEW)/veneer_core.lef
-export ADDITIONAL_LIBS  = $(CORE_RESULTS)/veneer_core_typ.lib
+export ADDITIONAL_LIBS  = $(CORE_RESULTS)/veneer_core_func_typ.lib
 export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
 
 # The routed core's GDS is merged once it exists. Until then the block
