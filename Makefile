@@ -240,7 +240,7 @@ ABSTRACT_SIGNOFF  = $(CURDIR)/build/signoff/veneer_core_final
 WRITE_ABSTRACT = for mode in func shift; do for corner in slow fast typ; do \
 	  $(CORE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl \
 	    ABSTRACT_ODB=$(1) ABSTRACT_SPEF_DIR=$(2) ABSTRACT_MODE=$$mode \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(3) || exit 1; \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(3) RUN_LOG_NAME_STEM=abstract_$${mode}_$$corner || exit 1; \
 	done; done
 
 # The chip's build takes the views before the core's full sign-off run

@@ -365,8 +365,8 @@ with the kit's behavioural core, wrapped to hold one bit stuck.
 manifest of every file's size and SHA-256. It rebuilds nothing. It takes each
 view from the final databases and the sign-off folders as they stand, and it
 stops when an input is missing or older than the database that it comes
-from. None of the views is committed. On runs core-r and chip-r it took
-6 min 7 s and wrote 23 files, 671.9 MB.
+from. None of the views is committed. On runs core-r and chip-r, with
+one Liberty view per corner, it took 6 min 7 s and wrote 23 files, 671.9 MB.
 
 .. list-table::
    :header-rows: 1
@@ -393,12 +393,15 @@ from. None of the views is committed. On runs core-r and chip-r it took
        with the antenna areas of the block pins added
        (``flow/chip/core_view.py``).
    * - Liberty
-     - Core; slow, typical, fast
+     - Core; ``func`` and ``shift``; slow, typical, fast
      - ``make abstract``: OpenSTA ``write_timing_model`` on the final core,
-       one corner a session, with the flow's own extraction and the ``func``
-       constraints with the test controls free and ``test_clk`` added, so the
-       scan arcs exist. Source latency is 0, so the chip counts insertion from
-       its pad.
+       one mode and corner a session, with sign-off's extraction of that
+       corner and the mode's constraints with the test controls held as in
+       sign-off and without driving cells. The shift views time the scan
+       ports on ``TEST_CLK``, where the four group clocks are generated
+       again. Source latency is 0, so the chip counts insertion from its pad.
+       Each file is named by mode and corner
+       (``veneer_core_shift_fast_1p32V_m40C.lib``).
    * - Netlist
      - Both
      - Final Verilog netlist of each level, with the scan chains stitched
@@ -437,10 +440,14 @@ escaped and ``/`` as the divider, which the project's target scripts make
 leaves the gated clock trees without parasitics (DR-23), so the annotation
 must be checked (``report_parasitic_annotation``) after every read.
 
-The Liberty views rest on the flow's extraction and the chip's own timing
-through them is an estimate (setup +1.717 ns and hold +0.545 ns on
-run chip-r). Flat timing with sign-off's parasitics of both levels
-(section 2) is the measured figure.
+The chip's sign-off times its functional mode through the functional views
+at the kit's corners, and its shift mode through the shift views at three
+corners of its own (``shift_slow_1p08V_125C`` and so on), since signoff
+chooses a macro's Liberty by corner and not by mode. The chip flow reads the
+functional typical view. Timing through the views is an estimate (setup
++1.437 ns and hold +0.522 ns on runs core-r and chip-r, in
+``runs/core_views.rst``). Flat timing with sign-off's parasitics of both
+levels (section 2) is the measured figure.
 
 7. Runs behind the views
 ========================
