@@ -367,6 +367,8 @@ view from the final databases and the sign-off folders as they stand, and it
 stops when an input is missing or older than the database that it comes
 from. None of the views is committed. On runs core-r and chip-r, with
 one Liberty view per corner, it took 6 min 7 s and wrote 23 files, 671.9 MB.
+With the six views per mode and corner on the same databases it took
+5 min 50 s and wrote 26 files, 671.9 MB (``runs/core_views.rst``).
 
 .. list-table::
    :header-rows: 1

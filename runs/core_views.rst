@@ -85,6 +85,18 @@ passed: ``parasitics`` 6 of 6, ``slack`` 24 of 24, ``corners`` 15 of 15,
 and ``levels`` of the chip's configuration passed as well, and the shift
 workload's ``power`` and ``ir`` on ``signoff/veneer_chip_shift.toml``.
 
+The chip's early run of CI (``--early`` on run chip-r's synthesised netlist)
+through the six views of run core-r's globally placed core, written with
+placement estimates as ``make abstract-early`` writes them, fails on the
+same three exceptions and passes ``sdc`` and ``constrained``. A missing view
+stops it (``there is no file build/early/veneer_core_shift_fast.lib``).
+
+``make handoff`` on the same databases, with the IR reports of run chip-r
+as they stand (``HANDOFF_IR`` empty), wrote the six views as
+``veneer_core_func_slow_1p08V_125C.lib`` and so on, and the chip's SDC of
+each mode was written and read back through that mode's views without a
+warning: 26 files, 671.9 MB, in 5 min 50 s.
+
 3. Slack through the views and flat
 -----------------------------------
 
@@ -242,7 +254,7 @@ with free test controls, the chip's slack moved as follows.
 through the flow's ``run`` target with the same variables, from sign-off's
 SPEF of run core-r's full sign-off, and the new ``--only parasitics`` step
 was not run. The chip's full sign-off was not run, so ``drc``, ``lvs``, the
-function checks and ``record`` were not judged with the views, and
-``make signoff`` will stop at the chip's ``exceptions`` check until the three
-false paths above go. The early views of ``make abstract-early`` were not
-written. The chip flow was not run on the functional typical view.
+function checks and ``record`` were not judged with the views. The chip's
+runs of ``make signoff`` and of CI will fail ``exceptions`` until the three
+false paths above go. The chip flow was not run on the functional typical
+view.
