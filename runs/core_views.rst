@@ -39,7 +39,7 @@ every ``SCAN_OUT`` and host output. They carry no clock tree arc on
 functional views have arcs to every output, ``SCAN_OUT`` on ``CLK`` among
 them, and none from ``SCAN_IN``, ``TEST_CLK``, ``TEST_MODE`` or ``SCAN_EN``.
 
-signoff chooses a macro's Liberty by role or by corner name, never by mode,
+signoff chooses a macro's Liberty by role or by corner name, not by mode,
 and a mode may name its own corners. ``signoff/veneer_chip.toml`` therefore
 times the functional mode at the kit's three corners with the functional
 views, and the shift mode at three corners ``shift_slow_1p08V_125C``,
@@ -49,10 +49,16 @@ views and the same cell, pad and SRAM Liberty and RC as the kit's corners.
 2. Runs
 -------
 
-All runs are on commit 8a2c123 or its successor with the same scripts, on
-run core-r's final core (``eco5/6_final.odb``) with sign-off's SPEF of run
-core-r, and on run chip-r's database and sign-off folder. Each view took
-2 to 5 minutes on one thread. The session on a bad input, a copy of the
+All runs are on commit 8a2c123 or its successors with the same scripts, on
+run core-r's final core (``eco5/6_final.odb``) and on run chip-r's database
+and sign-off folder. The views were first written through the flow's ``run``
+target from the SPEF of run core-r's full sign-off, 2 to 5 minutes each on
+one thread. The new step ``signoff run signoff/veneer_core.toml --only
+parasitics`` then took 6 min 19 s on two threads and wrote SPEF equal to
+that of run core-r but for the date line. ``make -o final -o
+build/signoff/veneer_core_final/parasitics/slow_1p08V_125C.spef abstract
+NUM_CORES=1`` wrote all six views and the LEF from it in 15 min 38 s, each
+byte for byte the same as the first. The session on a bad input, a copy of the
 slow SPEF cut after its first 1,000 nets, stopped without writing a view::
 
     annotation: 69156 of 70162 loaded nets without parasitics (98.57%, at most 0.50%; 70053 drivers listed), 0 partially, FAIL
@@ -250,11 +256,12 @@ with free test controls, the chip's slack moved as follows.
 4. Not run or not checked
 -------------------------
 
-``make abstract`` and ``make signoff`` were not run. The views were written
-through the flow's ``run`` target with the same variables, from sign-off's
-SPEF of run core-r's full sign-off, and the new ``--only parasitics`` step
-was not run. The chip's full sign-off was not run, so ``drc``, ``lvs``, the
-function checks and ``record`` were not judged with the views. The chip's
+``make abstract`` ran with the final core and the new step's SPEF taken
+as they stood (``-o``), and ``make signoff`` was not run. The chip's full
+sign-off was not run, so ``drc``, ``lvs``, the function checks and
+``record`` were not judged with the views. The chip's recorded figures will
+move (``setup_slack_ns`` from 1.717 to 1.437 ns), so ``record`` fails until
+``make signoff`` records them again. The chip's
 runs of ``make signoff`` and of CI will fail ``exceptions`` until the three
 false paths above go. The chip flow was not run on the functional typical
 view.
