@@ -76,21 +76,9 @@ set_input_delay  -clock core_clk -min 0.0 [get_ports {SCAN_IN[*]}]
 set_output_delay -clock core_clk -max 2.0 [get_ports {SCAN_OUT[*]}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {SCAN_OUT[*]}]
 
-# The core's Liberty view is written with the test controls free, so
-# it keeps the scan inputs' arcs to core_clk. With SCAN_EN held low the
-# scan multiplexers never select them.
-set_false_path -from [get_ports {SCAN_IN[*]}]
 # The chains' last flops carry functional data here, and nothing reads
 # SCAN_OUT outside the shift mode.
 set_false_path -to [get_ports {SCAN_OUT[*]}]
-
-# ------------------------------------------------------------------
-# SPI data out
-# ------------------------------------------------------------------
-# The view also keeps an arc from CLK to SPI_MISO, which only exists
-# through the SPI clock multiplexer in test mode. MISO is launched on
-# spi_clk alone here.
-set_false_path -from [get_clocks core_clk] -to [get_ports SPI_MISO]
 
 # ------------------------------------------------------------------
 # Reset

@@ -99,9 +99,6 @@ set host_outputs [get_ports {SPI_MISO IRQ TPULSE}]
 set_output_delay -clock shift_clk3 -max 2.0 $host_outputs
 set_output_delay -clock shift_clk3 -min 0.0 $host_outputs
 
-# With SCAN_EN held high every flop takes its scan data, so the sample
-# and host inputs reach no register while shifting.
-set_false_path -from [get_ports {SAMP_I[*] SAMP_Q[*] SPI_CS_N SPI_MOSI}]
 # The host side shifts on group 3 alone
 set_false_path -from [get_clocks {shift_clk0 shift_clk1 shift_clk2}] -to $host_outputs
 

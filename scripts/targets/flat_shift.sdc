@@ -22,3 +22,8 @@ foreach cell [get_cells -hierarchical * -filter "ref_name == sg13g2_slgcp_1"] {
   set_clock_sense -stop_propagation -clocks [get_clocks $others] \
     [get_pins -of_objects $cell -filter "name == GCLK"]
 }
+
+# Sample and host inputs: with SCAN_EN held high every flop takes its
+# scan data, so they reach no register while shifting (the core's shift
+# constraints state the same). The core's shift views have no such arc.
+set_false_path -from [get_ports {SAMP_I[*] SAMP_Q[*] SPI_CS_N SPI_MOSI}]
