@@ -29,94 +29,112 @@ SIGNOFF PASS with 30 and 31 checks, ``lock`` and ``record`` included.
 2. Core ports and budgets
 =========================
 
-The core's budgets follow from the chip budgets at the pads with the kit's pad
-Liberty, derated by 5%. They count from the mean clock arrival at the
-registers. An output budget therefore grows by its pad and route, by its
-clock's pad and route, and by the planned insertion. An input minimum falls by
-the part of the core's clock insertion that the chip's clock route does not
-match, which flat timing of run core-g put at 0.6 ns for the SPI inputs and
-3.1 ns for the scan inputs at the slow corner. The delays used are listed
-below.
+The core's budgets follow from the chip budgets at the pads. They count from
+the mean clock arrival at the core's registers, as sign-off's port budgets do,
+and that arrival lies a time *P* after the clock's own pad edge. *P* is the
+mean arrival measured flat on the chip from the pad with sign-off's parasitics
+(``scripts/targets/run_targets.sh --only insertion``). With the data pad and
+chip route *d*, an input budget at the core is the pad budget plus *d* minus
+*P*, and an output budget is the pad budget plus *d* plus *P*. Each budget is
+worked out at the slow and the fast corner, and the tighter of the two stands,
+because the constraints hold one value for every corner. The pad and route
+delays below come from the kit's pad Liberty, derated by 5%.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 12 12 12 12
 
-   * - Delay
-     - Slow (ns)
-     - Fast (ns)
-   * - Input pad (``sg13g2_IOPadIn``), pad to ``p2c``
-     - 0.17
-     - 0.07
-   * - Output pad (``sg13g2_IOPadOut30mA``) into the 10 pF board load
-     - 4.30
-     - 1.75
-   * - Chip route, pad to core pin
-     - 0.20
-     - 0.05
-   * - ``CLK`` pad and route to the core pin
-     - 0.50
-     -
-   * - Core insertion from ``CLK`` to the registers, derated
-     - 2.55
-     -
-   * - ``SPI_SCK`` insertion in the core
-     - 1.3
-     -
+   * - Delay *d* (ns)
+     - Slow late
+     - Slow early
+     - Fast late
+     - Fast early
+   * - Input pad (``sg13g2_IOPadIn``) and chip route
+     - 0.37
+     - 0.33
+     - 0.13
+     - 0.12
+   * - Output pad (``sg13g2_IOPadOut30mA``) into 10 pF, and chip route
+     - 4.50
+     - 4.07
+     - 1.99
+     - 1.80
 
-The measured insertion exceeds the planned one (section 3): at the slow
-corner the registers' mean arrival lies 3.252 ns after the ``CLK`` pad and
-3.445 ns to 3.772 ns after the ``TEST_CLK`` pad, per shift group (runs
-core-r and chip-r, flat). The budgets below have not been derived again from
-these figures.
+The mean arrivals used are those of runs core-r and chip-r, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Clock
+     - Pad
+     - *P* slow (ns)
+     - *P* fast (ns)
+   * - ``core_clk``
+     - ``CLK``
+     - 3.252
+     - 1.304
+   * - ``samp_clk``
+     - ``SAMP_CLK``
+     - 1.062
+     - 0.428
+   * - ``spi_clk``
+     - ``SPI_SCK``
+     - 1.647
+     - 0.683
+   * - ``shift_clk0`` to ``shift_clk2``
+     - ``TEST_CLK``
+     - 3.445 to 3.451
+     - 1.368 to 1.383
+   * - ``shift_clk3``
+     - ``TEST_CLK``
+     - 3.772
+     - 1.486
 
 The core budgets derived this way are listed below. Every core input is
 driven as by ``sg13g2_buf_4``, and every core output sees 250 fF (an output
-pad's ``c2p`` pin and up to 1 mm of chip route).
+pad's ``c2p`` pin and up to 1 mm of chip route). The same values stand in
+``signoff/veneer_core.toml``, and ``constraints/veneer_core_func.sdc`` and
+``veneer_core_shift.sdc`` give the per-corner figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 20 44
+   :widths: 20 16 22 42
 
    * - Core port
      - Clock
      - Budget at the core
-     - Derivation
+     - Chip budget and binding corner
    * - ``SAMP_I``, ``SAMP_Q``
      - ``samp_clk``
-     - Input 0.5 to 7.4 ns
-     - Chip 1.0 to 7.3 ns. The maximum gains 0.1 ns of pad mismatch, the
-       minimum falls by 0.5 ns.
+     - Input 0.26 to 7.01 ns
+     - 1.0 to 7.3 ns. Minimum from the slow corner, maximum from the fast.
    * - ``SPI_CS_N``, ``SPI_MOSI``
      - ``spi_clk``
-     - Input -0.8 to 20.1 ns
-     - Chip 0 to 20 ns. The maximum gains 0.1 ns of pad mismatch, the
-       minimum falls by the unmatched insertion (0.6 ns) with a margin.
+     - Input -1.32 to 19.45 ns
+     - 0 to 20 ns. Minimum from the slow corner, maximum from the fast.
    * - ``SPI_MISO``
      - ``spi_clk``
-     - Output delay 31.3 ns
-     - 25 ns plus ``SPI_SCK`` pad and route (0.5), insertion (1.3), route
-       (0.2) and output pad (4.3)
+     - Output 2.48 to 31.15 ns
+     - 0 to 25 ns. Minimum from the fast corner, maximum from the slow.
    * - ``IRQ``, ``TPULSE``
      - ``core_clk``
-     - Output delay 2.85 ns
-     - 12 ns from the ``CLK`` pad, that is -4.7 ns on ``core_clk``, plus
-       0.5 + 2.55 + 0.2 + 4.3 ns
+     - Output 3.06 ns
+     - 12 ns from the ``CLK`` pad, that is -4.7 ns on ``core_clk``. Maximum
+       from the slow corner. The minimum (3.10 ns, fast) is held at the
+       maximum, since sign-off takes no window whose minimum lies above it.
    * - ``SCAN_IN[c]``
      - ``shift_clk(c/3)``
-     - Input -3.2 to 16.2 ns
-     - Chip 0 to 16 ns. The maximum gains 0.2 ns of data and ``TEST_CLK``
-       pad mismatch, the minimum falls by the unmatched shift insertion
-       (3.1 ns) with a margin.
+     - Input -3.12 to 14.75 ns (groups 0 to 2), -3.45 to 14.65 ns (group 3)
+     - 0 to 16 ns. Minimum from the slow corner, maximum from the fast.
    * - ``SCAN_OUT[c]``
      - ``shift_clk(c/3)``
-     - Output delay 23.6 ns
-     - 16 ns plus ``TEST_CLK`` pad and route (0.5), shift insertion (2.55),
-       route (0.2) and output pad (4.3)
+     - Output 3.16 to 23.96 ns (groups 0 to 2), 3.28 to 24.28 ns (group 3)
+     - 0 to 16 ns. Minimum from the fast corner, maximum from the slow.
    * - ``RST_N``
      - none
      - 7.30 ns maximum delay to every reset synchronizer and flop
-     - Asynchronous input
+     - Asynchronous input. In shift mode it is held high.
    * - ``TEST_MODE``, ``SCAN_EN``
      - none
      - Static in each mode
@@ -127,16 +145,13 @@ pad's ``c2p`` pin and up to 1 mm of chip route).
 A scan port is timed against the shift clock of its own group, which is the
 divided clock that reaches its chain, and not against ``test_clk``. Ports that
 are idle in a mode (the scan ports in ``func``, the functional ports in
-``shift``) are timed loosely, at 2 ns, on a clock of that mode.
+``shift``) are timed loosely, at 2 ns, on a clock of that mode. In ``func`` the
+scan inputs take the shift mode's lowest minimum (-3.45 ns), so that the flow
+repairs their hold.
 
-These budgets rest on planned delays, so they are checked where the chip and
-the core are timed together. Flat timing of the chip netlist with the core
-netlist, each with its own sign-off parasitics, gives setup slack of
-+0.104 ns in ``func`` and +0.153 ns in ``shift``
-at the slow corner and hold slack of +0.060 ns in ``func`` and
-+0.060 ns in ``shift`` at the fast corner on runs core-r and
-chip-r. The places of the core pins are given in the specification,
-section 9.3.
+Flat timing of the chip netlist with the core netlist, each with its own
+sign-off parasitics, checks the chip budgets at the pads directly. The places
+of the core pins are given in the specification, section 9.3.
 
 3. Clocks and resets
 ====================
