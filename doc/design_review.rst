@@ -14,7 +14,7 @@ cases through it: ordinary operation, limits, errors and mode changes, and the
 area, pin, timing, clock and power budgets. A second review of the fixed plan
 added DR-12 to DR-16, and DR-17 and DR-18 were found while the arithmetic was
 specified. Every fix is in the specification, and every fix of the logic is
-in the RTL. DR-19 to DR-30 were found in the runs up to sign-off and are listed
+in the RTL. DR-19 to DR-33 were found in the runs up to sign-off and are listed
 in section 2.
 
 The last column names the check that covers each finding. Bench runs are those
@@ -407,11 +407,51 @@ flow or the floorplan, and the last column names the run that covers it.
        52.78% (``scripts/targets`` area), and the core's full sign-off of
        the result passes. Run core-r (``runs/core_closure_r.rst``).
 
+   * - DR-31
+     - Insertion from the clock pads. Only ``CLK`` was measured, and the flat
+       scripts dropped the core's part of every pad-to-core net. With both
+       parts read, runs core-r and chip-r reach 3.880 ns from ``CLK``
+       (group 3) and 4.172 ns from ``TEST_CLK`` at the slow corner, against
+       3.5 ns. ``TEST_CLK`` had a ``sg13g2_buf_1`` port buffer and a repair
+       buffer ahead of its 0.9 mm trunk, and the group gates drove their
+       branches' wire directly (0.45 ns, 0.44 ns slew).
+     - high
+     - A ``sg13g2_buf_16`` at the ``CLK`` and ``TEST_CLK`` pins once the tree
+       is built, in place of the port and repair buffers, and a
+       ``sg13g2_buf_16`` beside each group gate (commit 87d71b0). The flat
+       scripts join the two SPEFs (commit 201125f).
+     - Insertion from every clock pad per group, both modes and corners
+       (``scripts/targets/clock_insertion.tcl``); annotation held to 0.1%
+       with no bare clock net. Open until a full run is measured.
+   * - DR-32
+     - The core's port budgets assumed the planned 2.55 ns insertion, while
+       the built tree's mean arrival lies 3.25 ns after the ``CLK`` pad and
+       up to 3.77 ns after the ``TEST_CLK`` pad (runs core-r and chip-r).
+       The ``IRQ`` and ``TPULSE`` budget was 0.21 ns looser than the chip's
+       12 ns, and the sample inputs' 0.5 ns minimum had no derivation.
+     - medium
+     - Every budget derived from the measured mean arrival at the slow and
+       fast corners, the tighter corner's value taken, in the SDCs and the
+       core's configuration alike (commit 77b5b3f).
+     - The core's sign-off port checks (``timing.port``) and flat timing of
+       the chip with the core.
+   * - DR-33
+     - In shift mode the chip SDC bounded ``RST_N`` to 7.30 ns, which times
+       the test-bypass reset tree from the pad. With the pad-to-core nets
+       annotated, flat timing of runs core-r and chip-r missed by 0.524 ns.
+     - low
+     - ``RST_N`` held high by case analysis in the chip's shift mode, as in
+       the core's, since the tester holds it high while shifting (commit
+       59b02e0).
+     - Flat shift timing; the chip's ``crossings`` and ``exceptions`` checks.
+
 3. Budgets found sound
 ======================
 
 The review found these budgets sound as planned: the pad count and split per
-side, the clock uncertainties, the ``IRQ`` and ``SPI_MISO`` output budgets, the
-five-cycle sample latency for slot B, the FIFO drain rate, the product-unit and
-history-port throughput, the SRAM read path (5.4 ns clock-to-output into a bare
-register), the accumulate loop, the IR split and the hold-buffer budget.
+side, the clock uncertainties, the five-cycle sample latency for slot B, the
+FIFO drain rate, the product-unit and history-port throughput, the SRAM read
+path (5.4 ns clock-to-output into a bare register), the accumulate loop, the IR
+split and the hold-buffer budget. The ``IRQ`` and ``SPI_MISO`` output budgets
+were found sound too, but they rested on the planned insertion and are derived
+again from the measured one (DR-32).
