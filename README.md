@@ -158,7 +158,7 @@ flow through global placement with its floorplan and scan check, and
 |---|---|
 | `make synth`, `make floorplan`, `make place` | core stages in `build/veneer_core/` |
 | `make timing` | placed slack per mode and corner |
-| `make final`, `make abstract` | the routed core and its views per corner |
+| `make final`, `make abstract` | the routed core and its Liberty views per mode and corner, from sign-off's parasitics |
 | `make chip` | the routed chip with seal ring and fill |
 | `make eco` ... `make eco4`, `make eco5` | the four ECO rounds, then tie-cell sharing; `eco5` is the final core |
 | `make pictures` | layout pictures in `runs/` |
