@@ -53,8 +53,15 @@ module veneer_tb;
   localparam real CS_HOLD_MIN_NS  = 0.5;
   localparam real CS_HOLD_MAX_NS  = 20.0;
   localparam int  SETTLE_CYCLES   = 2000;
-  localparam int  TPULSE_WIDTH    = 300;
   localparam int  FLUSH_EDGES     = 8;
+  // One chain load is four TEST_CLK edges per flop of the longest chain
+  // (893 on run core-r), rounded up to 900 flops. The shift run loads
+  // the chains once and then measures power over a second load.
+  localparam int  LOAD_EDGES      = 4 * 900;
+  localparam int  SHIFT_EDGES     = 2 * LOAD_EDGES;
+  // TPULSE spans the whole shift, whose group 3 clock takes every fourth
+  // edge, with 300 core cycles to spare.
+  localparam int  TPULSE_WIDTH    = SHIFT_EDGES / 4 + 300;
 
   // ----------------------------------------------------------------
   // Run settings
@@ -2228,13 +2235,14 @@ module veneer_tb;
     irq_at_entry = IRQ;
     tpulse_at_entry = TPULSE;
     miso_at_entry = SPI_MISO;
-    $display("FIGURE shift_start_ns %0d", $rtoi($realtime));
     test_clock_on = 1;
     irq_moves = 0;
     tpulse_moves = 0;
     miso_moves = 0;
     scan_moves = 0;
-    repeat (400) begin
+    for (int edge_count = 0; edge_count < SHIFT_EDGES; edge_count++) begin
+      // power window: the second load, with every chain already random
+      if (edge_count == LOAD_EDGES) $display("FIGURE shift_start_ns %0d", $rtoi($realtime));
       @(negedge TEST_CLK);
       SCAN_IN = 12'(pick.next());
       if (SCAN_OUT !== 12'd0) scan_moves++;
@@ -2250,10 +2258,10 @@ module veneer_tb;
     // by the gate-level shift simulation instead.
     chained = (scan_moves != 0);
     if (chained)
-      $display("veneer_tb: SCAN_OUT moved in %0d of 400 cycles, scan chains present", scan_moves);
+      $display("veneer_tb: SCAN_OUT moved in %0d of %0d cycles, scan chains present", scan_moves, SHIFT_EDGES);
     else if (irq_moves + tpulse_moves + miso_moves != 0)
-      error($sformatf("outputs not static in shift: IRQ %0d (from %b), TPULSE %0d (from %b), SPI_MISO %0d (from %b) of 400 cycles",
-                      irq_moves, irq_at_entry, tpulse_moves, tpulse_at_entry, miso_moves, miso_at_entry));
+      error($sformatf("outputs not static in shift: IRQ %0d (from %b), TPULSE %0d (from %b), SPI_MISO %0d (from %b) of %0d cycles",
+                      irq_moves, irq_at_entry, tpulse_moves, tpulse_at_entry, miso_moves, miso_at_entry, SHIFT_EDGES));
     test_clock_on = 0;
     clk_hold = 1;
     #(20.0);
