@@ -2,7 +2,11 @@
 # veneer_core.toml   Core block sign-off configuration
 # ------------------------------------------------------------------
 
-include = "signoff/veneer_core.limits.toml"
+# The IR check feeds the grid where the chip's core ring joins the
+# strap ends (veneer_core.feeds.toml). Every TopMetal strap is a block
+# pin, so without those sources each strap would be held at the supply
+# along its whole length.
+include = ["signoff/veneer_core.limits.toml", "signoff/veneer_core.feeds.toml"]
 design  = "designs/veneer_core.json"
 
 # Flow variant of the routed core
