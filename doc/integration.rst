@@ -232,10 +232,11 @@ four sides and each has its own strap to the ring. The ten I/O supply pads
 
 The static IR limit of 2% at 1.25 times peak power is 1.6% at the measured
 power. It is split between the levels because their drops add. The core takes
-1.0% (12.0 mV) from its boundary to its cells and is signed off with its
-boundary held at the supply voltage. The chip takes 0.6% (7.2 mV) from the
-pads to the core boundary and is signed off with the core as a load. The
-figures measured by sign-off are listed below, at the typical corner.
+1.0% (12.0 mV) from the ring joins at its strap ends to its cells, and its
+sign-off feeds the grid at those joins alone (92 ``VDD`` and 98 ``VSS`` points,
+``signoff/veneer_core.feeds.toml``). The chip takes 0.6% (7.2 mV) from the pads
+to the core's pins and is signed off with the core as a load. The figures
+measured by sign-off are listed below, at the typical corner.
 
 .. list-table::
    :header-rows: 1
@@ -247,12 +248,12 @@ figures measured by sign-off are listed below, at the typical corner.
      - Run
    * - Core, ``func``
      - 44.19
-     - VSS 0.145%, VDD 0.125%
-     - core-r
+     - VSS 0.233%, VDD 0.219%, against 1.0%
+     - core-r, ``runs/shift_power_ir.rst``
    * - Core, ``shift``
-     - 38.96
-     - VSS 0.043%, VDD 0.041%, against 1.0%
-     - core-r
+     - 44.02
+     - VSS 0.122%, VDD 0.121%, against 1.0%
+     - core-r, ``runs/shift_power_ir.rst``
    * - Chip, ``func``
      - 44.51
      - VDD 0.048%, VSS 0.028%, against 0.6%
@@ -260,20 +261,22 @@ figures measured by sign-off are listed below, at the typical corner.
    * - Chip, ``shift``
      - 44.23
      - VDD 0.048%, VSS 0.028%, against 0.6%
-     - chip-r
+     - chip-r, ``runs/shift_power_ir.rst``
 
 The chip's runs take the core as a load of 44.12 mW in both modes, which is
 the functional power of run core-k, so the chip's figures are estimates on
 that load. The functional workload is all six channels tracking, four lags and
-the loop on. The shift workload is random patterns shifting continuously.
+the loop on. The shift workload loads every chain with random patterns and
+then shifts a second full load, over which power is counted.
 
 ``make ir-reports`` adds the drops of both levels with the current scaled by
-1.25 and judges them against 2% of 1.20 V. On runs core-r and chip-r the
-functional drop is 0.217% on ``VDD`` and 0.216% on
-``VSS`` (10.8% of the limit on the worse rail), with its hot
-spot in the core at a clock buffer of group 3, 12 um south of product bank 1. The shift drop is 0.105% on ``VDD``
-and 0.085% on ``VSS`` (5.2%), with its hot spot
-in the core at the clock root buffer, 168 um west of product bank 0. Every percentage is of 1.20 V.
+1.25 and judges them against 2% of 1.20 V. On the databases of runs core-r and
+chip-r, with the core fed at the ring joins, the functional drop is 0.334% on
+``VDD`` and 0.327% on ``VSS`` (16.7% of the limit on the worse rail), with its
+hot spot in the core at a clock buffer of group 3, 12 um south of product bank
+1. The shift drop is 0.211% on ``VDD`` and 0.187% on ``VSS`` (10.6%), with its
+hot spot in the core at the clock root buffer, 168 um west of product bank 0,
+between the north and south SRAM rows. Every percentage is of 1.20 V.
 
 5. Test access
 ==============

@@ -2,7 +2,8 @@
 # veneer_chip_shift.toml   Chip sign-off with the shift workload
 # ------------------------------------------------------------------
 # The same chip and checks as veneer_chip.toml; power and IR drop come
-# from the shift burst of random patterns in shift mode.
+# from shift mode, over the second of two full chain loads of random
+# patterns in the bench's shift run.
 
 include = "signoff/veneer_chip.toml"
 name    = "veneer_chip_shift"
