@@ -39,10 +39,14 @@ includes, so the shift configuration and ``scripts/targets/ir_targets.py``
     core_feeds: VDD 92 feed points, 98 strap ends
     core_feeds: VSS 98 feed points, 100 strap ends
 
-Six ``VDD`` ends have no stub, because they lie beside a pad strap. These are
-the west end at y 55.18 um, the east end at y 1793.98 um, both ends of the
-TopMetal2 strap at y 1718.38 um, the south end at x 1639.0 um and the north
-end at x 353.8 um. That strap is still fed through its TopMetal1 crossings.
+Six ``VDD`` ends have no stub, since the chip's strap script leaves out
+stubs beside pad straps. These are the west end at y 55.18 um, the east end
+at y 1793.98 um, both ends of the TopMetal2 strap at y 1718.38 um, the south
+end at x 1639.0 um and the north end at x 353.8 um. The two ``VSS`` ends without a join belong to the
+TopMetal2 strap at y 17.38 um, which the core's grid draws as a wire and not
+as a block pin, so the ring has nothing to join there. Both straps are still
+fed through their TopMetal1 crossings.
+
 With the chip database given as the core, the script stopped with
 ``VDD join at 1.00, 584.38 on TopMetal2 meets no strap of the core`` (exit 1)
 and left the file unchanged. A second run on the right inputs wrote the same
