@@ -515,9 +515,9 @@ table.
      - 8 of 8 faults flagged alone
      - core-r, chip-r
    * - IR drop at 1.25 times the power (``make ir-reports``)
-     - ``func`` 10.8% of the 2% limit, ``shift``
-       5.2%, worse rail of each
-     - core-r, chip-r
+     - ``func`` 16.7% of the 2% limit, ``shift``
+       10.6%, worse rail of each, core fed at the ring joins
+     - core-r, chip-r, ``runs/shift_power_ir.rst``
    * - Hand-off views (``make handoff``)
      - Every view of section 6 written, 6 min 7 s
      - core-r, chip-r
