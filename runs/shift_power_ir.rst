@@ -66,7 +66,11 @@ cycles the run fails as it should::
     ERROR 307681.570 ns [shift] outputs not static in shift: IRQ 0 (from 0),
     TPULSE 6021 (from 1), SPI_MISO 0 (from 0) of 7200 cycles
 
-The power check runs the same bench on the core's final netlist. That run
+``signoff run ... --only gatesim`` passes 24 of 24 items at both levels
+(``build/so/core_gatesim``, 2,759 s, and ``build/so/chip_gatesim``, 208 s, at
+two threads each), so the shift run passes on the synthesised and final core
+netlists from three random starts and from all ones. The power check runs the
+same bench on the core's final netlist. That run
 passes, prints ``SCAN_OUT moved in 7194 of 7200 cycles, scan chains present``,
 and simulates 769.6 us in 47 s, against 701.6 us in 69 s for run core-r's.
 The two ran under different machine loads, so their times do not compare.
@@ -152,6 +156,8 @@ runs side by side::
     python3 scripts/targets/ir_targets.py --run --modes shift --cores 2 --out build/ir_load/work \
       --reports build/ir_load/reports --pictures build/ir_load/pictures (core and chip .odb given)
     openroad -python -no_init -threads 1 scripts/ir/core_feeds.py
+    signoff run signoff/veneer_core.toml --only gatesim --out build/so/core_gatesim
+    signoff run signoff/veneer_chip.toml --only gatesim --out build/so/chip_gatesim
     signoff run signoff/veneer_core.toml --only power,ir --out build/so/core_func_feeds
     signoff run signoff/veneer_core_shift.toml --only power,ir --out build/so/core_shift_feeds
     python3 scripts/targets/ir_targets.py --run --cores 4 --out build/ir_fed/work \
@@ -166,10 +172,9 @@ build/so/core_record`` and its chip counterpart were also run (see below). The m
 6. Not checked
 --------------
 
-* ``gatesim``, ``coverage`` and ``mutants`` were not run with the longer shift
-  run. The netlist run inside the power check passed, but only from its own
-  start state. The bench check's runs together take more than the 40 s that
-  sign-off suggests, as they did before.
+* ``coverage`` and ``mutants`` were not run with the longer shift run. The
+  bench check's runs together take more than the 40 s that sign-off suggests,
+  as they did before.
 * ``runs/signoff.csv`` still holds the old shift window, and the record check
   fails on it until the next recorded sign-off run::
 
