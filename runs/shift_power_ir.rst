@@ -156,12 +156,12 @@ runs side by side::
     python3 scripts/targets/ir_targets.py --run --modes shift --cores 2 --out build/ir_load/work \
       --reports build/ir_load/reports --pictures build/ir_load/pictures (core and chip .odb given)
     openroad -python -no_init -threads 1 scripts/ir/core_feeds.py
-    signoff run signoff/veneer_core.toml --only gatesim --out build/so/core_gatesim
-    signoff run signoff/veneer_chip.toml --only gatesim --out build/so/chip_gatesim
     signoff run signoff/veneer_core.toml --only power,ir --out build/so/core_func_feeds
     signoff run signoff/veneer_core_shift.toml --only power,ir --out build/so/core_shift_feeds
     python3 scripts/targets/ir_targets.py --run --cores 4 --out build/ir_fed/work \
       --reports build/ir_fed/reports --pictures build/ir_fed/pictures (core and chip .odb given)
+    signoff run signoff/veneer_core.toml --only gatesim --out build/so/core_gatesim
+    signoff run signoff/veneer_chip.toml --only gatesim --out build/so/chip_gatesim
 
 The ``ir_load`` reports used the configuration without the feed points.
 The core's power and IR runs took 8 to 13 minutes each, the chip's about
