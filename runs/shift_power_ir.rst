@@ -61,7 +61,7 @@ was from 235,681 to 239,681 ns. The shift run simulates 791.3 us instead of
 722.5 us. Its run time on RTL went from 0.83 s to 0.91 s (user time, three
 runs of each binary on one pinned core). The whole bench check took 68 s for
 the core and 67 s for the chip at two threads. With the old width of 300
-cycles the run fails as it should::
+cycles (a temporary edit for this test) the run fails as it should::
 
     ERROR 307681.570 ns [shift] outputs not static in shift: IRQ 0 (from 0),
     TPULSE 6021 (from 1), SPI_MISO 0 (from 0) of 7200 cycles
@@ -166,7 +166,8 @@ runs side by side::
 The ``ir_load`` reports used the configuration without the feed points.
 The core's power and IR runs took 8 to 13 minutes each, the chip's about
 two. ``signoff run signoff/veneer_core.toml --only bench,record --out
-build/so/core_record`` and its chip counterpart were also run (see below). The maps in ``runs/`` are the ``ir_fed`` pictures, drawn by
+build/so/core_record`` and its chip counterpart were also run (see below).
+The maps in ``runs/`` are the ``ir_fed`` pictures, drawn by
 ``scripts/targets/ir_targets.py`` with ``scripts/ir/ir_map.py``.
 
 6. Not checked
