@@ -170,10 +170,10 @@ reason = "functional inputs, never selected while SCAN_EN is held high"
 # ------------------------------------------------------------------
 # The grid is fed where each core supply pad's strap leaves the pad's
 # own rail.
-# The core block draws its own run's functional power (run core-k,
-# 44.12 mW), also in the shift variant, where its shift power is lower
+# The core block draws its own run's functional power, the larger of
+# its two modes (run core-r: 44.19 mW func, 44.02 mW shift with the full
+# loads), also in the shift variant
 [power]
-macro_mw.veneer_core = 44.12
 
 [power.sources]
 VDD = [["TopMetal2",  289.00,  667.00], ["TopMetal2",  427.00, 2341.00],
