@@ -131,8 +131,62 @@ report_worst_slack -min
 # 1,015 cells down for 5,151 um2 (0.4% of the cells) and left 0.06 ns
 # of setup slack in the timer; that core missed the utilisation target
 # by 0.05 points.
+source [file join [file dirname [info script]] limit_drivers.tcl]
 if {[info exists ::env(ECO_RECOVER_POWER)] && $::env(ECO_RECOVER_POWER) > 0} {
+  set over_before [eco_limit_violators]
+  set recovery_masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set recovery_masters [$inst getName] [[$inst getMaster] getName]
+  }
   repair_timing -recover_power $::env(ECO_RECOVER_POWER) -setup_margin $eco_setup_margin -verbose
+  report_worst_slack -max
+
+  # Recovery does not keep to load and slew limits: on run core-q it
+  # left 19 drivers over their load limit, up to 480 fF. A driver that
+  # it resized and that now drives a pin over a limit gets its earlier
+  # cell back; so does a resized driver of that cell's inputs, whose
+  # slew it passes on, where the pin was within its limit before.
+  set restored 0
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set drivers {}
+    foreach name [eco_limit_violators] {
+      set pin [eco_limit_driver_of $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set insts [list [sta::sta_to_db_inst $cell]]
+      if {$name ni $over_before} {
+        foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+          set source [eco_limit_driver_of [get_full_name $input]]
+          if {$source ne ""} {
+            lappend insts [sta::sta_to_db_inst [get_cells -of_objects $source]]
+          }
+        }
+      }
+      foreach inst $insts {
+        set inst_name [$inst getName]
+        if {[dict exists $recovery_masters $inst_name] && $inst ni $drivers
+            && [dict get $recovery_masters $inst_name] ne [[$inst getMaster] getName]} {
+          lappend drivers $inst
+        }
+      }
+    }
+    if {$drivers eq {}} {
+      break
+    }
+    foreach inst $drivers {
+      set master [dict get $recovery_masters [$inst getName]]
+      puts "eco: [$inst getName] back from [[$inst getMaster] getName] to $master after power recovery"
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    }
+  }
+  set over_after [eco_limit_violators]
+  set over_new [lmap name $over_after {expr {$name in $over_before ? [continue] : $name}}]
+  puts "eco: $restored drivers sized back after power recovery;\
+    [llength $over_after] pins over a limit, [llength $over_before] before recovery,\
+    [llength $over_new] new: $over_new"
   report_worst_slack -max
 }
 # Pin swaps only on the global route's estimate. On sign-off's SPEF a
@@ -156,7 +210,6 @@ if {$eco_buffering} {
 # 300 fF at sign-off, which no later round saw ('report_check_types
 # -violators' leaves out what rounds to zero). Drivers within 2% of a
 # limit go one size up, ahead of the hold repair.
-source [file join [file dirname [info script]] limit_drivers.tcl]
 puts "eco: [eco_limit_drivers] drivers near a limit sized up"
 
 # A hold repair that stops part way leaves its buffers in and the rest

@@ -44,6 +44,22 @@ proc eco_limit_worst {check skipped} {
   return {}
 }
 
+# Pins over a load or slew limit, from the timer's violator list
+proc eco_limit_violators {} {
+  set result [sta::with_output_to_variable out \
+                "report_check_types -max_capacitance -max_slew -violators -digits 4"]
+  if {[string match "*rror*" $result]} {
+    utl::error FLW 974 "limit_drivers: report_check_types -violators: $result"
+  }
+  set pins {}
+  foreach line [split $out "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 proc eco_limit_driver_of {name} {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
