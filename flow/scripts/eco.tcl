@@ -110,7 +110,20 @@ if {$eco_buffering} {
 
 # With ECO_REPAIR_DESIGN = 1, slew and load limits are repaired first
 if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+  # The scan-out buffers are held for the timing repair, but a held load
+  # stops repair_design outright (RSZ-3006) when it buffers the net of a
+  # chain's last flop, as on run core-s, so they are free while it runs
+  set held_ports {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_out_buffer_* [$inst getName]] && [$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held_ports $inst
+    }
+  }
   repair_design -verbose
+  foreach inst $held_ports {
+    $inst setDoNotTouch 1
+  }
   if {!$eco_buffering} {
     eco_parasitics
   }
