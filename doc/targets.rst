@@ -91,9 +91,15 @@ the figure is then an estimate.
 
 The chip netlist and the core netlist are linked flat and timed with each
 mode's chip SDC and the joined parasitics of section 2.6. Each clock rises
-at 0 ns at its port, so the arrival at a register's clock pin is its
-insertion through the driving cell of the SDC, the input pad, the chip
-route and the core's tree. The functional mode gives ``core_clk`` from
+at 0 ns at its port, ahead of the driving cell by which the SDC models the
+board's driver into the pad. The insertion counts from the pad, as the
+specification's insertion budget does, so the arrival at the pad pin
+(0.297 ns slow and 0.121 ns fast on run chip-r) is taken off the latest and
+earliest arrivals, and what remains runs through the input pad, the chip
+route and the core's tree. The report gives that offset on every line, and
+the mean stays on the port's edge, from which the chip's port budgets
+count. A clock port that reaches other than one input pad pin fails the
+measurement. The functional mode gives ``core_clk`` from
 ``CLK``, ``samp_clk`` from ``SAMP_CLK`` and ``spi_clk`` from ``SPI_SCK``.
 The shift mode gives ``shift_clk0`` to ``shift_clk3`` from ``TEST_CLK``,
 each on its own group. The chip SDC generates the four group clocks at the
@@ -250,32 +256,44 @@ placement and are estimates.
 ==========
 
 Run core-r's and run chip-r's sign-off views were measured with these
-scripts (``run_targets.sh --only insertion,flat``). The insertion from
-every clock pad at the slow corner is listed below, in ns. ``CLK`` and
-``TEST_CLK`` miss the limit, and ``runs/clock_insertion.rst`` traces the
-paths.
+scripts (``run_targets.sh --only insertion,flat``). The insertion from every
+clock pad at the slow corner is listed below, in ns, from the pad and, for
+comparison, from the port's edge. ``CLK`` and ``TEST_CLK`` miss the limit,
+and ``runs/clock_insertion.rst`` traces the paths. The routed base of run
+core-s, timed flat inside run chip-r's chip, is given beside them
+(``runs/core_closure_s.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 25 25
+   :widths: 16 24 15 15 15 15
 
    * - Pad
-     - Clock
-     - Latest
-     - Mean
+     - Clock, worst group
+     - core-r from the pad
+     - core-r from the port
+     - core-s base from the pad
+     - Mean from the port, core-r
    * - ``CLK``
-     - ``core_clk``, group 3
+     - ``core_clk``, group 3 (core-s: group 1)
+     - 3.582
      - 3.880
+     - 3.253
      - 3.495
    * - ``TEST_CLK``
-     - ``shift_clk3``, group 3
+     - ``shift_clk3``, group 3 (core-s: group 1)
+     - 3.875
      - 4.172
+     - 3.332
      - 3.772
    * - ``SAMP_CLK``
      - ``samp_clk``
+     - 0.859
      - 1.156
+     - 0.856
      - 1.062
    * - ``SPI_SCK``
      - ``spi_clk``
+     - 1.493
      - 1.790
+     - 1.467
      - 1.647

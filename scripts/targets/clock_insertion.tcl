@@ -141,6 +141,37 @@ proc summary {rows} {
   return [list [lindex $late end] [lindex $early 0] $mean [llength $middle] [expr {[llength $rows] - [llength $middle]}]]
 }
 
+# ------------------------------------------------------------------
+# Pad reference
+# ------------------------------------------------------------------
+# The target counts from the pad, as the insertion budget does (pad,
+# chip route, trunk, root multiplexer, gates and tree). The clock's ideal
+# edge sits at the chip port, ahead of the board's driver, which the
+# constraints model as a driving cell into the pad; its delay (about
+# 0.2 to 0.3 ns at the slow corner) lies outside the chip and is taken
+# off the latest and earliest arrivals. The mean stays on the port's
+# edge, since the chip's port budgets count from it. On the core alone
+# every figure counts from the core's clock pin.
+set pad_reference [dict create]
+foreach {clock pad} $entries($mode) {
+  set late 0.0
+  set early 0.0
+  if {$level eq "chip"} {
+    set pins [get_pins -quiet -of_objects [get_nets -quiet $pad] -filter "direction == input"]
+    if {[llength $pins] != 1} {
+      puts "insertion $mode $corner: [llength $pins] pad pins on $pad, not one FAIL"
+      exit 1
+    }
+    set late  [get_property $pins arrival_max_rise]
+    set early [get_property $pins arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+      puts "insertion $mode $corner: no clock arrival at [get_full_name $pins] FAIL"
+      exit 1
+    }
+  }
+  dict set pad_reference $pad [list [expr {1e-9 * $late}] [expr {1e-9 * $early}]]
+}
+
 set report [open $out w]
 puts $report "Clock arrivals from the clock pads, $level level, mode $mode, corner $corner"
 puts $report "Chip netlist  $::env(FLAT_CHIP_NETLIST)"
@@ -172,9 +203,11 @@ foreach {clock pad} $entries($mode) {
   } elseif {[llength $groups] == 2} {
     set groups all
   }
+  lassign [dict get $pad_reference $pad] pad_late pad_early
   foreach group $groups {
     lassign [summary [dict get $rows $group]] latest earliest mean registers macros
-    set ns [expr {1e9 * [lindex $latest 0]}]
+    set ns [expr {1e9 * ([lindex $latest 0] - $pad_late)}]
+    set early_ns [expr {1e9 * ([lindex $earliest 0] - $pad_early)}]
     set verdict [expr {$ns <= $limit ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} {
       incr failed
@@ -183,12 +216,12 @@ foreach {clock pad} $entries($mode) {
     if {$mean ne "nan"} {
       set mean_ns [format %.3f [expr {1e9 * $mean}]]
     }
-    puts [format "insertion %-4s %-8s %-10s %-6s %-5s %-4s latest %6.3f  earliest %6.3f  mean %6s ns  registers %5d  sram %2d  limit %.3f  %s" \
-      $level $pad $clock $group $mode $corner $ns [expr {1e9 * [lindex $earliest 0]}] $mean_ns $registers $macros $limit $verdict]
+    puts [format "insertion %-4s %-8s %-10s %-6s %-5s %-4s latest %6.3f  earliest %6.3f  mean %6s ns  port edge +%.3f  registers %5d  sram %2d  limit %.3f  %s" \
+      $level $pad $clock $group $mode $corner $ns $early_ns $mean_ns [expr {1e9 * $pad_late}] $registers $macros $limit $verdict]
     puts $report [format "%s %s %s: %d registers, %d SRAM clock pins" $clock $group $pad $registers $macros]
-    puts $report [format "  latest   %.3f ns at %s" $ns [lindex $latest 1]]
-    puts $report [format "  earliest %.3f ns at %s" [expr {1e9 * [lindex $earliest 0]}] [lindex $earliest 1]]
-    puts $report "  mean     $mean_ns ns, midway between early and late, SRAMs left out"
+    puts $report [format "  latest   %.3f ns at %s (%.3f ns from the port's edge)" $ns [lindex $latest 1] [expr {1e9 * [lindex $latest 0]}]]
+    puts $report [format "  earliest %.3f ns at %s" $early_ns [lindex $earliest 1]]
+    puts $report "  mean     $mean_ns ns from the port's edge, midway between early and late, SRAMs left out"
     puts $report "  $verdict against $limit ns\n"
     if {$verdict eq "FAIL" && $group ne "all"} {
       lappend slowest [lindex $latest 1]

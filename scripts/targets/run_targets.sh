@@ -209,10 +209,10 @@ done
 # from which the core's port budgets are derived
 if wants insertion; then
   {
-    printf '%-5s %-9s %-11s %-7s %-6s %-6s %8s %9s %7s %10s %5s %s\n' \
-      level pad clock group mode corner latest earliest mean registers sram verdict
-    grep '^insertion ' "$SUMMARY" | awk '{printf "%-5s %-9s %-11s %-7s %-6s %-6s %8s %9s %7s %10s %5s %s\n",
-      $2, $3, $4, $5, $6, $7, $9, $11, $13, $16, $18, $21}'
+    printf '%-5s %-9s %-11s %-7s %-6s %-6s %8s %9s %7s %9s %10s %5s %s\n' \
+      level pad clock group mode corner latest earliest mean port_edge registers sram verdict
+    grep '^insertion ' "$SUMMARY" | awk '$8 == "latest" {printf "%-5s %-9s %-11s %-7s %-6s %-6s %8s %9s %7s %9s %10s %5s %s\n",
+      $2, $3, $4, $5, $6, $7, $9, $11, $13, $17, $19, $21, $24}'
   } > "$OUT/mean_arrivals.txt"
 fi
 
