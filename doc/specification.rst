@@ -348,12 +348,18 @@ core edge, which is 935 um at the edge of 1,870 um (section 9.1). The plan's
      - 3.07 with the 5% late derate, against 3.5
 
 The insertion is measured flat, on the chip netlist linked with the core
-netlist, each with its own sign-off parasitics. The latest late arrival of each
-group lies between 3.076 ns and 3.444 ns at the
-slow corner and between 1.243 ns and 1.380 ns at
-the fast corner (runs core-r and chip-r). The slowest group is
-0.374 ns over the derated budget and 0.056 ns
-inside the limit of 3.5 ns. Per stage figures were not measured.
+netlist, each with its own sign-off parasitics and every pad-to-core net whole,
+from every clock pad. It counts from the input pad's pin, as the budget above
+does, so the board driver's delay into the pad that the chip SDC models is left
+out. On runs core-r and chip-r the latest arrival reached 3.582 ns from
+``CLK`` (group 3) and 3.875 ns from ``TEST_CLK`` at the slow corner, over the
+limit: ``TEST_CLK`` had a port buffer and a repair buffer ahead of its trunk,
+and each group gate drove its branch's wire directly. With a
+``sg13g2_buf_16`` at each of the two clock pins and one beside each group
+gate, the routed base of run core-s, timed inside run chip-r's chip, gives
+3.074 ns to 3.253 ns from ``CLK`` and 3.153 ns to 3.332 ns from ``TEST_CLK``
+per group, 0.856 ns from ``SAMP_CLK`` and 1.467 ns from ``SPI_SCK`` at the
+slow corner. Per stage figures are in the run record of run core-s.
 
 3. Sample path
 ==============
@@ -1786,11 +1792,11 @@ sign-off's extracted parasitics.
      - 53%
      - 52.78%
      - core-r
-   * - Clock insertion from the ``CLK`` pad
+   * - Clock insertion from every clock pad
      - 3.07 ns derated at a 935 um trunk, at most 3.5 ns
-     - 3.076 ns to 3.444 ns slow,
-       1.243 ns to 1.380 ns fast
-     - core-r, chip-r
+     - 3.253 ns from ``CLK``, 3.332 ns from ``TEST_CLK`` (slow; core-r 3.582
+       and 3.875 ns)
+     - core-s routed base, chip-r
    * - Skew inside a shift group
      - 0.5 ns aimed, at most 0.6 ns
      - 0.350, 0.526, 0.362 and
