@@ -20,50 +20,29 @@ with its history SRAMs in the north and south rows, the two product banks
 with the product unit between them, and the keep-out in the north-east
 corner.
 
-**Release 1.0** is commit 5c9b49c, with the figures of run core-r/chip-r.
-`make signoff` passed every step and `make release` (`signoff run
---release` at each level) ends in SIGNOFF PASS at both levels, with `lock`
-and `record` included and `signoff/pending` empty.
+**Status.** Release 1.0 is commit 5c9b49c (runs core-r and chip-r): its
+`make signoff` passed every step and `make release` ends in SIGNOFF PASS at
+both levels. Read again as chip integration would, its records measured the
+clock insertion from the `CLK` pad alone, and its flat scripts dropped the
+core's half of every pad-to-core net. Measured with both halves and from
+every clock pad, release 1.0 misses the 3.5 ns insertion target from `CLK`
+(3.582 ns) and `TEST_CLK` (3.875 ns) at the slow corner, so that target is
+listed in `signoff/pending`.
 
-Run core-r/chip-r was started as `make signoff
-SIGNOFF_FLAGS="--record --release"` from an empty build folder on commit
-dbd04d8, inside the project folder, eight threads, at 08:31. It built both
-levels to GDS (the chip's fill ended at 12:24), and its sign-off steps then
-stopped at once, since `signoff` refuses `--record` together with
-`--release`. Commit 5c9b49c puts `--record` back into `make signoff` and
-adds `make release`. `make -o abstract signoff` then ran every step of the
-recipe again on that build, from 12:29 to 13:52, and exited 0. It
-rebuilt no database; the chip's GDS merge, seal ring and fill steps ran
-again. The two commits differ only in the sign-off
-recipe and the new release target, and the simulation scripts' change of
-commit 522f06a landed before any simulation step started, so every file
-that the run read is that of commit 5c9b49c. The core passes 29 checks
-with `lock` compared:
-setup +0.104 ns and hold +0.060 ns over both modes and three corners, DRC
-with the kit's extra rules and no marker, LVS, power 44.19 mW, IR, gate
-simulation, netlist against RTL, mutants and coverage. The chip passes 30:
-DRC, LVS 24 of 24 with the core block proven by its own run, levels, power
-44.51 mW. The release runs pass 30 checks at the core and 31 at the chip.
-`build/signoff/status.txt` of the run:
-
-    scan_shift_sim 0
-    bist_netlist_sim 0
-    chip_build 0
-    veneer_core_shift 0
-    veneer_core 0
-    chip_bist_sim 0
-    veneer_chip_shift 0
-    chip_scan_sim 0
-    ir_reports 0
-    veneer_chip 0
-    targets 0
-
-Run core-r repeats run core-q through ECO round four (their routed bases
-and clock-tree databases are byte for byte the same) and adds the
-tie-cell sharing stage (variant `eco5`), which brought utilisation from
-53.02% to 52.78% (`runs/core_closure_r.rst`). Runs core-o to core-q came
-before (`runs/core_closure_o.rst` to `runs/core_closure_q.rst`).
-`signoff/pending` is empty.
+Release 1.1 is in preparation on main and is not signed off. Landed since
+release 1.0: a buffer at each of the two clock pins and one beside each
+group gate; insertion measured from every clock pad, per group, mode and
+corner; the flat scripts' parasitics joined across the core boundary and
+held to 0.1%; the shift workload loading every chain fully before its power
+window; the core's IR fed where the chip's ring joins its straps; the core's
+Liberty views per mode and corner from sign-off's parasitics; port budgets
+derived from the measured clock arrival; ECO steps that carry on or stop
+with an error; and `make signoff` passing a step only on `SIGNOFF PASS`
+(`runs/core_closure_s.rst`). Run core-s, a build with these changes, measures
+3.253 ns from `CLK` and 3.332 ns from `TEST_CLK` on its routed base; its ECO
+rounds and sign-off had not finished when this was written. Release 1.1 is
+to be declared from one `make signoff` and `make release` of a clean
+checkout.
 
 **RTL freeze.** The RTL is frozen at commit 2a42d0e. That commit changed
 the frequency loop alone, with run core-p's path report as its reason
@@ -78,8 +57,10 @@ failing test, named in its commit.
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured on run core-r (core) and run chip-r (chip), the release run on
-commit 5c9b49c (`runs/core_closure_r.rst`).
+measured on run core-r (core) and run chip-r (chip), the release 1.0 run on
+commit 5c9b49c (`runs/core_closure_r.rst`). Rows measured again since on
+those databases with later scripts or workloads name the commit of the
+script; run core-s's routed base is given where it was measured.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -92,43 +73,43 @@ commit 5c9b49c (`runs/core_closure_r.rst`).
 | Setup, all modes and corners | 0 ns | +0.104 ns func slow, +1.850 ns shift slow | core-r sign-off | 5c9b49c |
 | Hold, all modes and corners | 0 ns | +0.060 ns func fast, +0.060 ns shift fast | core-r sign-off | 5c9b49c |
 | Slew, load, fanout limits; clock slew | none over | none over (19 of 19); clocks 25 of 25 | core-r sign-off | 5c9b49c |
-| Clock insertion from the CLK pad | at most 3.5 ns | 3.076 ns to 3.444 ns slow, 1.243 ns to 1.380 ns fast, every group | `scripts/targets` in `make signoff` | 5c9b49c |
+| Clock insertion from every clock pad | at most 3.5 ns | missed: 3.582 ns from CLK, 3.875 ns from TEST_CLK (slow, from the pad pin); run core-s's routed base 3.253 and 3.332 ns | `scripts/targets`, core-r/chip-r and core-s base | e6b1da6 |
 | Skew within each shift group | at most 0.6 ns | 0.350, 0.526, 0.362, 0.384 slow; 0.206 ns at most fast | `scripts/targets` in `make signoff` | 5c9b49c |
 | Hold buffers, both modes | under 8% of cell area | 0.85% (704 cells) | `scripts/targets` in `make signoff` | 5c9b49c |
 | Utilisation over the core less the keep-out | 53% | 52.78% | `scripts/targets` in `make signoff` | 5c9b49c |
 | Die area | at most 1870 um and 2630 um square | 1870 um and 2630 um (`goals` passes at both levels) | core-r, chip-r sign-off | 5c9b49c |
-| IR drop of each rail, core, at the measured power | 1% (the core's share) | VSS 0.145%, VDD 0.125% (func); VSS 0.043%, VDD 0.041% (shift) | core-r sign-off | 5c9b49c |
-| Power | measured | 44.19 mW func, 38.96 mW shift (typical) | core-r sign-off | 5c9b49c |
+| IR drop of each rail, core, at the measured power | 1% (the core's share) | fed at the ring's joins: VSS 0.233%, VDD 0.219% (func); VSS 0.122%, VDD 0.121% (shift) | core-r, `--only power,ir` | 4e859d4 |
+| Power | measured | 44.19 mW func, 44.02 mW shift with full chain loads (typical) | core-r sign-off; shift `--only power,ir` | 4c56c7d |
 | DRC and LVS, core | clean | clean, the kit's extra rules included | core-r sign-off | 5c9b49c |
 | Scan shift through all 12 chains, final netlist | every bit | 11,225 bits and 10,414 flop positions, no error | `scripts/scan_shift_sim.sh` in `make signoff` | 5c9b49c |
 | Scan shift through the chip's pads, capture between two loads | every bit; group 0 first after SCAN_EN rises | 32,864 bits compared, 10,414 flop positions probed, capture changed 2,115 flops, group 0 first after each SCAN_EN rise | `scripts/chip_scan_sim.sh` in `make signoff` | 5c9b49c |
 | Memory BIST on the final netlist | passes, names a faulty SRAM | passes with no fault; 8 of 8 injected faults flagged alone on the core, 8 of 8 through the chip's SPI pads | `scripts/bist_netlist_sim.sh`, `scripts/chip_bist_sim.sh` in `make signoff` | 5c9b49c |
 | Cells (synthesis) | 64,000 planned (96,000 bar) | 61,900 (71,119 placed) | core-r sign-off | 5c9b49c |
 | Chip sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (DRC, LVS 24 of 24, levels, slack +1.717 ns setup and +0.545 ns hold through the core's views) | chip-r sign-off | 5c9b49c |
-| Flat timing, chip with the core | 0 ns | setup +0.104 ns func slow, +0.153 ns shift slow; hold +0.060 ns func fast, +0.060 ns shift fast | `scripts/targets` in `make signoff` | 5c9b49c |
-| IR drop at 1.25 times the power, per rail and mode | 2% | func 0.217% VDD (10.8% of the limit), shift 0.105% VDD (5.2%), core and chip combined | `make ir-reports` in `make signoff` | 5c9b49c |
+| Flat timing, chip with the core | 0 ns | setup +0.104 ns func slow, +1.850 ns shift slow; hold +0.060 ns func fast, +0.060 ns shift fast, pad-to-core nets annotated | `scripts/targets` on core-r/chip-r | af3c9de |
+| IR drop at 1.25 times the power, per rail and mode | 2% | func 0.334% VDD (16.7% of the limit), shift 0.211% VDD (10.6%), core and chip combined, core fed at the ring's joins | `scripts/targets/ir_targets.py` on core-r/chip-r | 4e859d4 |
 
 ## Open items
 
-Nothing is open in `signoff/pending`. These weaknesses stand:
+`signoff/pending` lists the insertion target, missed on release 1.0. These
+weaknesses stand:
 
-- The release run was not one uninterrupted `make signoff`: the first
-  invocation built both levels from an empty folder and stopped at the
-  flag error, and a second one ran the sign-off steps on that build
-  (`runs/core_closure_r.rst`, section 3).
-- The core's release run ended five minutes before the core's `--record`
-  run rewrote `runs/signoff.csv`, so its `record` check compared the
-  figures with run core-q's record (within the tool's 2%).
-- Round two's power recovery sizes buffers down past their load limits
-  (19 drivers over, up to 480 fF, on run core-q, which run core-r
-  repeats). The limit step after it sizes them up again; the recovery
-  itself does not respect the limits.
-- The ECO's closing "after" figures in the flow log come from the flow's
-  own extraction, not sign-off's: on run core-q round two they read
-  +0.11 ns where sign-off's SPEF gave -0.07 ns.
-- The flat timing script leaves the pad-to-core boundary nets without
-  parasitics (seen while tracing a hold path on run core-m); no path in
-  that trace depended on them.
+- Release 1.1 has had no clean run: run core-s's inputs changed while it
+  ran and it was restarted, and its ECO rounds, chip and sign-off were
+  not finished (`runs/core_closure_s.rst`).
+- The port budgets use run core-r's clock arrivals; the clock entry
+  changes move them (run core-s's base: 3.037 ns mean from `CLK` against
+  3.252 ns), so they are to be derived again from the release run.
+- The chip's views in `build/` and the chip flow with the per-mode views
+  were checked on run core-r's core only (`runs/core_views.rst`).
+- The views lose the 5% derates on check arcs, so the chip's scan-input
+  hold through them reads about 0.57 ns better than flat timing.
+- The chip's IR counts the core block as one load at its own run's power,
+  and the core holds its 190 feed points at the ideal supply; the two
+  worst drops are added.
+- The Metal2 notch rule of the ECO reads routed wires only, not SRAM pin
+  shapes; on run core-r's base it finds no net, and it was seen to find
+  run core-o's net only on a rebuilt copy.
 - The chip-level simulations use zero-delay models and check no timing.
 - The bad-input runs of the core's scan and BIST simulations used the
   `-Os` build; only the chip scan simulation's bad-input run used the
@@ -162,8 +143,8 @@ flow through global placement with its floorplan and scan check, and
 | `make chip` | the routed chip with seal ring and fill |
 | `make eco` ... `make eco4`, `make eco5` | the four ECO rounds, then tie-cell sharing; `eco5` is the final core |
 | `make pictures` | layout pictures in `runs/` |
-| `make signoff` | both levels to GDS, every `signoff run`, the targets, IR at 1.25 times power and the gate-level simulations of core and chip; fails at the end if any step fails |
-| `make release` | `signoff run --release` at each level, after `make signoff` |
+| `make signoff` | both levels to GDS, every `signoff run` (functional and shift configurations), the targets, IR at 1.25 times power and the gate-level simulations of core and chip; fails at the end if any step fails or any sign-off run ends other than in SIGNOFF PASS |
+| `make release` | `signoff run --release` at both levels side by side, after `make signoff`; fails unless both end in SIGNOFF PASS |
 | `make ir-reports` | IR drop of both modes at 1.25 times power, reports in `build/ir_reports/`, maps in `runs/` |
 | `make handoff` | hand-off views in `build/handoff/` and the pinout and scan chain tables |
 | `make targets` | the target scripts and flat timing on views that sign-off has written |
