@@ -70,10 +70,10 @@ set_load 0.25 [all_outputs]
 #   input pad and route              0.37       0.33        0.13       0.12
 #   output pad into 10 pF and route  4.50       4.07        1.99       1.80
 #
-#   P from the pad, ns (run core-r/chip-r)   slow    fast
-#   core_clk                                 3.252   1.304
-#   samp_clk                                 1.062   0.428
-#   spi_clk                                  1.647   0.683
+#   P from the pad, ns (run core-s base in run chip-r)   slow    fast
+#   core_clk                                             3.037   1.266
+#   samp_clk                                             1.059   0.428
+#   spi_clk                                              1.620   0.670
 #
 # Each budget takes the tighter of the two corners, since the constraints
 # hold one value for every corner.
@@ -81,23 +81,23 @@ set_load 0.25 [all_outputs]
 # Sample port: 1.0 to 7.3 ns at the pads
 set samp_inputs [get_ports {SAMP_I[*] SAMP_Q[*]}]
 set_input_delay {*}[at_mean_arrival samp_clk] -max 7.01 $samp_inputs
-set_input_delay {*}[at_mean_arrival samp_clk] -min 0.26 $samp_inputs
+set_input_delay {*}[at_mean_arrival samp_clk] -min 0.27 $samp_inputs
 
 # SPI select and data in: 0.0 to 20.0 ns at the pads
 set spi_inputs [get_ports {SPI_CS_N SPI_MOSI}]
-set_input_delay {*}[at_mean_arrival spi_clk] -max 19.45 $spi_inputs
-set_input_delay {*}[at_mean_arrival spi_clk] -min -1.32 $spi_inputs
+set_input_delay {*}[at_mean_arrival spi_clk] -max 19.46 $spi_inputs
+set_input_delay {*}[at_mean_arrival spi_clk] -min -1.29 $spi_inputs
 
 # MISO: 0.0 to 25.0 ns at the pad
-set_output_delay {*}[at_mean_arrival spi_clk] -max 31.15 [get_ports SPI_MISO]
-set_output_delay {*}[at_mean_arrival spi_clk] -min 2.48 [get_ports SPI_MISO]
+set_output_delay {*}[at_mean_arrival spi_clk] -max 31.12 [get_ports SPI_MISO]
+set_output_delay {*}[at_mean_arrival spi_clk] -min 2.47 [get_ports SPI_MISO]
 
 # IRQ and time pulse: 12 ns from the CLK pad to their pads, that is
-# -4.7 ns on core_clk. The minimum (3.10 ns) is held at the maximum,
+# -4.7 ns on core_clk. The minimum (3.06 ns) is held at the maximum,
 # since sign-off takes no window whose minimum lies above its maximum.
 set status_outputs [get_ports {IRQ TPULSE}]
-set_output_delay {*}[at_mean_arrival core_clk] -max 3.06 $status_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 3.06 $status_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -max 2.84 $status_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min 2.84 $status_outputs
 
 # ------------------------------------------------------------------
 # Scan ports
@@ -107,7 +107,7 @@ set_output_delay {*}[at_mean_arrival core_clk] -min 3.06 $status_outputs
 # their hold; their own budgets stand in the shift mode. With SCAN_EN held
 # low the scan inputs reach nothing.
 set_input_delay  {*}[at_mean_arrival core_clk] -max 2.0 [get_ports {SCAN_IN[*]}]
-set_input_delay  {*}[at_mean_arrival core_clk] -min -3.45 [get_ports {SCAN_IN[*]}]
+set_input_delay  {*}[at_mean_arrival core_clk] -min -2.83 [get_ports {SCAN_IN[*]}]
 set_output_delay {*}[at_mean_arrival core_clk] -max 2.0 [get_ports {SCAN_OUT[*]}]
 set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {SCAN_OUT[*]}]
 if {[info exists ::env(TEST_CONTROLS_FREE)] && $::env(TEST_CONTROLS_FREE)} {

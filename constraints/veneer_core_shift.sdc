@@ -64,24 +64,24 @@ set_load 0.25 [all_outputs]
 # constraints:
 #   input = 16 + d - P        output = 16 + d + P
 #
-#   P from the pad, ns (run core-r/chip-r)   slow    fast
-#   shift_clk0                               3.445   1.382
-#   shift_clk1                               3.451   1.383
-#   shift_clk2                               3.447   1.368
-#   shift_clk3                               3.772   1.486
+#   P from the pad, ns (run core-s base in run chip-r)   slow    fast
+#   shift_clk0                                           3.111   1.311
+#   shift_clk1                                           3.061   1.288
+#   shift_clk2                                           3.112   1.316
+#   shift_clk3                                           3.160   1.329
 # Each budget takes the tighter of the two corners.
 #
 #           group  input max      input min      output max     output min
 #                  slow   fast    slow   fast    slow   fast    slow  fast
-#             0    12.93  14.75   -3.12  -1.27   23.95  19.38   7.51  3.18
-#             1    12.92  14.75   -3.13  -1.27   23.96  19.38   7.52  3.18
-#             2    12.93  14.77   -3.12  -1.25   23.95  19.36   7.51  3.16
-#             3    12.60  14.65   -3.45  -1.37   24.28  19.48   7.84  3.28
+#             0    13.26  14.82   -2.79  -1.20   23.62  19.31   7.18  3.11
+#             1    13.31  14.85   -2.74  -1.17   23.57  19.28   7.13  3.08
+#             2    13.26  14.82   -2.79  -1.20   23.62  19.31   7.18  3.11
+#             3    13.21  14.81   -2.83  -1.21   23.66  19.32   7.23  3.12
 set budgets {
-  0  14.75  -3.12  23.95  3.18
-  1  14.75  -3.13  23.96  3.18
-  2  14.77  -3.12  23.95  3.16
-  3  14.65  -3.45  24.28  3.28
+  0  14.82  -2.79  23.62  3.11
+  1  14.85  -2.74  23.57  3.08
+  2  14.82  -2.79  23.62  3.11
+  3  14.81  -2.83  23.66  3.12
 }
 foreach chain {0 1 2 3 4 5 6 7 8 9 10 11} {
   set group [expr {$chain / 3}]

@@ -432,7 +432,9 @@ flow or the floorplan, and the last column names the run that covers it.
      - medium
      - Every budget derived from the measured mean arrival at the slow and
        fast corners, the tighter corner's value taken, in the SDCs and the
-       core's configuration alike (commit 77b5b3f).
+       core's configuration alike (commit 77b5b3f, from run core-r), then
+       again from run core-s's routed base with the clock entry buffers
+       (``IRQ`` 2.84 ns).
      - The core's sign-off port checks (``timing.port``) and flat timing of
        the chip with the core.
    * - DR-33

@@ -60,7 +60,10 @@ delays below come from the kit's pad Liberty, derated by 5%.
      - 1.99
      - 1.80
 
-The mean arrivals used are those of runs core-r and chip-r, listed below.
+The mean arrivals used are those of run core-s's routed base, timed flat
+inside run chip-r's chip, listed below. Runs core-r and chip-r, before the
+clock entry buffers, gave 3.252 ns for ``core_clk`` and 3.445 ns to 3.772 ns
+for the shift groups at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -72,24 +75,24 @@ The mean arrivals used are those of runs core-r and chip-r, listed below.
      - *P* fast (ns)
    * - ``core_clk``
      - ``CLK``
-     - 3.252
-     - 1.304
+     - 3.037
+     - 1.266
    * - ``samp_clk``
      - ``SAMP_CLK``
-     - 1.062
+     - 1.059
      - 0.428
    * - ``spi_clk``
      - ``SPI_SCK``
-     - 1.647
-     - 0.683
+     - 1.620
+     - 0.670
    * - ``shift_clk0`` to ``shift_clk2``
      - ``TEST_CLK``
-     - 3.445 to 3.451
-     - 1.368 to 1.383
+     - 3.061 to 3.112
+     - 1.288 to 1.316
    * - ``shift_clk3``
      - ``TEST_CLK``
-     - 3.772
-     - 1.486
+     - 3.160
+     - 1.329
 
 The core budgets derived this way are listed below. Every core input is
 driven as by ``sg13g2_buf_4``, and every core output sees 250 fF (an output
@@ -107,29 +110,31 @@ pad's ``c2p`` pin and up to 1 mm of chip route). The same values stand in
      - Chip budget and binding corner
    * - ``SAMP_I``, ``SAMP_Q``
      - ``samp_clk``
-     - Input 0.26 to 7.01 ns
+     - Input 0.27 to 7.01 ns
      - 1.0 to 7.3 ns. Minimum from the slow corner, maximum from the fast.
    * - ``SPI_CS_N``, ``SPI_MOSI``
      - ``spi_clk``
-     - Input -1.32 to 19.45 ns
+     - Input -1.29 to 19.46 ns
      - 0 to 20 ns. Minimum from the slow corner, maximum from the fast.
    * - ``SPI_MISO``
      - ``spi_clk``
-     - Output 2.48 to 31.15 ns
+     - Output 2.47 to 31.12 ns
      - 0 to 25 ns. Minimum from the fast corner, maximum from the slow.
    * - ``IRQ``, ``TPULSE``
      - ``core_clk``
-     - Output 3.06 ns
+     - Output 2.84 ns
      - 12 ns from the ``CLK`` pad, that is -4.7 ns on ``core_clk``. Maximum
-       from the slow corner. The minimum (3.10 ns, fast) is held at the
+       from the slow corner. The minimum (3.06 ns, fast) is held at the
        maximum, since sign-off takes no window whose minimum lies above it.
    * - ``SCAN_IN[c]``
      - ``shift_clk(c/3)``
-     - Input -3.12 to 14.75 ns (groups 0 to 2), -3.45 to 14.65 ns (group 3)
+     - Input -2.79 to 14.82 ns (groups 0 and 2), -2.74 to 14.85 ns (group
+       1), -2.83 to 14.81 ns (group 3)
      - 0 to 16 ns. Minimum from the slow corner, maximum from the fast.
    * - ``SCAN_OUT[c]``
      - ``shift_clk(c/3)``
-     - Output 3.16 to 23.96 ns (groups 0 to 2), 3.28 to 24.28 ns (group 3)
+     - Output 3.11 to 23.62 ns (groups 0 and 2), 3.08 to 23.57 ns (group
+       1), 3.12 to 23.66 ns (group 3)
      - 0 to 16 ns. Minimum from the fast corner, maximum from the slow.
    * - ``RST_N``
      - none
@@ -146,7 +151,7 @@ A scan port is timed against the shift clock of its own group, which is the
 divided clock that reaches its chain, and not against ``test_clk``. Ports that
 are idle in a mode (the scan ports in ``func``, the functional ports in
 ``shift``) are timed loosely, at 2 ns, on a clock of that mode. In ``func`` the
-scan inputs take the shift mode's lowest minimum (-3.45 ns), so that the flow
+scan inputs take the shift mode's lowest minimum (-2.83 ns), so that the flow
 repairs their hold.
 
 Flat timing of the chip netlist with the core netlist, each with its own

@@ -165,32 +165,43 @@ repeats this run.
 3. Port budgets
 ---------------
 
-The core's budgets now follow from each clock's mean arrival from its pad on
-runs core-r and chip-r (integration notes, section 2). The three that the
-tree moved most:
+The core's budgets now follow from each clock's mean arrival from its pad
+(integration notes, section 2). They were first derived from runs core-r and
+chip-r (commit 77b5b3f), which run core-s's flow read, and then again from
+run core-s's routed base, whose clock entry buffers moved the arrivals by up
+to 0.66 ns; the release build reads the second set. The budgets that moved
+most:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Budget
      - Release 1.0 (ns)
-     - Now (ns)
+     - From core-r (ns)
+     - From core-s base (ns)
    * - ``IRQ``, ``TPULSE`` output delay
      - 2.85
      - 3.06
+     - 2.84
    * - ``SCAN_OUT`` output delay
      - 23.6
      - 23.95 to 24.28
+     - 23.57 to 23.66
+   * - ``SCAN_IN`` input minimum
+     - -3.2
+     - -3.12 to -3.45
+     - -2.74 to -2.83
    * - Sample input minimum
      - 0.5
      - 0.26
+     - 0.27
 
 The core's timing of run core-r with these budgets (``signoff run
 signoff/veneer_core.toml --only timing``) fails hold and removal from
 ``SPI_MOSI`` and ``SPI_CS_N`` at the fast corner (-0.386 ns, -0.307 ns),
-because the SPI inputs' minimum (-1.32 ns) comes from the slow corner and is
-held at every corner. The flow reads the same constraints and repairs against
+because the SPI inputs' minimum (-1.32 ns from core-r, -1.29 ns from core-s)
+comes from the slow corner and is held at every corner. The flow reads the same constraints and repairs against
 them, so a build with them repairs those paths.
 
 4. Sign-off recipe

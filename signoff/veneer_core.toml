@@ -34,11 +34,12 @@ sdc  = ["constraints/veneer_core_shift.sdc"]
 # Port budgets at the core boundary
 # ------------------------------------------------------------------
 # Derived from the chip's budgets at its pads with the kit's pad
-# Liberty, the chip route and each clock's mean arrival from its pad
-# at the slow and fast corners (run core-r/chip-r), as the SDC of each
-# mode states; the tighter corner's value stands. Every input is driven
-# by an input pad and every output loads an output pad's c2p pin and
-# up to 1 mm of chip route. The scan entries hold for all four groups.
+# Liberty, the chip route and each clock's mean arrival from its pad at
+# the slow and fast corners (run core-s's routed base in run chip-r's
+# chip), as the SDC of each mode states; the tighter corner's value
+# stands. Every input is driven by an input pad and every output loads
+# an output pad's c2p pin and up to 1 mm of chip route. The scan entries
+# hold for all four groups.
 [[timing.port]]
 name    = ["*"]
 driver  = "sg13g2_buf_4"
@@ -47,37 +48,37 @@ load_ff = 250
 [[timing.port]]
 name     = ["SAMP_I*", "SAMP_Q*"]
 modes    = ["func"]
-input_ns = [0.26, 7.01]
+input_ns = [0.27, 7.01]
 driver   = "sg13g2_buf_4"
 
 [[timing.port]]
 name     = ["SPI_CS_N", "SPI_MOSI"]
 modes    = ["func"]
-input_ns = [-1.32, 19.45]
+input_ns = [-1.29, 19.46]
 driver   = "sg13g2_buf_4"
 
 [[timing.port]]
 name      = ["SPI_MISO"]
 modes     = ["func"]
-output_ns = [2.48, 31.15]
+output_ns = [2.47, 31.12]
 load_ff   = 250
 
 [[timing.port]]
 name      = ["IRQ", "TPULSE"]
 modes     = ["func"]
-output_ns = [3.06, 3.06]
+output_ns = [2.84, 2.84]
 load_ff   = 250
 
 [[timing.port]]
 name     = ["SCAN_IN*"]
 modes    = ["shift"]
-input_ns = [-3.12, 14.65]
+input_ns = [-2.74, 14.81]
 driver   = "sg13g2_buf_4"
 
 [[timing.port]]
 name      = ["SCAN_OUT*"]
 modes     = ["shift"]
-output_ns = [3.28, 23.95]
+output_ns = [3.12, 23.57]
 load_ff   = 250
 
 # Ports idle in a mode: the scan ports in func and the functional
@@ -86,7 +87,7 @@ load_ff   = 250
 [[timing.port]]
 name     = ["SCAN_IN*"]
 modes    = ["func"]
-input_ns = [-3.45, 2.0]
+input_ns = [-2.83, 2.0]
 
 [[timing.port]]
 name      = ["SCAN_OUT*"]

@@ -97,9 +97,9 @@ weaknesses stand:
 - Release 1.1 has had no clean run: run core-s's inputs changed while it
   ran and it was restarted, and its ECO rounds, chip and sign-off were
   not finished (`runs/core_closure_s.rst`).
-- The port budgets use run core-r's clock arrivals; the clock entry
-  changes move them (run core-s's base: 3.037 ns mean from `CLK` against
-  3.252 ns), so they are to be derived again from the release run.
+- The port budgets use run core-s's routed base's clock arrivals (mean
+  3.037 ns from `CLK`, 3.06 ns to 3.16 ns from `TEST_CLK`, slow); the
+  release build's own arrivals are still to be compared with them.
 - The chip's views in `build/` and the chip flow with the per-mode views
   were checked on run core-r's core only (`runs/core_views.rst`).
 - The views lose the 5% derates on check arcs, so the chip's scan-input
