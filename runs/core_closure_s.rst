@@ -231,7 +231,8 @@ scripts of later commits (77b5b3f, 8ae905e, 83d6b3b, 2d9b0fd) were copied in
 while it ran. ORFS follows the SDC's date, so the copy at 20:05 started the
 flow again from synthesis at 20:36, and the routed base and ECO read the
 budgets of commit 77b5b3f. Its core flow files then equal those of commit
-1dd4def. The routed base was ready at 21:25. Read with sign-off's
+1dd4def; commit b1b69a5 derived the budgets again from its routed base, so
+a build of a later commit differs from it in its constraints. The routed base was ready at 21:25. Read with sign-off's
 parasitics at the start of ECO round one, it has -0.24 ns setup and
 +0.01 ns hold in the flow's timer (run core-r's base: -0.10 ns and
 +0.03 ns).
