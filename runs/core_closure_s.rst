@@ -85,8 +85,11 @@ route group 3 is no longer late (median
 2.955 ns against 2.87 to 2.98 ns for the others, where run core-r's global
 route had 3.443 against 3.16 to 3.21 ns).
 
-Run core-s's routed base, extracted by sign-off, was timed flat inside run
-chip-r's chip (the pins and chip are unchanged). The table gives the latest
+Run core-s's routed base, and its core after ECO round one, each extracted
+by sign-off, were timed flat inside run chip-r's chip (the pins and chip are
+unchanged). ECO round one's skew trim on sign-off's parasitics took group 1's
+late bank branch in by 0.09 ns. The mean arrivals after round one lie within
+0.03 ns of the base's, from which the budgets of section 3 come. The table gives the latest
 arrival from the pad at the slow corner, in ns.
 
 .. list-table::
@@ -118,6 +121,16 @@ arrival from the pad at the slow corner, in ns.
      - 3.332
      - 3.153
      - 3.244
+   * - ``CLK``, core-s after ECO round one
+     - 3.088
+     - 3.159
+     - 3.080
+     - 3.164
+   * - ``TEST_CLK``, core-s after ECO round one
+     - 3.169
+     - 3.240
+     - 3.161
+     - 3.246
 
 ``SAMP_CLK`` (0.856 ns) and ``SPI_SCK`` (1.467 ns) were inside the limit
 before and after. At the fast corner the latest arrival is 1.534 ns on run core-r and
