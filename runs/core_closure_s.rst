@@ -50,7 +50,7 @@ own (``runs/clock_insertion.rst``, ``runs/core_views.rst``,
        stops the stage; Metal2 notch rule in place of the hand list; power
        recovery gives back cells that it pushed over a limit;
        ``repair_design`` frees the scan-out buffers
-     - 8ae905e, 83d6b3b, 2d9b0fd, 1dd4def
+     - 8ae905e, 83d6b3b, b80aa43, 1dd4def
    * - ``make signoff``
      - A sign-off step passes only on ``SIGNOFF PASS``; the shift
        configurations run in full; ``make release`` checks both verdicts
@@ -240,7 +240,7 @@ and the recipe's status and end check gave::
 
 Run core-s is ``make signoff`` at eight threads in a worktree of commit
 14ea402 with an empty build folder, started at 19:49. The constraints and ECO
-scripts of later commits (77b5b3f, 8ae905e, 83d6b3b, 2d9b0fd) were copied in
+scripts of later commits (77b5b3f, 8ae905e, 83d6b3b, b80aa43) were copied in
 while it ran. ORFS follows the SDC's date, so the copy at 20:05 started the
 flow again from synthesis at 20:36, and the routed base and ECO read the
 budgets of commit 77b5b3f. Its core flow files then equal those of commit

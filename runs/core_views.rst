@@ -49,7 +49,7 @@ views and the same cell, pad and SRAM Liberty and RC as the kit's corners.
 2. Runs
 -------
 
-All runs are on commit 8a2c123 or its successors with the same scripts, on
+All runs are on commit d26bff3 or its successors with the same scripts, on
 run core-r's final core (``eco5/6_final.odb``) and on run chip-r's database
 and sign-off folder. The views were first written through the flow's ``run``
 target from the SPEF of run core-r's full sign-off, 2 to 5 minutes each on
