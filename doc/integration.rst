@@ -24,7 +24,11 @@ GDS of run core-r. ``make signoff`` built both from an empty build folder, and
 its sign-off steps then ran on that build with the Makefile of commit 5c9b49c,
 the release commit. The core's full sign-off ends in SIGNOFF PASS with 29
 checks and the chip's with 30. The release runs (``make release``) end in
-SIGNOFF PASS with 30 and 31 checks, ``lock`` and ``record`` included.
+SIGNOFF PASS with 30 and 31 checks, ``lock`` and ``record`` included. Its
+insertion from the ``CLK`` and ``TEST_CLK`` pads, measured later with every
+pad-to-core net whole, exceeds the 3.5 ns target (specification, section
+2.4); the clock entry buffers of run core-s are the fix, not yet in a
+signed-off release.
 
 2. Core ports and budgets
 =========================
