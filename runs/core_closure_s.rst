@@ -259,6 +259,41 @@ placement stamp; it was stopped at once, and ``make -o route -o cts -o place
 -o synth -o floorplan signoff`` resumed at ECO round one at 22:02 on the
 routed base above.
 
+The flow's timer on sign-off's parasitics, read at the start of each round,
+compared with run core-r at the same points:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Point
+     - core-s setup (ns)
+     - core-s hold (ns)
+     - core-r setup (ns)
+     - core-r hold (ns)
+   * - Routed base
+     - -0.24
+     - +0.01
+     - -0.10
+     - +0.03
+   * - After round one
+     - -0.01
+     - +0.04
+     - +0.01
+     - +0.05
+   * - After round two
+     - -0.08
+     - +0.06
+     - +0.10
+     - +0.06
+
+Round two's power recovery gave 43 drivers their earlier cells back, with no
+pin over a limit before or after, and its limit step passed over one SRAM
+output (``A_DOUT[0]`` of a history SRAM, 0.0643 pF against 0.0640 pF), which
+no cell drives. Round two read +0.14 ns in the flow's own extraction and
+-0.08 ns (total -0.25 ns) on sign-off's, where run core-r's round two gained
+0.09 ns; rounds three and four size on sign-off's parasitics.
+
 6. Not done
 -----------
 
