@@ -85,8 +85,8 @@ route group 3 is no longer late (median
 2.955 ns against 2.87 to 2.98 ns for the others, where run core-r's global
 route had 3.443 against 3.16 to 3.21 ns).
 
-Run core-s's routed base, and its core after ECO round one, each extracted
-by sign-off, were timed flat inside run chip-r's chip (the pins and chip are
+Run core-s's routed base and its core after ECO rounds one and three, each
+extracted by sign-off, were timed flat inside run chip-r's chip (the pins and chip are
 unchanged). ECO round one's skew trim on sign-off's parasitics took group 1's
 late bank branch in by 0.09 ns. The mean arrivals after round one lie within
 0.03 ns of the base's, from which the budgets of section 3 come. The table gives the latest
@@ -131,10 +131,20 @@ arrival from the pad at the slow corner, in ns.
      - 3.240
      - 3.161
      - 3.246
+   * - ``CLK``, core-s after ECO round three
+     - 3.095
+     - 3.166
+     - 3.080
+     - 3.167
+   * - ``TEST_CLK``, core-s after ECO round three
+     - 3.180
+     - 3.251
+     - 3.165
+     - 3.252
 
 ``SAMP_CLK`` (0.856 ns) and ``SPI_SCK`` (1.467 ns) were inside the limit
 before and after. At the fast corner the latest arrival is 1.534 ns on run core-r and
-1.420 ns on run core-s's base.
+1.420 ns on run core-s's base (1.386 ns after round three).
 
 The latest register of group 1 on run core-s is a bank read-data register
 (``u_bank_port/u_bank0/rdata[30]``). Its path at the core level, slow corner,
@@ -286,19 +296,27 @@ compared with run core-r at the same points:
      - +0.06
      - +0.10
      - +0.06
+   * - After round three
+     - +0.06
+     - +0.06
+     - +0.10
+     - +0.06
 
 Round two's power recovery gave 43 drivers their earlier cells back, with no
 pin over a limit before or after, and its limit step passed over one SRAM
 output (``A_DOUT[0]`` of a history SRAM, 0.0643 pF against 0.0640 pF), which
 no cell drives. Round two read +0.14 ns in the flow's own extraction and
 -0.08 ns (total -0.25 ns) on sign-off's, where run core-r's round two gained
-0.09 ns; rounds three and four size on sign-off's parasitics.
+0.09 ns. The four failing endpoints were the complex multiplier's product
+registers (group 3, -0.076 ns at worst), whose capture clock the gate driver
+made earlier. Round three, which sizes on sign-off's parasitics, met them:
++0.06 ns setup and +0.06 ns hold with no failing endpoint.
 
 6. Not done
 -----------
 
 Run core-s is not a release run: its inputs changed while it ran, and it was
-restarted. Its ECO rounds, the chip around it, its sign-off and the flat
-timing and insertion of its final core were not finished when this record
-was written. Release 1.1 needs one ``make signoff`` and ``make release`` from
+restarted. ECO round four, the tie-cell stage, the chip around it, its
+sign-off and the flat timing of its final core were not finished when this
+record was written. Release 1.1 needs one ``make signoff`` and ``make release`` from
 a clean checkout.

@@ -40,8 +40,9 @@ derived from the measured clock arrival; ECO steps that carry on or stop
 with an error; and `make signoff` passing a step only on `SIGNOFF PASS`
 (`runs/core_closure_s.rst`). Run core-s, a build with these changes, measures
 3.253 ns from `CLK` and 3.332 ns from `TEST_CLK` on its routed base and
-3.164 ns and 3.246 ns after its first ECO round; its later rounds and
-sign-off had not finished when this was written. Release 1.1 is
+3.167 ns and 3.252 ns after its third ECO round, which left +0.06 ns of
+setup and hold on sign-off's parasitics; its last round, chip and sign-off
+had not finished when this was written. Release 1.1 is
 to be declared from one `make signoff` and `make release` of a clean
 checkout.
 
