@@ -54,7 +54,7 @@ CORE_SYNTH_INPUTS     = flow/core/config.mk $(filter-out rtl/veneer_chip.sv,$(wi
 CHIP_FLOORPLAN_INPUTS = flow/chip/config.mk flow/chip/floorplan.tcl flow/chip/pdn.tcl \
                         flow/scripts/make_tracks.tcl
 
-.PHONY: release targets all synth floorplan place global-place place-repair cts route base-final final eco eco2 eco3 eco4 eco5 abstract abstract-early timing pictures signoff-status release-core release-chip \
+.PHONY: release targets all synth floorplan place global-place place-repair cts route base-final final eco eco2 eco3 eco4 eco5 abstract abstract-early timing pictures signoff-status release-core release-chip release-core-shift release-chip-shift \
         chip chip-synth chip-floorplan chip-route chip-final ci ci-flow check-floorplan early signoff \
         clean-core clean-chip
 
@@ -373,13 +373,13 @@ signoff: abstract
 	$(call step,chip_build,$(MAKE) --no-print-directory chip CHIP_ABSTRACT=) & chip_build=$$!; \
 	$(call step,scan_shift_sim,scripts/scan_shift_sim.sh --netlist $(CORE_FINAL)/6_final.v --chains $(CORE_RESULTS)/scan_chains.tsv) & \
 	$(call step,bist_netlist_sim,scripts/bist_netlist_sim.sh --netlist $(CORE_FINAL)/6_final.v --fault all) & \
-	$(call verdict,veneer_core_shift,signoff/veneer_core_shift.toml) & \
+	$(call verdict,veneer_core_shift,signoff/veneer_core_shift.toml --record) & \
 	$(call verdict,veneer_core,signoff/veneer_core.toml --record) ; \
 	wait $$chip_build; \
 	$(call step,chip_scan_sim,scripts/chip_scan_sim.sh --netlist $(CHIP_FINAL)/6_final.v --core-netlist $(CORE_FINAL)/6_final.v --chains $(CORE_RESULTS)/scan_chains.tsv) & \
 	$(call step,chip_bist_sim,scripts/chip_bist_sim.sh --netlist $(CHIP_FINAL)/6_final.v --core-netlist $(CORE_FINAL)/6_final.v --fault all) & \
 	$(call step,ir_reports,$(MAKE) --no-print-directory ir-reports) & \
-	$(call verdict,veneer_chip_shift,signoff/veneer_chip_shift.toml) & \
+	$(call verdict,veneer_chip_shift,signoff/veneer_chip_shift.toml --record) & \
 	$(call verdict,veneer_chip,signoff/veneer_chip.toml --record) ; \
 	$(call step,targets,scripts/targets/run_targets.sh $(TARGET_ARGS) --only skew$(,)insertion$(,)area$(,)flat --out build/targets/run) ; \
 	wait
@@ -392,23 +392,33 @@ signoff-status:
 	test `wc -l < $(SIGNOFF_STATUS)` -eq $(SIGNOFF_STEPS)
 	! awk '$$2 != 0 {bad = 1} END {exit !bad}' $(SIGNOFF_STATUS)
 
-# Release runs of both levels after make signoff, side by side, each in
-# a folder of its own. signoff refuses --record with --release, and the
-# chip's run reads the core's report of make signoff, not the release
-# run's. Each must print SIGNOFF PASS.
+# Release runs of both levels in both configurations after make
+# signoff, side by side, each in a folder of its own. signoff refuses
+# --record with --release, and the chip's runs read the core's report
+# of make signoff, not the release run's. Each must print SIGNOFF PASS.
+# The shift configurations are full runs too, so each has a row of its
+# own in runs/signoff.csv, written by make signoff's --record runs (run
+# core-t: without it, 'record' failed with no row for veneer_core_shift).
 RELEASE_STATUS = build/signoff/release_status.txt
 
 release:
 	mkdir -p $(SIGNOFF_LOGS)
 	rm -f $(RELEASE_STATUS)
-	$(MAKE) --no-print-directory SIGNOFF_STATUS=$(RELEASE_STATUS) release-core release-chip -j 2
-	$(MAKE) --no-print-directory SIGNOFF_STATUS=$(RELEASE_STATUS) SIGNOFF_STEPS=2 signoff-status
+	$(MAKE) --no-print-directory SIGNOFF_STATUS=$(RELEASE_STATUS) release-core release-chip \
+	  release-core-shift release-chip-shift -j 4
+	$(MAKE) --no-print-directory SIGNOFF_STATUS=$(RELEASE_STATUS) SIGNOFF_STEPS=4 signoff-status
 
 release-core:
 	$(call verdict,release_veneer_core,signoff/veneer_core.toml --release --out build/signoff/release_veneer_core)
 
 release-chip:
 	$(call verdict,release_veneer_chip,signoff/veneer_chip.toml --release --out build/signoff/release_veneer_chip)
+
+release-core-shift:
+	$(call verdict,release_veneer_core_shift,signoff/veneer_core_shift.toml --release --out build/signoff/release_veneer_core_shift)
+
+release-chip-shift:
+	$(call verdict,release_veneer_chip_shift,signoff/veneer_chip_shift.toml --release --out build/signoff/release_veneer_chip_shift)
 
 # The project's own targets alone, on views that sign-off has written
 targets:

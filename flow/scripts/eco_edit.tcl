@@ -115,11 +115,16 @@ if {$eco_limit_fix} {
 }
 
 # Clock nets whose sinks see more slew than ECO_CLOCK_SLEW at the slow
-# corner (0.21 ns; sign-off allows 150 ps at the typical corner): the
+# corner (0.18 ns; sign-off allows 150 ps at the typical corner): the
 # tree builder hung a flop on a branch net of 1,076 um (run core-m:
 # u_bank_port/u_bank1/men_s1 at 179 ps, typical corner). Their clock
-# buffer goes one size up.
-set eco_clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.21}]
+# buffer goes one size up. On run core-t's final core, with sign-off's
+# parasitics, u_product_unit/bank_active read 0.209 ns at the slow
+# corner and 153 ps at the typical one (ratio 0.73), so the earlier
+# bound of 0.21 ns let it through; 150 ps at the typical corner is
+# about 0.204 ns at the slow one, and 0.18 ns leaves 12%. The next
+# worst clock pin of that core read 0.140 ns at the slow corner.
+set eco_clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.18}]
 set clock_drivers [dict create]
 if {$eco_clock_slew > 0} {
   foreach pin [all_registers -clock_pins] {
