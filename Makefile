@@ -234,14 +234,18 @@ eco5: $(CORE_FINAL)/6_final.gds
 # Views of the core for the chip: the abstract LEF and one Liberty
 # view per mode and corner, each in a session of its own, from the
 # mode's sign-off SDC with the test controls held and from sign-off's
-# own parasitics of the final core at that corner.
+# own parasitics of the final core at that corner; then the func and
+# shift views of the typical corner merged into veneer_core_typ.lib,
+# which the chip's sign-off reads at that corner (signoff/veneer_chip.toml).
 ABSTRACT_ODB     ?= $(CORE_FINAL)/6_final.odb
 ABSTRACT_SIGNOFF  = $(CURDIR)/build/signoff/veneer_core_final
 WRITE_ABSTRACT = for mode in func shift; do for corner in slow fast typ; do \
 	  $(CORE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl \
 	    ABSTRACT_ODB=$(1) ABSTRACT_SPEF_DIR=$(2) ABSTRACT_MODE=$$mode \
 	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(3) RUN_LOG_NAME_STEM=abstract_$${mode}_$$corner || exit 1; \
-	done; done
+	done; done; \
+	$(PYTHON) flow/scripts/merge_views.py --func $(3)/veneer_core_func_typ.lib --shift $(3)/veneer_core_shift_typ.lib \
+	  --name veneer_core_typ --out $(3)/veneer_core_typ.lib
 
 # The chip's build takes the views before the core's full sign-off run
 # ends, so sign-off's parasitics of the final core come from a run of

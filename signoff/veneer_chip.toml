@@ -34,9 +34,16 @@ report = "build/signoff/veneer_core/report.json"
 # The core's Liberty views are written per mode. A macro's Liberty is
 # chosen by corner, so the shift mode is timed at corners of its own
 # (shift_*), which read the shift views and are otherwise the kit's.
+# Sign-off reads the block's cell for its structural checks (crossings,
+# structure) from the typical corner's view alone, in every mode, so
+# that corner takes veneer_core_typ.lib, the func and shift views at
+# the typical corner merged (flow/scripts/merge_views.py): with the
+# func view alone, the crossings check found in shift mode that no
+# clock of the SDC reaches a register (run chip-t). The chip's func SDC
+# holds TEST_CLK at 0, so the shift arcs time nothing in func mode.
 [macro.lib]
 slow_1p08V_125C       = "$core_results/veneer_core_func_slow.lib"
-typ_1p20V_25C         = "$core_results/veneer_core_func_typ.lib"
+typ_1p20V_25C         = "$core_results/veneer_core_typ.lib"
 fast_1p32V_m40C       = "$core_results/veneer_core_func_fast.lib"
 shift_slow_1p08V_125C = "$core_results/veneer_core_shift_slow.lib"
 shift_typ_1p20V_25C   = "$core_results/veneer_core_shift_typ.lib"
@@ -150,20 +157,13 @@ reason = "chip reset, released by the core block's own synchronisers, which its 
 [[crossing]]
 scheme = "other"
 from   = ["SCAN_IN"]
-modes  = ["func"]
-reason = "scan inputs, never selected while SCAN_EN is held low"
-
-[[crossing]]
-scheme = "other"
-from   = ["SCAN_IN"]
 modes  = ["shift"]
 reason = "each chain's input is timed on its own group's shift clock, which the other groups' clocks never capture"
 
-[[crossing]]
-scheme = "other"
-from   = ["SAMP_I", "SAMP_Q", "SPI_CS_N", "SPI_MOSI"]
-modes  = ["shift"]
-reason = "functional inputs, never selected while SCAN_EN is held high"
+# Scan inputs in func mode and the functional inputs in shift mode
+# reach no register of their mode's view (the views hold SCAN_EN), so
+# the entries that covered them on the single view of release 1.0 match
+# no crossing and are gone (run chip-t).
 
 # ------------------------------------------------------------------
 # Power

@@ -40,6 +40,17 @@ puts $sink $text
 close $sink
 read_sdc $sdc
 
+# TEST_CLK is a clock pin in the func view too. In func mode it reaches
+# no register (TEST_MODE held at 0 selects CLK at the root multiplexer),
+# so the clock adds no arc; without it the view names TEST_CLK a plain
+# input, and sign-off's crossings check of the chip, which reads the
+# block's cell from the first corner's view (func), found in shift mode
+# that no clock of the SDC reaches a register (run core-t/chip-t).
+if {$mode eq "func"} {
+  create_clock -name test_clk -period 10.0 [get_ports TEST_CLK]
+  set_propagated_clock [get_clocks test_clk]
+}
+
 # Group clocks at TEST_CLK. write_timing_model makes no arc for a clock
 # whose source lies inside the block, so the four group clocks are
 # generated again where TEST_CLK enters, as the chip's shift SDC has
