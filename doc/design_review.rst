@@ -14,7 +14,7 @@ cases through it: ordinary operation, limits, errors and mode changes, and the
 area, pin, timing, clock and power budgets. A second review of the fixed plan
 added DR-12 to DR-16, and DR-17 and DR-18 were found while the arithmetic was
 specified. Every fix is in the specification, and every fix of the logic is
-in the RTL. DR-19 to DR-33 were found in the runs up to sign-off and are listed
+in the RTL. DR-19 to DR-35 were found in the runs up to sign-off and are listed
 in section 2.
 
 The last column names the check that covers each finding. Bench runs are those
@@ -446,6 +446,27 @@ flow or the floorplan, and the last column names the run that covers it.
        the core's, since the tester holds it high while shifting (commit
        59b02e0).
      - Flat shift timing; the chip's ``crossings`` and ``exceptions`` checks.
+   * - DR-34
+     - The ECO's clock slew step sized a clock buffer up above 0.21 ns at a
+       sink at the slow corner, while sign-off allows 150 ps at the
+       typical corner, about 0.204 ns at the slow one. On run core-t one
+       flop hung on a branch buffer 171 um away read 0.209 ns and 153 ps,
+       and the core failed sign-off's ``clocks`` check.
+     - medium
+     - Bound set to 0.18 ns (commit 7b7d168); a trial round on run core-t's
+       core sized that buffer and one more up.
+     - Sign-off's ``clocks`` check at the typical corner.
+   * - DR-35
+     - Sign-off reads a block's cell for its structural checks from the
+       typical corner's view alone. With per-mode views, that is the func
+       view, which relates no arc to ``TEST_CLK``, so the chip's
+       ``crossings`` check found in shift mode that no clock reaches a
+       register (run chip-t).
+     - medium
+     - The chip reads a typical view merged from the func and shift views
+       (``flow/scripts/merge_views.py``, commit 3c114f5); the two crossing
+       entries that matched only the single view of release 1.0 removed.
+     - The chip's ``crossings`` check in both modes.
 
 3. Budgets found sound
 ======================

@@ -472,8 +472,14 @@ must be checked (``report_parasitic_annotation``) after every read.
 The chip's sign-off times its functional mode through the functional views
 at the kit's corners, and its shift mode through the shift views at three
 corners of its own (``shift_slow_1p08V_125C`` and so on), since signoff
-chooses a macro's Liberty by corner and not by mode. The chip flow reads the
-functional typical view. Timing through the views is an estimate (setup
+chooses a macro's Liberty by corner and not by mode. At the typical corner
+of the functional mode it reads ``veneer_core_typ.lib``, the functional and
+shift typical views merged (``flow/scripts/merge_views.py``), because
+signoff takes a block's pins and clocks for its structural checks from the
+typical corner's view alone, in every mode (DR-35); the chip's functional
+SDC holds ``TEST_CLK`` at 0, so the shift arcs time nothing there. The
+functional views name ``TEST_CLK`` a clock pin with no arc. The chip flow
+reads the functional typical view. Timing through the views is an estimate (setup
 +1.437 ns and hold +0.522 ns on runs core-r and chip-r, in
 ``runs/core_views.rst``). Flat timing with sign-off's parasitics of both
 levels (section 2) is the measured figure.

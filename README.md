@@ -38,13 +38,17 @@ window; the core's IR fed where the chip's ring joins its straps; the core's
 Liberty views per mode and corner from sign-off's parasitics; port budgets
 derived from the measured clock arrival; ECO steps that carry on or stop
 with an error; and `make signoff` passing a step only on `SIGNOFF PASS`
-(`runs/core_closure_s.rst`). Run core-s, a build with these changes, measures
-3.253 ns from `CLK` and 3.332 ns from `TEST_CLK` on its routed base and
-3.167 ns and 3.252 ns after its third ECO round, which left +0.06 ns of
-setup and hold on sign-off's parasitics; its last round, chip and sign-off
-had not finished when this was written. Release 1.1 is
-to be declared from one `make signoff` and `make release` of a clean
-checkout.
+(`runs/core_closure_s.rst`). The release candidate, runs core-t and chip-t
+(one clean `make signoff` of commit 4a1ded8, `runs/core_closure_t.rst`),
+failed sign-off on three points: one flop's clock slew at the typical corner
+(153 ps against 150 ps), the chip's crossings check in shift mode, which
+reads the block from its func view alone, and the shift configurations'
+missing record rows. Commits 7b7d168 and 3c114f5 fix them (a tighter ECO
+clock slew bound, a merged typical view for the chip, shift runs with
+`--record`). On the candidate, insertion from the pad is 3.253 ns from
+`CLK` and 3.267 ns from `TEST_CLK` (slow), under the 3.5 ns target, with
++0.105 ns setup and +0.066 ns hold. Release 1.1 is to be declared from one
+`make signoff` and `make release` of a clean checkout of the fixed commit.
 
 **RTL freeze.** The RTL is frozen at commit 2a42d0e. That commit changed
 the frequency loop alone, with run core-p's path report as its reason
@@ -93,17 +97,26 @@ script; run core-s's routed base is given where it was measured.
 
 ## Open items
 
-`signoff/pending` lists the insertion target, missed on release 1.0. These
+`signoff/pending` lists the insertion target, missed on release 1.0 and
+met on the candidate core-t, until a release measures it. These
 weaknesses stand:
 
-- Release 1.1 has had no clean run: run core-s's inputs changed while it
-  ran and it was restarted, and its ECO rounds, chip and sign-off were
-  not finished (`runs/core_closure_s.rst`).
+- Release 1.1 has had no passing clean run: the candidate, runs core-t
+  and chip-t, failed sign-off (`runs/core_closure_t.rst`); its fixes have
+  been tried on its own database and views only.
 - The port budgets use run core-s's routed base's clock arrivals (mean
-  3.037 ns from `CLK`, 3.06 ns to 3.16 ns from `TEST_CLK`, slow); the
-  release build's own arrivals are still to be compared with them.
-- The chip's views in `build/` and the chip flow with the per-mode views
-  were checked on run core-r's core only (`runs/core_views.rst`).
+  3.037 ns from `CLK`, 3.06 ns to 3.16 ns from `TEST_CLK`, slow); run
+  core-t's are later by up to 0.07 ns (`runs/core_closure_t.rst`,
+  section 4).
+- The ECO's clock slew bound (0.18 ns at the slow corner for sign-off's
+  150 ps at the typical one) rests on one pin's ratio of the two; the
+  flow does not time the typical corner.
+- The chip's sign-off reads a typical view merged from the func and
+  shift views, because sign-off takes a block's structure from that
+  corner's view alone; `make handoff` ships the two views, not the merge.
+- The chip flow and sign-off with the per-mode views ran on run core-t's
+  core; the merged typical view was tried there with partial sign-off
+  runs only (`runs/core_closure_t.rst`, section 2).
 - The views lose the 5% derates on check arcs, so the chip's scan-input
   hold through them reads about 0.57 ns better than flat timing.
 - The chip's IR counts the core block as one load at its own run's power,
@@ -113,9 +126,6 @@ weaknesses stand:
   shapes; on run core-r's base it finds no net, and it was seen to find
   run core-o's net only on a rebuilt copy.
 - The chip-level simulations use zero-delay models and check no timing.
-- The bad-input runs of the core's scan and BIST simulations used the
-  `-Os` build; only the chip scan simulation's bad-input run used the
-  `-O0` build that `make signoff` now uses.
 
 ## Tools
 
