@@ -90,7 +90,14 @@ clock buffers up::
     eco: clock driver clkbuf_5_2__f_u_product_unit/clk_datapath/X resized to sg13g2_buf_16 (slew 0.195 ns at a sink)
 
 with +0.10 ns setup and +0.07 ns hold in the flow's timer after the round.
-Sign-off's clocks and slack on that database are in section 5.
+Sign-off on that database (``signoff run signoff/veneer_core.toml -D
+variant=eco6t --only parasitics,clocks,slack``) passed all three::
+
+    PASS  slack        36 of 36 items passed, 299 s
+    PASS  clocks       25 of 25 items passed, 529 s
+    slew/func/typ_1p20V_25C: 126.58 ps (at most 150), u_product_unit/bank_active$_DFFE_PN0P_/CLK; 0 of 10416 pins over
+
+with setup +0.105 ns and hold +0.066 ns, as on the candidate.
 
 **Chip crossings.** Sign-off reads a block's cell for its structural checks
 (``crossings``, ``structure``) from the typical corner's Liberty alone, in
