@@ -151,12 +151,12 @@ flow through global placement with its floorplan and scan check, and
 |---|---|
 | `make synth`, `make floorplan`, `make place` | core stages in `build/veneer_core/` |
 | `make timing` | placed slack per mode and corner |
-| `make final`, `make abstract` | the routed core and its Liberty views per mode and corner, from sign-off's parasitics |
+| `make final`, `make abstract` | the routed core and its Liberty views per mode and corner, from sign-off's parasitics, and the typical views of both modes merged for the chip's sign-off |
 | `make chip` | the routed chip with seal ring and fill |
 | `make eco` ... `make eco4`, `make eco5` | the four ECO rounds, then tie-cell sharing; `eco5` is the final core |
 | `make pictures` | layout pictures in `runs/` |
 | `make signoff` | both levels to GDS, every `signoff run` (functional and shift configurations), the targets, IR at 1.25 times power and the gate-level simulations of core and chip; fails at the end if any step fails or any sign-off run ends other than in SIGNOFF PASS |
-| `make release` | `signoff run --release` at both levels side by side, after `make signoff`; fails unless both end in SIGNOFF PASS |
+| `make release` | `signoff run --release` of both levels in both configurations (functional and shift workload), side by side, after `make signoff`; fails unless all four end in SIGNOFF PASS |
 | `make ir-reports` | IR drop of both modes at 1.25 times power, reports in `build/ir_reports/`, maps in `runs/` |
 | `make handoff` | hand-off views in `build/handoff/` and the pinout and scan chain tables |
 | `make targets` | the target scripts and flat timing on views that sign-off has written |
