@@ -454,7 +454,9 @@ flow or the floorplan, and the last column names the run that covers it.
        and the core failed sign-off's ``clocks`` check.
      - medium
      - Bound set to 0.18 ns (commit 7b7d168); a trial round on run core-t's
-       core sized that buffer and one more up.
+       core sized that buffer and one more up. On run core-u (release 1.1)
+       ECO round one sized three clock buffers up, and the worst clock pin
+       reads 126.49 ps at the typical corner in sign-off.
      - Sign-off's ``clocks`` check at the typical corner.
    * - DR-35
      - Sign-off reads a block's cell for its structural checks from the
@@ -466,6 +468,8 @@ flow or the floorplan, and the last column names the run that covers it.
      - The chip reads a typical view merged from the func and shift views
        (``flow/scripts/merge_views.py``, commit 3c114f5); the two crossing
        entries that matched only the single view of release 1.0 removed.
+       The chip's ``crossings`` check passes in both modes on run chip-u
+       (release 1.1).
      - The chip's ``crossings`` check in both modes.
 
 3. Budgets found sound

@@ -18,17 +18,17 @@ die, in a ring of 66 pads, with seal ring and fill. Both levels use the port
 names and the chip-level budgets of the interface document, and the
 specification (section 9) derives every size.
 
-The final core is run core-r (variant ``eco5``, ECO round four followed by
-tie-cell sharing) and the final chip is run chip-r, built around the views and
-GDS of run core-r. ``make signoff`` built both from an empty build folder, and
-its sign-off steps then ran on that build with the Makefile of commit 5c9b49c,
-the release commit. The core's full sign-off ends in SIGNOFF PASS with 29
-checks and the chip's with 30. The release runs (``make release``) end in
-SIGNOFF PASS with 30 and 31 checks, ``lock`` and ``record`` included. Its
-insertion from the ``CLK`` and ``TEST_CLK`` pads, measured later with every
-pad-to-core net whole, exceeds the 3.5 ns target (specification, section
-2.4); the clock entry buffers of run core-s are the fix, not yet in a
-signed-off release.
+The final core of release 1.1 is run core-u (variant ``eco5``, ECO round
+four followed by tie-cell sharing), and the final chip is run chip-u, built
+around the views and GDS of run core-u: one ``make signoff`` of commit
+860135f from an empty build folder, then ``make release``
+(``runs/core_closure_u.rst``). Every sign-off configuration ends in SIGNOFF
+PASS, the core's with 29 checks and the chip's with 30, and the release runs
+with 30 and 31 (``lock`` and ``record`` included). The clock insertion from every clock pad is within the 3.5 ns
+target there (specification, section 2.4). The figures below that name
+runs core-r and chip-r (release 1.0, commit 5c9b49c) were not measured again
+on release 1.1 unless a later run is named; run core-u's figures are in its
+run record.
 
 2. Core ports and budgets
 =========================

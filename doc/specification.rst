@@ -359,7 +359,11 @@ and each group gate drove its branch's wire directly. With a
 gate, the routed base of run core-s, timed inside run chip-r's chip, gives
 3.074 ns to 3.253 ns from ``CLK`` and 3.153 ns to 3.332 ns from ``TEST_CLK``
 per group, 0.856 ns from ``SAMP_CLK`` and 1.467 ns from ``SPI_SCK`` at the
-slow corner. Per stage figures are in the run record of run core-s.
+slow corner. Per stage figures are in the run record of run core-s. On
+release 1.1, runs core-u and chip-u, the latest arrival is 3.259 ns from
+``CLK`` and 3.273 ns from ``TEST_CLK`` (group 3 in both), 0.849 ns from
+``SAMP_CLK`` and 1.483 ns from ``SPI_SCK`` at the slow corner, within the
+limit.
 
 3. Sample path
 ==============

@@ -235,6 +235,11 @@ larger than that:
 The SPI clock's arrival moved by 0.023 ns, less than the 0.066 ns left at
 its inputs. The budgets stay as derived from run core-s's base.
 
+The port slack above was read on sign-off's copy of the layout, on which
+the gated clock trees' parasitics went unmatched; read again on the final
+core's database, the figures differ by up to 0.12 ns and the conclusion
+stands (``runs/core_closure_u.rst``, section 5).
+
 5. Bad-input runs of the netlist simulations at ``-O0``
 -----------------------------------------------------
 

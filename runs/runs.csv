@@ -61,3 +61,5 @@ chip-r,chip,6,2630,chip around core-r; SIGNOFF PASS (30 checks); release run SIG
 core-s,core,6,1870,ECO round three (make signoff at 8 threads in a worktree of 14ea402 with the constraints and ECO scripts of 77b5b3f to 1dd4def copied in; flow restarted from synthesis and resumed at round one; round four running at landing); insertion from the pad 3.167 ns CLK and 3.252 ns TEST_CLK slow; routed base -0.24/+0.01,0.06,0.00,0.06,0,0,-,core_closure_s.rst
 core-t,core,6,1870,release 1.1 candidate (make signoff NUM_CORES=12 from an empty build on 4a1ded8); SIGNOFF FAIL 28 passed: clocks (153.26 ps clock slew at one flop; typical; limit 150); insertion from the pad 3.253 ns CLK and 3.267 ns TEST_CLK slow; utilisation 52.80%,0.105,0,0.066,0,0,1785712,core_closure_t.rst
 chip-t,chip,6,2630,chip around core-t; SIGNOFF FAIL 28 passed: crossings (shift mode read through the func view) and levels (core FAIL),1.335,0,0.546,0,0,-,core_closure_t.rst
+core-u,core,6,1870,final (eco5; make signoff NUM_CORES=12 from an empty build on 860135f then make release); release 1.1; SIGNOFF PASS 29 in both configurations, release runs SIGNOFF PASS 30; insertion from the pad 3.259 ns CLK and 3.273 ns TEST_CLK slow; utilisation 52.80%,0.104,0,0.060,0,0,1785692,core_closure_u.rst
+chip-u,chip,6,2630,chip around core-u; release 1.1; SIGNOFF PASS 30 in both configurations, release runs SIGNOFF PASS 31,1.336,0,0.546,0,0,-,core_closure_u.rst

@@ -14,47 +14,36 @@ about 32,000 instances (eight channels synthesized to about 96,000 cells).
 
 ![Chip](runs/veneer_chip.png)
 
-The chip of run chip-r: 66 pads with corners, fill and bond pads, the
-core ring and pad straps, and the core block of run core-r in the middle,
-with its history SRAMs in the north and south rows, the two product banks
-with the product unit between them, and the keep-out in the north-east
+The chip of run chip-u (release 1.1): 66 pads with corners, fill and bond
+pads, the core ring and pad straps, and the core block of run core-u in the
+middle, with its history SRAMs in the north and south rows, the two product
+banks with the product unit between them, and the keep-out in the north-east
 corner.
 
-**Status.** Release 1.0 is commit 5c9b49c (runs core-r and chip-r): its
-`make signoff` passed every step and `make release` ends in SIGNOFF PASS at
-both levels. Read again as chip integration would, its records measured the
-clock insertion from the `CLK` pad alone, and its flat scripts dropped the
-core's half of every pad-to-core net. Measured with both halves and from
-every clock pad, release 1.0 misses the 3.5 ns insertion target from `CLK`
-(3.582 ns) and `TEST_CLK` (3.875 ns) at the slow corner, so that target is
-listed in `signoff/pending`.
-
-Release 1.1 is in preparation on main and is not signed off. Landed since
-release 1.0: a buffer at each of the two clock pins and one beside each
-group gate; insertion measured from every clock pad, per group, mode and
-corner; the flat scripts' parasitics joined across the core boundary and
-held to 0.1%; the shift workload loading every chain fully before its power
-window; the core's IR fed where the chip's ring joins its straps; the core's
-Liberty views per mode and corner from sign-off's parasitics; port budgets
-derived from the measured clock arrival; ECO steps that carry on or stop
-with an error; and `make signoff` passing a step only on `SIGNOFF PASS`
-(`runs/core_closure_s.rst`). The release candidate, runs core-t and chip-t
-(one clean `make signoff` of commit 4a1ded8, `runs/core_closure_t.rst`),
-failed sign-off on three points: one flop's clock slew at the typical corner
-(153 ps against 150 ps), the chip's crossings check in shift mode, which
-reads the block from its func view alone, and the shift configurations'
-missing record rows. Commits 7b7d168 and 3c114f5 fix them (a tighter ECO
-clock slew bound, a merged typical view for the chip, shift runs with
-`--record`). On the candidate, insertion from the pad is 3.253 ns from
-`CLK` and 3.267 ns from `TEST_CLK` (slow), under the 3.5 ns target, with
-+0.105 ns setup and +0.066 ns hold. Release 1.1 is to be declared from one
-`make signoff` and `make release` of a clean checkout of the fixed commit.
+**Status.** Release 1.1 is commit 860135f (runs core-u and chip-u,
+`runs/core_closure_u.rst`): one `make signoff NUM_CORES=12` of a fresh
+clone with an empty build folder passed every step, and `make release`
+ended in SIGNOFF PASS at both levels in both configurations (functional and
+shift workload). Against release 1.0 (commit 5c9b49c, runs core-r and
+chip-r), it buffers the two clock pins and each group gate, which brings
+the clock insertion from every clock pad under the 3.5 ns target (release
+1.0 missed it from `CLK` and `TEST_CLK` once measured from every pad); it
+joins the flat scripts' parasitics across the core boundary and holds them
+to 0.1% bare nets; it loads every scan chain fully before the shift power
+window; it feeds the core's IR where the chip's ring joins its straps; it
+writes the core's Liberty views per mode and corner from sign-off's
+parasitics; it derives the port budgets from the measured clock arrival;
+its ECO steps carry on or stop with an error; and `make signoff` passes a
+step only on `SIGNOFF PASS`. The release 1.1 candidate, runs core-t and
+chip-t (`runs/core_closure_t.rst`), failed on one flop's clock slew, the
+chip's crossings check in shift mode and the shift configurations' record
+rows; commits 7b7d168 and 3c114f5 are its fixes.
 
 **RTL freeze.** The RTL is frozen at commit 2a42d0e. That commit changed
 the frequency loop alone, with run core-p's path report as its reason
 (design review DR-28): stage 3 reads the stepped channel's integrator, so
 stage 4 adds from a register. A PDR proof shows the loop's ports unchanged
-(`scripts/frequency_loop_equiv.sh`). On run core-r the netlist matches the
+(`scripts/frequency_loop_equiv.sh`). On run core-u the netlist matches the
 RTL register by register (`rtl` passes), the bench passes at both levels,
 and coverage and both mutant draws meet their bars. A later change to
 `rtl/` needs a reason from a sign-off report, a design review finding or a
@@ -63,60 +52,57 @@ failing test, named in its commit.
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured on run core-r (core) and run chip-r (chip), the release 1.0 run on
-commit 5c9b49c (`runs/core_closure_r.rst`). Rows measured again since on
-those databases with later scripts or workloads name the commit of the
-script; run core-s's routed base is given where it was measured.
+measured on run core-u (core) and run chip-u (chip), the release 1.1 run:
+one `make signoff NUM_CORES=12` and `make release` of commit 860135f
+(`runs/core_closure_u.rst`). Every figure comes from that run's sign-off
+reports or from the project's scripts within it, except release 1.0's
+insertion, which the insertion row gives for comparison.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sample throughput | at least 61.38 Msps | 61.386 Msps | core-r sign-off, bench | 5c9b49c |
-| Bench runs, core and chip | all pass | 18 of 18 items at the core, 18 of 18 items at the chip | core-r, chip-r sign-off | 5c9b49c |
-| Mutants caught, core | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | core-r sign-off | 5c9b49c |
-| Coverage, lines and branches | 90% | 98.65% and 98.77% | core-r sign-off | 5c9b49c |
-| Gate simulation, core | all runs, all starts | 24 of 24 | core-r sign-off | 5c9b49c |
-| Netlist against the RTL | every register | matched, `rtl` passes (10,556 registers) | core-r sign-off | 5c9b49c |
-| Setup, all modes and corners | 0 ns | +0.104 ns func slow, +1.850 ns shift slow | core-r sign-off | 5c9b49c |
-| Hold, all modes and corners | 0 ns | +0.060 ns func fast, +0.060 ns shift fast | core-r sign-off | 5c9b49c |
-| Slew, load, fanout limits; clock slew | none over | none over (19 of 19); clocks 25 of 25 | core-r sign-off | 5c9b49c |
-| Clock insertion from every clock pad | at most 3.5 ns | missed: 3.582 ns from CLK, 3.875 ns from TEST_CLK (slow, from the pad pin); run core-s's routed base 3.253 and 3.332 ns | `scripts/targets`, core-r/chip-r and core-s base | e6b1da6 |
-| Skew within each shift group | at most 0.6 ns | 0.350, 0.526, 0.362, 0.384 slow; 0.206 ns at most fast | `scripts/targets` in `make signoff` | 5c9b49c |
-| Hold buffers, both modes | under 8% of cell area | 0.85% (704 cells) | `scripts/targets` in `make signoff` | 5c9b49c |
-| Utilisation over the core less the keep-out | 53% | 52.78% | `scripts/targets` in `make signoff` | 5c9b49c |
-| Die area | at most 1870 um and 2630 um square | 1870 um and 2630 um (`goals` passes at both levels) | core-r, chip-r sign-off | 5c9b49c |
-| IR drop of each rail, core, at the measured power | 1% (the core's share) | fed at the ring's joins: VSS 0.233%, VDD 0.219% (func); VSS 0.122%, VDD 0.121% (shift) | core-r, `--only power,ir` | 4e859d4 |
-| Power | measured | 44.19 mW func, 44.02 mW shift with full chain loads (typical) | core-r sign-off; shift `--only power,ir` | 4c56c7d |
-| DRC and LVS, core | clean | clean, the kit's extra rules included | core-r sign-off | 5c9b49c |
-| Scan shift through all 12 chains, final netlist | every bit | 11,225 bits and 10,414 flop positions, no error | `scripts/scan_shift_sim.sh` in `make signoff` | 5c9b49c |
-| Scan shift through the chip's pads, capture between two loads | every bit; group 0 first after SCAN_EN rises | 32,864 bits compared, 10,414 flop positions probed, capture changed 2,115 flops, group 0 first after each SCAN_EN rise | `scripts/chip_scan_sim.sh` in `make signoff` | 5c9b49c |
-| Memory BIST on the final netlist | passes, names a faulty SRAM | passes with no fault; 8 of 8 injected faults flagged alone on the core, 8 of 8 through the chip's SPI pads | `scripts/bist_netlist_sim.sh`, `scripts/chip_bist_sim.sh` in `make signoff` | 5c9b49c |
-| Cells (synthesis) | 64,000 planned (96,000 bar) | 61,900 (71,119 placed) | core-r sign-off | 5c9b49c |
-| Chip sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (DRC, LVS 24 of 24, levels, slack +1.717 ns setup and +0.545 ns hold through the core's views) | chip-r sign-off | 5c9b49c |
-| Flat timing, chip with the core | 0 ns | setup +0.104 ns func slow, +1.850 ns shift slow; hold +0.060 ns func fast, +0.060 ns shift fast, pad-to-core nets annotated | `scripts/targets` on core-r/chip-r | af3c9de |
-| IR drop at 1.25 times the power, per rail and mode | 2% | func 0.334% VDD (16.7% of the limit), shift 0.211% VDD (10.6%), core and chip combined, core fed at the ring's joins | `scripts/targets/ir_targets.py` on core-r/chip-r | 4e859d4 |
+| Sample throughput | at least 61.38 Msps | 61.386 Msps | core-u sign-off, bench | 860135f |
+| Bench runs, core and chip | all pass | 18 of 18 items at the core, 18 of 18 items at the chip | core-u, chip-u sign-off | 860135f |
+| Mutants caught, core | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | core-u sign-off | 860135f |
+| Coverage, lines and branches | 90% | 98.65% and 98.77% | core-u sign-off | 860135f |
+| Gate simulation, core and chip | all runs, all starts | 24 of 24 at each level | core-u, chip-u sign-off | 860135f |
+| Netlist against the RTL | every register | matched, `rtl` passes (10,556 registers) | core-u sign-off | 860135f |
+| Setup, all modes and corners | 0 ns | +0.104 ns func slow, +1.977 ns shift slow | core-u sign-off | 860135f |
+| Hold, all modes and corners | 0 ns | +0.060 ns func fast, +0.066 ns shift fast | core-u sign-off | 860135f |
+| Slew, load, fanout limits; clock slew | none over | none over (19 of 19); clocks 25 of 25, worst clock slew 126.49 ps at the typical corner (150 ps) | core-u sign-off | 860135f |
+| Clock insertion from every clock pad | at most 3.5 ns | met: 3.259 ns from CLK, 3.273 ns from TEST_CLK (group 3 in both), 0.849 ns from SAMP_CLK, 1.483 ns from SPI_SCK (slow, from the pad pin); 1.424 ns at most fast. Release 1.0: 3.582 ns and 3.875 ns | `scripts/targets` in `make signoff` | 860135f |
+| Skew within each shift group | at most 0.6 ns | 0.339, 0.493, 0.379, 0.350 ns slow; 0.211 ns at most fast | `scripts/targets` in `make signoff` | 860135f |
+| Hold buffers, both modes | under 8% of cell area | 0.87% (719 cells) | `scripts/targets` in `make signoff` | 860135f |
+| Utilisation over the core less the keep-out | 53% | 52.80% | `scripts/targets` in `make signoff` | 860135f |
+| Die area | at most 1870 um and 2630 um square | 1870 um and 2630 um (`goals` passes at both levels) | core-u, chip-u sign-off | 860135f |
+| IR drop of each rail, core, at the measured power | 1% (the core's share) | fed at the ring's joins: VSS 0.233%, VDD 0.213% (func); VSS 0.122%, VDD 0.122% (shift) | core-u sign-off, both configurations | 860135f |
+| Power | measured | 44.32 mW func, 44.10 mW shift with full chain loads (core, typical); chip 44.67 mW func, 44.40 mW shift | core-u, chip-u sign-off | 860135f |
+| DRC and LVS, core | clean | clean, the kit's extra rules included | core-u sign-off | 860135f |
+| Scan shift through all 12 chains, final netlist | every bit | 11,225 bits and 10,414 flop positions, no error | `scripts/scan_shift_sim.sh` in `make signoff` | 860135f |
+| Scan shift through the chip's pads, capture between two loads | every bit; group 0 first after SCAN_EN rises | 32,864 bits compared, 10,414 flop positions probed, capture changed 2,115 flops, group 0 first after each SCAN_EN rise | `scripts/chip_scan_sim.sh` in `make signoff` | 860135f |
+| Memory BIST on the final netlist | passes, names a faulty SRAM | passes with no fault; 8 of 8 injected faults flagged alone on the core, 8 of 8 through the chip's SPI pads | `scripts/bist_netlist_sim.sh`, `scripts/chip_bist_sim.sh` in `make signoff` | 860135f |
+| Cells (synthesis) | 64,000 planned (96,000 bar) | 61,900 (71,098 placed) | core-u sign-off | 860135f |
+| Chip sign-off | SIGNOFF PASS | SIGNOFF PASS in both configurations, 30 checks (DRC, LVS 24 of 24, levels, slack +1.336 ns setup and +0.546 ns hold through the core's views) | chip-u sign-off and release runs | 860135f |
+| Flat timing, chip with the core | 0 ns | setup +0.104 ns func slow, +1.977 ns shift slow; hold +0.060 ns func fast, +0.066 ns shift fast; every net annotated, the 29 chip port-to-pad nets allowed bare by rule | `scripts/targets` in `make signoff` | 860135f |
+| IR drop at 1.25 times the power, per rail and mode | 2% | func 0.327% VDD and VSS (16.3% of the limit), shift 0.212% VDD (10.6%), core and chip combined, core fed at the ring's joins | `make ir-reports` in `make signoff` | 860135f |
 
 ## Open items
 
-`signoff/pending` lists the insertion target, missed on release 1.0 and
-met on the candidate core-t, until a release measures it. These
-weaknesses stand:
+`signoff/pending` lists no open item: the clock insertion target, missed
+on release 1.0, is met on release 1.1 (3.259 ns from `CLK` and 3.273 ns
+from `TEST_CLK`, from the pad, slow). These weaknesses stand:
 
-- Release 1.1 has had no passing clean run: the candidate, runs core-t
-  and chip-t, failed sign-off (`runs/core_closure_t.rst`); its fixes have
-  been tried on its own database and views only.
 - The port budgets use run core-s's routed base's clock arrivals (mean
   3.037 ns from `CLK`, 3.06 ns to 3.16 ns from `TEST_CLK`, slow); run
-  core-t's are later by up to 0.07 ns (`runs/core_closure_t.rst`,
-  section 4).
+  core-u's are later by up to 0.069 ns (`CLK` 3.106 ns, `TEST_CLK`
+  groups 3.032 ns to 3.224 ns), and the ports' own slack is larger than
+  that (`runs/core_closure_u.rst`, section 5).
 - The ECO's clock slew bound (0.18 ns at the slow corner for sign-off's
   150 ps at the typical one) rests on one pin's ratio of the two; the
   flow does not time the typical corner.
 - The chip's sign-off reads a typical view merged from the func and
   shift views, because sign-off takes a block's structure from that
   corner's view alone; `make handoff` ships the two views, not the merge.
-- The chip flow and sign-off with the per-mode views ran on run core-t's
-  core; the merged typical view was tried there with partial sign-off
-  runs only (`runs/core_closure_t.rst`, section 2).
+- `make handoff` was not run on release 1.1's build.
 - The views lose the 5% derates on check arcs, so the chip's scan-input
   hold through them reads about 0.57 ns better than flat timing.
 - The chip's IR counts the core block as one load at its own run's power,
