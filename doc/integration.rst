@@ -24,8 +24,9 @@ around the views and GDS of run core-u: one ``make signoff`` of commit
 860135f from an empty build folder, then ``make release``
 (``runs/core_closure_u.rst``). Every sign-off configuration ends in SIGNOFF
 PASS, the core's with 29 checks and the chip's with 30, and the release runs
-with 30 and 31 (``lock`` and ``record`` included). The clock insertion from every clock pad is within the 3.5 ns
-target there (specification, section 2.4). The figures below that name
+with 30 and 31 (``lock`` and ``record`` included). The clock insertion from
+every clock pad is within the 3.5 ns target there (specification, section
+2.4). The figures below that name
 runs core-r and chip-r (release 1.0, commit 5c9b49c) were not measured again
 on release 1.1 unless a later run is named; run core-u's figures are in its
 run record.
