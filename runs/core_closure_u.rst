@@ -300,8 +300,14 @@ parasitics. Read again as above on run core-t's
 1.102, 1.354, 12.836, 0.612 and 0.066 ns as recorded there; its conclusion
 stands.
 
-6. Not done
------------
+6. Hand-off and what is not done
+--------------------------------
+
+``make handoff HANDOFF_IR= NUM_CORES=4`` ran on this build after ``make
+release`` (the IR reports of ``make signoff`` taken as they stand), 11:36
+to 11:42, and wrote 26 files with their manifest. The checkout then held
+the three files that the run had written in ``runs/``, so the manifest's
+source reads ``860135f-dirty``.
 
 * The ECO's clock slew bound of 0.18 ns at the slow corner rests on one
   pin's ratio of typical to slow slew (0.73 on run core-t); the flow does
@@ -310,7 +316,6 @@ stands.
 * ``make handoff`` ships the six views per mode and corner, not the merged
   typical view that the chip's sign-off reads; that view is made from the
   two shipped typical views by ``flow/scripts/merge_views.py``.
-* ``make handoff`` was not run on this build.
 * The port budgets stay as derived from run core-s's routed base (section
   5).
 * The weaknesses listed in the README's open items stand.

@@ -102,7 +102,6 @@ from `TEST_CLK`, from the pad, slow). These weaknesses stand:
 - The chip's sign-off reads a typical view merged from the func and
   shift views, because sign-off takes a block's structure from that
   corner's view alone; `make handoff` ships the two views, not the merge.
-- `make handoff` was not run on release 1.1's build.
 - The views lose the 5% derates on check arcs, so the chip's scan-input
   hold through them reads about 0.57 ns better than flat timing.
 - The chip's IR counts the core block as one load at its own run's power,
