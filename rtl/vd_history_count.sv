@@ -48,13 +48,15 @@ module vd_history_count #(
     // Dumps written since reset or enable
     // ------------------------------------------------------------------
     // A disabled channel keeps its count for status reads until the next
-    // run starts.
+    // run starts. The count follows the done pulse alone, as the dump
+    // count does: a dump whose eight writes are done when the enable
+    // falls is counted, although its pass is not queued.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         count[c] <= 6'd0;
       end else if (enable_start[c]) begin
         count[c] <= 6'd0;
-      end else if (accept[c] && count[c] != COUNT_FULL) begin
+      end else if (dump_done[c] && count[c] != COUNT_FULL) begin
         count[c] <= count[c] + 6'd1;
       end
     end

@@ -14,6 +14,7 @@ module vd_product_unit #(
   // dumps from the slices
   input  logic [NUM_CH-1:0] dump_done,
   input  logic [4:0]        dump_epoch [NUM_CH],
+  input  logic [NUM_CH-1:0] dump_load,
 
   // history read ports
   output logic [NUM_CH-1:0] hrd_req,
@@ -211,16 +212,19 @@ module vd_product_unit #(
   end
 
   // A host write of the carrier word wins over the loop updates of every
-  // dump made before it. A channel is held from the write until its next
-  // dump, so the pass of an older dump that is queued or running makes
-  // no loop update. A dump in the cycle of the write counts as later.
+  // dump whose registers loaded before it. A channel is held from the
+  // write until its next dump registers load, so the pass of an older
+  // dump that is in its history write, queued or running makes no loop
+  // update. A load in the cycle of the write counts as later. The hold
+  // reaches the right dump as long as each pass starts before the next
+  // dump of its channel loads, which the minimum epoch gives.
   logic [NUM_CH-1:0] loop_hold;
 
   always_ff @(posedge clk_prod or negedge rst_n) begin
     if (!rst_n) begin
       loop_hold <= '0;
     end else begin
-      loop_hold <= (loop_hold | freq_wr) & ~accept;
+      loop_hold <= (loop_hold | freq_wr) & ~dump_load;
     end
   end
 

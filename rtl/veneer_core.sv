@@ -270,6 +270,7 @@ module veneer_core #(
     .scan_en       (SCAN_EN),
     .dump_done     (dump_done),
     .dump_epoch    (dump_epoch),
+    .dump_load     (epoch_pulse),
     .hrd_req       (hrd_req),
     .hrd_addr      (hrd_addr),
     .hrd_gnt       (hrd_gnt),
