@@ -41,7 +41,7 @@ step vectors python3 -m model.gen_cases --check; count $?
 # ------------------------------------------------------------------
 (
   step lock signoff lock; echo $? >"$out/lock.rc"
-  step core_function signoff run signoff/veneer_core.toml --only lock,design,bench,mutants \
+  step core_function signoff run signoff/veneer_core.toml --only lock,design,bench,mutants,coverage \
     --out build/ci/signoff_core_function; echo $? >"$out/core_function.rc"
   step chip_function signoff run signoff/veneer_chip.toml --only lock,design,bench \
     --out build/ci/signoff_chip_function; echo $? >"$out/chip_function.rc"

@@ -127,7 +127,7 @@ The test command that CI runs is:
     make ci
 
 It runs the model tests, checks the committed vectors against their
-generator, runs `signoff --only lock,design,bench,mutants` on the core and
+generator, runs `signoff --only lock,design,bench,mutants,coverage` on the core and
 `--only lock,design,bench` on the chip, the four-state Icarus check, the core
 flow through global placement with its floorplan and scan check, and
 `signoff run --early` on both levels. Other targets:
