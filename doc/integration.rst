@@ -368,9 +368,10 @@ interface document, section 3.
    clear. With the datapath idle, a run takes 2,612 core cycles (19.1 us). The
    controller first waits, without a time limit, until the dump writes and
    the product unit have been idle for 16 cycles.
-4. Read ``BIST.FAIL`` (bits 23 to 16). Bit 16 + *c* stands for the history
-   SRAM of channel *c* (0 to 5), and bits 22 and 23 for product banks 0 and 1.
-   A set bit marks a failed SRAM.
+4. Read ``BIST.FAIL``, one bit a SRAM. Bit 16 + *c* stands for the history
+   SRAM of channel *c*, and bits 16 + ``NUM_CH`` and 17 + ``NUM_CH`` for
+   product banks 0 and 1 (22 and 23 at six channels, 24 and 25 at eight). A
+   set bit marks a failed SRAM.
 5. Write ``STATUS`` to 0x0000_0004 to clear ``BIST_DONE``, then enable the
    channels again.
 
@@ -549,4 +550,5 @@ which exceeds the capacitance limit in the pad's Liberty but lies inside its
 tables. ``SPI_MISO`` is driven at all times and cannot share its line with
 another slave. The front end holds ``SAMP_I`` and ``SAMP_Q`` for at least
 1.0 ns after each rising ``SAMP_CLK`` edge. ``TEST_MODE``, ``SCAN_EN`` and
-``TEST_CLK`` are tied low in flight use.
+``TEST_CLK`` are tied low in flight use. In normal use each ``SCAN_OUT``
+follows the last flop of its chain and toggles with core data.

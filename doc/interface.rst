@@ -28,7 +28,7 @@ from these and are given in the integration notes, section 2.
    * - ``CLK``
      - in
      - 1
-     - 7.30 ns period
+     - 7.30 ns period, the only rated period
      - N
      - Core clock
    * - ``RST_N``
@@ -113,7 +113,8 @@ from these and are given in the integration notes, section 2.
      - Valid from 24 ns after a rising edge of its group's shift clock until
        the group's next rising edge
      - S (0 to 5), E (6 to 11)
-     - Chain outputs
+     - Chain outputs. In normal use each ``SCAN_OUT`` follows the last flop
+       of its chain and toggles with core data.
 
 Chain *c* (``SCAN_IN[c]`` and ``SCAN_OUT[c]``) shifts on the clock of group
 *c*/3, and its budget is taken against that group's shift clock. In normal use
@@ -238,14 +239,17 @@ and ignore writes, and so do unmapped addresses. Writes to read-only fields are
 ignored. The access types are RO (read only), RW (read and write), W1C (write
 1 to clear) and WO (write only, reads 0).
 
-The register block serves one access at a time. It decodes the address in the
-core cycle in which the SPI request reaches it and acts on the access in the
-next cycle, the access cycle. Writes to the global registers take effect
-there, and reads of the global registers and of the block's own channel
-fields (``CARR_FREQ``, ``LOOP_INTEG``) end there. A ``SYMBOLS`` read ends one
-cycle later and a read of a slice register (``CODE_STEP`` to ``E5BQ_INIT``,
-``CH_STATUS`` and ``CARR_PHASE``) three cycles later. History and bank reads
-end when their SRAM port returns the data.
+The register block serves one access at a time. An SPI request reaches the
+register block at the third core edge after the ``SPI_SCK`` edge that makes
+it, or the fourth where the first synchronizer flop resolves late, if no
+earlier access is in progress. The block decodes the address in the core cycle
+in which the request reaches it and acts on the access in the next cycle, the
+access cycle. Writes to the global registers take effect there, and reads of
+the global registers and of the block's own channel fields (``CARR_FREQ``,
+``LOOP_INTEG``) end there. A ``SYMBOLS`` read ends one cycle later and a read
+of a slice register (``CODE_STEP`` to ``E5BQ_INIT``, ``CH_STATUS`` and
+``CARR_PHASE``) three cycles later. History and bank reads end when their SRAM
+port returns the data.
 
 3.1 Global registers
 --------------------
@@ -277,7 +281,8 @@ alone.
      - ``CH_ENABLE``
      - RW
      - 0
-     - [5:0] channel enables
+     - [5:0] channel enables. A write reaches every slice and the product
+       unit at the edge that ends the access cycle.
    * - 0x0003
      - ``STATUS``
      - W1C, RO
@@ -314,7 +319,8 @@ alone.
      - ``EPOCH``
      - RW
      - 0x0000_27F6
-     - [13:0] ``EPOCH_CHIPS`` (10,230), 64 at least
+     - [13:0] ``EPOCH_CHIPS`` (10,230), 64 at least at six and at eight
+       channels (specification, section 5)
    * - 0x000A
      - ``TPULSE``
      - RW
@@ -325,9 +331,10 @@ alone.
      - ``BIST``
      - WO, RO
      - 0
-     - [0] ``START`` (WO); [1] ``BUSY``; [2] ``DONE``; [23:16] ``FAIL``, one
-       bit a SRAM: bits 16 to 21 history SRAMs of channels 0 to 5, bits 22
-       and 23 product banks 0 and 1
+     - [0] ``START`` (WO); [1] ``BUSY``; [2] ``DONE``; ``FAIL``, one bit a
+       SRAM: bit 16 + *c* the history SRAM of channel *c*, bits
+       16 + ``NUM_CH`` and 17 + ``NUM_CH`` product banks 0 and 1 (22 and 23 at
+       six channels, 24 and 25 at eight)
 
 Field positions are those of six channels. A field of one bit a channel
 covers bits 0 to ``NUM_CH``-1 of its position, so the bits of channels 6 and 7
@@ -357,7 +364,9 @@ and kept by writing 0. ``IRQ_MASK`` uses the same positions.
    * - [0]
      - ``FIFO_OVF``
      - W1C
-     - A sample arriving at a full FIFO (the sample is dropped)
+     - A sample arriving at a full FIFO (the sample is dropped). The FIFO
+       fills only when two ``CLK`` periods are longer than one ``SAMP_CLK``
+       period, which no rated clock gives.
    * - [1]
      - ``QUEUE_OVF``
      - W1C
@@ -370,7 +379,8 @@ and kept by writing 0. ``IRQ_MASK`` uses the same positions.
      - ``SYM_FULL``
      - RO
      - 32 symbols decided since the channel's last ``SYMBOLS`` read; cleared
-       by that read
+       by that read. Enable clears the symbol register, its count and
+       ``SYM_FULL``, and keeps ``SYM_OVF``.
    * - [21:16]
      - ``SAT``
      - W1C
@@ -521,7 +531,8 @@ while the reference channel is disabled, while the datapath soft reset holds
 and at every write of ``TPULSE``. ``TPULSE`` rises after the end of every
 *N*-th epoch counted from the channel's enable or from the write (epochs *N*,
 2\ *N*, 3\ *N* and on), and stays high for the programmed width in core
-cycles. A pulse that starts while ``TPULSE`` is high restarts the width.
+cycles. A pulse that starts while ``TPULSE`` is high restarts the width. A
+write of ``TPULSE`` during a pulse lets that pulse end at its old width.
 ``TPULSE`` rises at the core edge that ends cycle 4 of the sample pipeline
 (specification, section 3) of the epoch's last sample when the reference
 channel is even, and cycle 5 when it is odd.
@@ -545,12 +556,13 @@ what holds in either order.
      - The load request reaches the loop one core cycle after the register
        block's access cycle (section 3) and sets the word and the integrator
        at once.
-       The loop updates of every dump of that channel made before the request
-       are dropped, whether they are in the loop pipeline, in a pass or
-       queued, and so is an update in the same cycle. The host value wins
-       over all of them. Dumps made from the cycle of the request on update
-       from the written value. A host read during an update returns the word
-       before or after it (order free).
+       The loop updates of every dump of that channel whose registers loaded
+       before the request (*T*\ +2, specification, section 4.7) are dropped,
+       whether they are in the history write, in the queue, in a pass or in
+       the loop pipeline, and so is an update in the same cycle. The host
+       value wins over all of them. Dumps whose registers load in the cycle
+       of the request or later update from the written value. A host read
+       during an update returns the word before or after it (order free).
    * - Carrier word of a channel
      - Slice use at an epoch start and a host write or loop update
      - The slice uses the word as it stands in the cycle before the epoch's
@@ -609,8 +621,10 @@ what holds in either order.
        never mixes old and new values.
    * - Channel enable
      - ``CH_ENABLE`` cleared during a dump write of that channel
-     - The write stops. The dump reaches no pass and the dump count does not
-       advance.
+     - The write stops. The dump reaches no pass, and neither the dump count
+       nor the history count advances. A dump whose eight writes are done
+       when the enable falls is complete. Both counts include it, and its
+       pass is dropped if it has not started.
    * - Channel enable
      - ``CH_ENABLE`` change and a pass of that channel
      - A pass of a channel that is disabled at any time while the pass runs

@@ -478,8 +478,10 @@ nominal ``EPOCH_CHIPS`` of 10,230 an epoch is 61,380 samples, 1 ms or
 
 When a channel is disabled its clocks stop and its state is held, so
 ``CARR_PHASE``, the epoch number and the history count stay readable. A dump
-write in progress at the disable is cut short. That dump reaches no product
-pass and the epoch number does not advance.
+write in progress at the disable stops. The dump reaches no pass, and neither
+the epoch number nor the history count advances. A dump whose eight writes are
+done when the enable falls is complete. Both counts include it, and its pass
+is dropped if it has not started.
 
 The subcarrier segment (0 to 7) is::
 
@@ -679,11 +681,12 @@ decodes the address in the cycle that the SPI request reaches it and acts in
 the next, which is its access cycle. The request sets both the word and the
 integrator to the written value at once, so a host write is never lost
 (DR-5). The written value wins over the loop updates of every dump of that
-channel made before the request: those still in the loop pipeline, in a pass
-or in the queue are dropped. An update in the same cycle as the request is
-dropped too. Dumps made from the cycle of the request on update from the
-written value. Release of the datapath soft reset loads each integrator from
-its word.
+channel whose registers loaded before the request (*T*\ +2, section 4.7).
+Those updates are dropped, whether they are in the history write, in the
+queue, in a pass or in the loop pipeline. An update in the same cycle as the
+request is dropped too. Dumps whose registers load in the cycle of the request
+or later update from the written value. Release of the datapath soft reset
+loads each integrator from its word.
 
 4.6 Taps and accumulation
 -------------------------
@@ -765,7 +768,7 @@ it is shifted into bit 0 of the 32-bit symbol register. A symbol in which any
 dump had its ``SYM_SLOT`` product skipped is dropped and not shifted in
 (DR-13). The symbol state is updated only at the end of a pass, and a pass of
 a channel that was disabled while it ran makes no update. Enable clears the
-symbol register.
+symbol register, its count and ``SYM_FULL``, and keeps ``SYM_OVF``.
 
 The symbol register counts the bits shifted in since it was last read. The
 count reaching 32 sets ``SYM_FULL``, and a bit shifted in while ``SYM_FULL``
@@ -787,11 +790,11 @@ The error *e* (24 bits, sign-extended) does not change when the product flips
 sign. ``KP`` and ``KI`` are 0 to 31, and the integrator and word wrap at
 32 bits. The word drives the carrier NCO as section 4.5 states. With the enable
 bit clear the word and integrator hold. An update is made only at the end of
-a pass whose channel stayed enabled, and never for a dump made before a host
-write of the word (section 4.5). The loop is a four-stage pipeline that
-writes the loop state in its last stage only. Stage 3 reads the integrator
-of the channel it holds, as that register will stand at the end of the
-cycle, so a host write, the reload and an update of the same channel in
+a pass whose channel stayed enabled, and never for a dump whose registers
+loaded before a host write of the word (section 4.5). The loop is a four-stage
+pipeline that writes the loop state in its last stage only. Stage 3 reads the
+integrator of the channel it holds, as that register will stand at the end of
+the cycle, so a host write, the reload and an update of the same channel in
 stage 4 are all seen, and stage 4 adds from a register.
 
 5. Product unit schedule
@@ -802,7 +805,8 @@ Channels that dump in the same cycle are queued in channel order. A pass
 takes every setting it uses (lags, ``SCALE``, ``PROMPT_TAP``, ``SYM_SLOT``,
 gains and loop enables) at its start. One pass covers 8 taps and 4 lags. Each
 product needs one past word from the history SRAM and a read and a write of
-its bank entry, so a pass with every lag valid takes the cycles below.
+its bank entry, so a pass with every lag valid, other than a first pass
+(section 4.8), takes the cycles below.
 
 .. list-table::
    :header-rows: 1
@@ -814,31 +818,72 @@ its bank entry, so a pass with every lag valid takes the cycles below.
    * - History reads (8 current, 32 past)
      - 40
      - Overlapped with the bank cycles
-   * - Bank read-modify-write, 32 products x 3 cycles
-     - 96
+   * - Bank read-modify-write, 32 products x 2 cycles
+     - 64
      -
    * - Pipeline fill from the pass start to the first bank read
-     - 11
-     - History read, operand register, two multiplier stages, product FIFO
+     - 9
+     - Pass launch, history read, operand register, two multiplier stages,
+       product FIFO
+   * - Bank waits for read data (two cycles) and the end cycle
+     - 3
+     -
    * - Pass
-     - 107
+     - 76
      -
 
 The multiplier splits each past operand into its signed upper and unsigned
 lower byte. Its first stage registers eight 16x8 partial products of 24 bits,
 its second sums them exactly to 33 bits, and the result is scaled and clamped
 on its way into a four-entry product FIFO. A past read is issued only while a
-FIFO place is reserved for it. The bank takes one product every three cycles
-(read, add and write of one entry).
+FIFO place is reserved for it. The bank update keeps two entries, so one read
+is in flight while the previous sum is written, and the bank takes one product
+every two cycles.
 
-Six coincident dumps take about 6 x 107 = 642 cycles of passes, plus the dump
-writes and pipeline fill ahead of the first pass, about 656 cycles against
-136,986 cycles in a nominal epoch, so the unit is busy for 0.48% of the epoch.
-Each history port carries 48 accesses a channel per epoch: 8 dump writes and
-40 product reads.
+A pass is counted from the cycle in which it leaves the queue to the cycle in
+which it ends, so queued passes start that many cycles apart. Its length
+depends on the number of valid lag slots, as listed below. A first pass writes
+every entry without a read, so its length also depends on which slots are
+valid.
 
-``EPOCH_CHIPS`` has a minimum of 64, because these needs hold only when every
-pass started by one set of dumps ends within one epoch of the slowest channel:
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Valid lag slots
+     - Later pass (cycles)
+     - First pass (cycles)
+   * - 0
+     - 3
+     - 36
+   * - 1
+     - 30
+     - 40 to 43
+   * - 2
+     - 44
+     - 41 to 43
+   * - 3
+     - 60
+     - 52 to 54
+   * - 4
+     - 76
+     - 64
+
+From two valid slots on, a later pass takes 12 cycles plus 16 for each slot,
+which is two bank cycles for each of the slot's eight products. A first pass
+with every lag valid is 12 cycles shorter than a later one.
+
+Six coincident dumps take 6 x 76 = 456 cycles of passes. With *T* the cycle of
+section 4.7 for channel 0, the first pass starts in *T*\ +13, two cycles after
+the done pulse, and the last pass ends in *T*\ +468. These 469 cycles are
+0.34% of the 136,986 cycles of a nominal epoch. At eight channels the passes
+take 8 x 76 = 608 cycles and the last one ends in *T*\ +620, 621 cycles from
+*T*. Each history port carries 48 accesses a channel per epoch: 8 dump writes
+and 40 product reads.
+
+``EPOCH_CHIPS`` has a minimum of 64 at six and at eight channels, because these
+needs hold only when every pass started by one set of dumps ends within one
+epoch of the slowest channel:
 
 * The carrier word rule of section 4.5 needs the loop update for dump *k*
   before the first sample of epoch *k*\ +2.
@@ -847,12 +892,13 @@ pass started by one set of dumps ends within one epoch of the slowest channel:
 * A queue of ``NUM_CH`` entries is enough only if no channel dumps twice
   before its pass.
 
-An epoch of 64 chips is 384 samples, or 857 core cycles, against about 656
-cycles for six coincident dumps and their writes, a margin of 23%. At eight
-channels the same case would take about 870 cycles, more than a 64-chip epoch.
-The smallest epoch that still meets the three needs is about 49 chips at six
-channels. With a code step above nominal the epoch shortens, so the real minimum
-is 384 samples an epoch. Tests use 64 chips or more.
+An epoch of 64 chips is 384 samples, or 857 core cycles, against 469 cycles
+for six coincident dumps and 621 for eight, margins of 45% and 28%. The 469
+cycles span 210.2 samples (35.0 chips) and the 621 cycles 278.3 samples
+(46.4 chips), so the smallest epoch that still meets the three needs is
+36 chips at six channels and 47 at eight. With a code step above nominal the
+epoch shortens, so the real minimum is 384 samples an epoch. Tests use 64
+chips or more.
 
 If a channel dumps while its previous dump is still waiting in the queue, the
 channel keeps its place, its pass uses the newest dump and ``QUEUE_OVF`` is
@@ -1060,7 +1106,8 @@ each partial reset is as follows.
 A channel that is enabled or re-enabled starts as described in section 4.1.
 A channel that is still enabled when the datapath soft reset is released
 starts a new run in the same way. The first dump of a new run is not
-sample-exact relative to the SPI write that enabled it.
+sample-exact relative to the SPI write that enabled it. Channels enabled by
+one write can start up to one sample apart.
 
 7.3 Ports during reset
 ----------------------
@@ -1832,7 +1879,7 @@ sign-off's extracted parasitics.
      - 61.386 Msps in the bench's workload run
      - core-r
    * - Coincident dumps at six channels
-     - about 656 cycles
+     - 469 cycles (section 5)
      - Not measured
      -
 
