@@ -385,7 +385,7 @@ signoff: abstract
 	$(call step,ir_reports,$(MAKE) --no-print-directory ir-reports) & \
 	$(call verdict,veneer_chip_shift,signoff/veneer_chip_shift.toml --record) & \
 	$(call verdict,veneer_chip,signoff/veneer_chip.toml --record) ; \
-	$(call step,targets,scripts/targets/run_targets.sh $(TARGET_ARGS) --only skew$(,)insertion$(,)area$(,)flat --out build/targets/run) ; \
+	$(call step,targets,scripts/targets/run_targets.sh $(TARGET_ARGS) --only skew$(,)clear$(,)insertion$(,)area$(,)flat --out build/targets/run) ; \
 	wait
 	$(MAKE) --no-print-directory signoff-status
 

@@ -19,7 +19,7 @@ usage: scripts/targets/run_targets.sh [options]
   --chip-netlist FILE     chip netlist for flat timing
   --chip-spef-slow FILE   chip parasitics, slow corner
   --chip-spef-fast FILE   chip parasitics, fast corner
-  --only LIST             skew,insertion,area,flat,ir (default: all)
+  --only LIST             skew,clear,insertion,area,flat,ir (default: all)
   --out DIR               results (default: build/targets/run)
   --skew-limit NS         default 0.6
   --insertion-limit NS    default 3.5
@@ -42,7 +42,7 @@ THREADS=2
 
 CORE_ODB= CORE_SIGNOFF= CORE_NETLIST= CORE_SPEF_SLOW= CORE_SPEF_FAST= CORE_LOGS=
 CHIP_ODB= CHIP_SIGNOFF= CHIP_NETLIST= CHIP_SPEF_SLOW= CHIP_SPEF_FAST=
-ONLY=skew,insertion,area,flat,ir
+ONLY=skew,clear,insertion,area,flat,ir
 OUT=$ROOT/build/targets/run
 SKEW_LIMIT=0.6 INSERTION_LIMIT=3.5 HOLD_LIMIT=8 UTIL_LIMIT=53 IR_LIMIT=2 SHIFT_WINDOW=
 
@@ -142,8 +142,8 @@ if wants flat || wants insertion; then
   views core "$CORE_ODB" "$CORE_SIGNOFF"
   views chip "$CHIP_ODB" "$CHIP_SIGNOFF"
 elif [ -n "$CORE_SIGNOFF" ]; then
-  # skew alone reads the sign-off folder's parasitics too (it fell back
-  # to placement estimates with --only skew before)
+  # skew and clear read the sign-off folder's parasitics too (skew fell
+  # back to placement estimates with --only skew before)
   views core "" "$CORE_SIGNOFF"
 fi
 
@@ -158,6 +158,19 @@ if wants skew && need "skew core database" "$CORE_ODB"; then
     SKEW_SPEF=$spef SKEW_LIMIT=$SKEW_LIMIT SKEW_OUT=$OUT/skew_$corner.txt \
       measure skew_$corner '^(skew |annotation:)' \
       openroad -threads $THREADS -no_init -no_splash -exit "$TARGETS/clock_skew.tcl"
+  done
+fi
+
+# ------------------------------------------------------------------
+# Soft-reset assertion through clear arcs, core, func mode
+# ------------------------------------------------------------------
+if wants clear && need "clear core database" "$CORE_ODB"; then
+  for corner in slow fast; do
+    spef_var=CORE_SPEF_${corner^^}
+    TEST_CONTROLS_FREE=0 CLEAR_ODB=$CORE_ODB CLEAR_SDC=$ROOT/constraints/veneer_core_func.sdc \
+    CLEAR_CORNER=$corner CLEAR_SPEF=${!spef_var} CLEAR_OUT=$OUT/clear_$corner.txt \
+      measure clear_$corner '^(clear |annotation:)' \
+      openroad -threads $THREADS -no_init -no_splash -exit "$TARGETS/clear_arcs.tcl"
   done
 fi
 
