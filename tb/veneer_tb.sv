@@ -678,6 +678,42 @@ module veneer_tb;
     return ((land - ahead) % length + length) % length;
   endfunction
 
+  // Cycles from the last SPI_SCK edge of a write to the cycle in which
+  // its request reaches the datapath: two synchronizer flops, the
+  // request register, the access register and the register that carries
+  // the write out of the access cycle.
+  localparam int REQUEST_EDGES = 5;
+
+  // Write a register so that its request lands in cycle T+cycle of the
+  // dump after the next TPULSE rise, with TPULSE on channel 0 every
+  // epoch, and return the cycle reached, measured from the rise that
+  // starts T+3 of that dump. The SPI_SCK edge is placed mid-cycle, clear
+  // of any CLK edge. The aim uses the mean epoch, but a 64-chip epoch of
+  // channel 0 takes 856 or 858 cycles, so an aim at T+n+1 lands in T+n
+  // or T+n+2 and callers try again until the cycle they need is hit.
+  task automatic write_in_dump(logic [15:0] address, logic [31:0] data, int cycle, int length,
+                               output int landed);
+    int      rises;
+    int      epoch_cycles;
+    realtime request_time;
+
+    rises = tpulse_rise.size();
+    wait (tpulse_rise.size() > rises);
+    epoch_cycles = $rtoi(real'(length) * samp_period / clk_period + 0.5);
+    request_time = tpulse_rise[rises]
+                 + (real'(epoch_cycles + cycle - 3 - REQUEST_EDGES) + 0.5) * clk_period;
+    #(request_time - (CS_SETUP_NS + 55.0 * SPI_NS) - $realtime);
+    reg_write(address, data);
+
+    for (int k = 0; k < 2 * epoch_cycles && tpulse_rise.size() <= rises + 1; k++) @(posedge CLK);
+    if (tpulse_rise.size() <= rises + 1) begin
+      error("no TPULSE rise after a timed write");
+      landed = -1;
+      return;
+    end
+    landed = $rtoi($floor((request_time - tpulse_rise[rises + 1]) / clk_period)) + REQUEST_EDGES + 3;
+  endtask
+
   // ----------------------------------------------------------------
   // Checks common to the runs (stream paused)
   // ----------------------------------------------------------------
@@ -938,6 +974,12 @@ module veneer_tb;
   task automatic run_registers();
     logic [31:0] value;
     logic [31:0] pattern;
+    int          length;
+    int          landed;
+    int          counted;
+    int          wanted;
+    bit          covered [16];
+    string       landings;
 
     hooks = 1;
     feed_model = 1;
@@ -1055,6 +1097,36 @@ module veneer_tb;
     #(RESET_TO_SPI_NS);
     read_check(REG_ID, 5, "after RST_N, write during reset dropped");
     stream_stop();
+
+    // Disables around the done pulse of the fourth dump. Up to T+10 the
+    // history write is cut and both counts stay at 3. From T+11 the dump
+    // is complete, so the history count and the dump count are both 4.
+    length = epoch_samples(64, NOMINAL_CODE_STEP);
+    bring_up(8'h01, 64, RESET_LAGS, 32'h44, 32'h0, 32'h0, 0);
+    step = "disable at the done pulse";
+    landings = "";
+    for (int trial = 0; trial < 12; trial++) begin
+      wanted = !covered[11] ? 11 : !covered[10] ? 10 : !covered[12] ? 12 : 0;
+      if (wanted == 0) break;
+      align_enable(8'h01, 64);
+      wait_dumps(0, 2);
+      wait_position(0, 100);
+      // The model applies a write at its SPI edge, ahead of the dump it
+      // races, so it is told of the disable only after the read.
+      hooks = 0;
+      write_in_dump(REG_CH_ENABLE, 32'h0, wanted + 1, length, landed);
+      stream_stop();
+      reg_read(channel_address(0, CH_STATUS), value);
+      hooks = 1;
+      reg_write(REG_CH_ENABLE, 32'h0);
+      counted = (landed >= 11) ? 4 : 3;
+      check_value($sformatf("CH_STATUS counts after a disable in cycle T+%0d of the fourth dump", landed),
+                  value, {16'd0, 5'(counted), 5'd0, 6'(counted)}, 32'h0000_F83F);
+      if (landed >= 0 && landed < 16) covered[landed] = 1;
+      landings = {landings, $sformatf(" %0d", landed)};
+    end
+    if (!covered[11]) error("no disable landed in the done pulse cycle T+11");
+    $display("registers: disables in cycles T+n of the fourth dump, n =%s", landings);
   endtask
 
   logic [31:0] pattern_list [3] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h5A3C_96E1};
@@ -1171,6 +1243,10 @@ module veneer_tb;
     realtime     edge_time;
     realtime     frame_start;
     real         offset_hz;
+    int          landed;
+    bit          hit;
+    string       landings;
+    int          request_cycles [4] = '{3, 7, 11, 14};
 
     play_case("loop");
 
@@ -1295,6 +1371,42 @@ module veneer_tb;
     check_channel_state(0, "tracking after soft reset");
     check_last_dump(0, "tracking after soft reset");
     check_frozen_prompt(8'h01, "loop");
+
+    // CARR_FREQ load requests in the history write and done pulse of a
+    // dump (T+3 to T+11) and one after it. The dump's loop update is
+    // dropped, so the word and the integrator both read the written
+    // value once its pass is over.
+    bring_up(8'h01, 64, 32'h0403_0201, 32'h44, 32'h0001_0402, 32'h0);
+    step = "carrier word during the dump write";
+    source = SOURCE_RANDOM;
+    wait_dumps(0, 3);
+    wait_position(0, 100);
+    trial = 0;
+    landings = "";
+    foreach (request_cycles[j]) begin
+      hit = 0;
+      for (int attempt = 0; attempt < 6 && !hit; attempt++) begin
+        trial++;
+        written = plan_doppler[0] + hertz(100.0 * real'(trial));
+        hooks = 0;
+        write_in_dump(channel_address(0, CH_CARR_FREQ), written, request_cycles[j] + 1, length, landed);
+        pause_at(0, 300, 400);
+        reg_read(channel_address(0, CH_CARR_FREQ), word);
+        reg_read(channel_address(0, CH_LOOP_INTEG), integ);
+        hooks = 1;
+        check_value($sformatf("CARR_FREQ after a load request in cycle T+%0d", landed), word, written);
+        check_value($sformatf("LOOP_INTEG after a load request in cycle T+%0d", landed), integ, written);
+        ref_model.settle();
+        ref_model.records[0].word = written;
+        ref_model.records[0].integ = written;
+        landings = {landings, $sformatf(" %0d", landed)};
+        hit = (landed == request_cycles[j]);
+        stream_free();
+      end
+      if (!hit) error($sformatf("no CARR_FREQ load request landed in cycle T+%0d", request_cycles[j]));
+    end
+    stream_stop();
+    $display("loop: CARR_FREQ load requests in cycles T+n of a dump, n =%s", landings);
   endtask
 
   // ----------------------------------------------------------------
