@@ -51,7 +51,6 @@ if {$parasitics eq "estimated from placement"} {
   exit 2
 }
 
-set ::sta_preset_clear_arcs_enabled $arcs
 
 # ------------------------------------------------------------------
 # Synchronizer outputs
@@ -104,26 +103,59 @@ foreach sync $synchronizers {
     lappend request_names [get_full_name $cell]
   }
 
-  # The worst path is read from the report text, since properties of
-  # path ends crash this build of the timer
+  # Registers that the synchronizer clears: their clear holds them
+  # through the cycle, whatever their data pins see. Traced with the
+  # clear arcs off, so the fan-out stops at the reset pins.
+  set ::sta_preset_clear_arcs_enabled 0
+  set cleared [dict create]
+  foreach pin [get_fanout -from $q -endpoints_only -flat] {
+    if {[get_name $pin] in {RESET_B SET_B}} {
+      dict set cleared [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  if {[dict size $cleared] == 0} {
+    puts "clear $sync $corner: no register cleared by [get_full_name $q] FAIL"
+    incr failed
+    continue
+  }
+  set ::sta_preset_clear_arcs_enabled $arcs
+
+  # Every endpoint's slack is read from the report text, since
+  # properties of path ends crash this build of the timer
   foreach kind {max min} {
     set check [expr {$kind eq "max" ? "setup" : "hold"}]
     sta::redirect_string_begin
     report_checks -path_delay $kind -from $requests -through $q -format end -group_path_count 100000 -endpoint_path_count 1
     set ends [sta::redirect_string_end]
     set count 0
+    set skipped 0
+    set worst ""
+    set worst_pin ""
     foreach line [split $ends "\n"] {
-      if {[regexp {^\S+ \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line]} {
-        incr count
+      if {![regexp {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin slack]} {
+        continue
+      }
+      if {[dict exists $cleared [file dirname $pin]]} {
+        incr skipped
+        continue
+      }
+      incr count
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set worst_pin $pin
       }
     }
+    if {$count == 0} {
+      puts "clear $sync $check $corner: no timed path through [get_full_name $q] to a register it keeps FAIL"
+      incr failed
+      continue
+    }
     sta::redirect_string_begin
-    report_checks -path_delay $kind -from $requests -through $q -format full_clock_expanded -fields {fanout cap slew}
+    report_checks -path_delay $kind -from $requests -through $q -to [get_pins $worst_pin] \
+      -format full_clock_expanded -fields {fanout cap slew}
     set text [sta::redirect_string_end]
-    if {$count == 0 || ![regexp {Startpoint: (\S+)} $text -> start]
-        || ![regexp {Endpoint: (\S+)} $text -> end]
-        || ![regexp {\n\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> worst]} {
-      puts "clear $sync $check $corner: no timed path through [get_full_name $q] FAIL"
+    if {![regexp {Startpoint: (\S+)} $text -> start]} {
+      puts "clear $sync $check $corner: worst path to $worst_pin not reported FAIL"
       incr failed
       continue
     }
@@ -131,9 +163,10 @@ foreach sync $synchronizers {
     if {$verdict eq "FAIL"} {
       incr failed
     }
-    puts [format "clear %s %s %s: worst slack %.3f ns over %d endpoints, from %s to %s, at least %.3f %s" \
-            $sync $check $corner $worst $count $start $end $limit $verdict]
-    puts $report [format "%s %s: worst slack %.3f ns over %d endpoints" $sync $check $worst $count]
+    puts [format "clear %s %s %s: worst slack %.3f ns over %d endpoints of kept registers (%d of cleared ones left out), from %s to %s, at least %.3f %s" \
+            $sync $check $corner $worst $count $skipped $start $worst_pin $limit $verdict]
+    puts $report [format "%s %s: worst slack %.3f ns over %d endpoints of kept registers, %d of cleared ones left out" \
+                    $sync $check $worst $count $skipped]
     puts $report "requests: [join $request_names { }]"
     puts $report $text
     puts $report $ends
