@@ -143,7 +143,9 @@ pad's ``c2p`` pin and up to 1 mm of chip route). The same values stand in
      - 0 to 16 ns. Minimum from the fast corner, maximum from the slow.
    * - ``RST_N``
      - none
-     - 7.30 ns maximum delay to every reset synchronizer and flop
+     - 7.30 ns maximum delay to every reset synchronizer and flop that it
+       reaches in functional mode. In test mode 7.47 ns to every flop, and 5.08 ns at least from
+       its rise to the next ``CLK`` or ``TEST_CLK`` edge (section 5.1)
      - Asynchronous input. In shift mode it is held high.
    * - ``TEST_MODE``, ``SCAN_EN``
      - none
@@ -300,14 +302,17 @@ chain. The scan chain table lists the chains of the final core with their
 groups, ports and lengths. The tester applies patterns in the steps below.
 
 1. With ``SCAN_EN`` low, raise ``TEST_MODE`` and hold it high for the whole
-   test. Pulse ``RST_N`` low for at least 50 ns, then hold it high.
-2. With ``CLK`` and ``TEST_CLK`` low, raise ``SCAN_EN``.
+   test. Pulse ``RST_N`` low for at least 50 ns, then hold it high. The
+   next ``CLK`` or ``TEST_CLK`` edge comes at least 5.08 ns after the rise.
+2. With ``CLK`` and ``TEST_CLK`` low, raise ``SCAN_EN``, at least 3.00 ns
+   before the first ``TEST_CLK`` edge.
 3. Run ``TEST_CLK`` at 100 MHz. Rising edge *n*, counted from 0 at the first
    edge after ``SCAN_EN`` rose, clocks group *n* mod 4 alone, so the first
    edge clocks group 0 and each group shifts on every fourth edge, 10 ns after
    the group before. A load takes four ``TEST_CLK`` periods for each flop of
    the longest chain.
-4. Stop ``TEST_CLK`` low and, with ``CLK`` low, lower ``SCAN_EN``.
+4. Stop ``TEST_CLK`` low and, with ``CLK`` low, lower ``SCAN_EN``, at least
+   3.00 ns before the first ``CLK`` edge.
 5. Capture with ``CLK`` pulses, and with ``SAMP_CLK`` and ``SPI_SCK`` pulses
    where the pattern needs them. With ``SCAN_EN`` low the root clock is
    ``CLK`` and all four groups pass every edge. The ``func`` mode times the
@@ -315,7 +320,15 @@ groups, ports and lengths. The tester applies patterns in the steps below.
 6. Return to step 2 for the next load, which unloads the captured pattern.
 
 Steps 2 and 4 keep both clocks low because the root clock mux has no glitch
-protection. The shift phase counter is held clear while ``SCAN_EN`` is low, so
+protection. The intervals in steps 1, 2 and 4 are the larger of the slow and
+fast corners on run chip-v, timed flat through the pads with sign-off's
+parasitics and the 5% derates (``scripts/targets/tester_intervals.tcl``):
+``RST_N`` against the recovery time of every flop, 5.08 ns to a ``CLK`` edge
+and 5.04 ns to a ``TEST_CLK`` edge, and ``SCAN_EN`` against the setup time
+of every scan flop and clock gate, 3.00 ns and 2.96 ns. The settling of the
+root mux's select is not among them, so the tester leaves some margin on
+each. In functional mode ``RST_N`` reaches the reset synchronizers and the
+SPI slave's flops, within 7.30 ns. The shift phase counter is held clear while ``SCAN_EN`` is low, so
 every load starts on group 0. The tester's timing at the pads is listed below,
 for chain *c* against the rising ``TEST_CLK`` edges that clock group *c*/3.
 
