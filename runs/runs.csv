@@ -63,3 +63,5 @@ core-t,core,6,1870,release 1.1 candidate (make signoff NUM_CORES=12 from an empt
 chip-t,chip,6,2630,chip around core-t; SIGNOFF FAIL 28 passed: crossings (shift mode read through the func view) and levels (core FAIL),1.335,0,0.546,0,0,-,core_closure_t.rst
 core-u,core,6,1870,final (eco5; make signoff NUM_CORES=12 from an empty build on 860135f then make release); release 1.1; SIGNOFF PASS 29 in both configurations, release runs SIGNOFF PASS 30; insertion from the pad 3.259 ns CLK and 3.273 ns TEST_CLK slow; utilisation 52.80%,0.104,0,0.060,0,0,1785692,core_closure_u.rst
 chip-u,chip,6,2630,chip around core-u; release 1.1; SIGNOFF PASS 30 in both configurations, release runs SIGNOFF PASS 31,1.336,0,0.546,0,0,-,core_closure_u.rst
+core-v,core,6,1870,final (eco5; make signoff NUM_CORES=12 from an empty build on 5cf758e then its sign-off steps on 6de6b71); SIGNOFF PASS 29 in both configurations; skew 0.626 ns in shift group 1 (limit 0.6) and the clear-arc target missed (-4.880 ns); utilisation 52.84%,0.100,0,0.048,0,0,1787135,core_closure_v.rst
+chip-v,chip,6,2630,chip around core-v; SIGNOFF PASS 30 in both configurations,1.533,0,0.553,0,0,-,core_closure_v.rst
