@@ -81,10 +81,10 @@ the same databases afterwards (section 4).
    * - Tie-cell sharing (``eco5``), core views, chip to GDS
      - 00:54, 01:14, 01:16
      - 1,090 tie cells removed
-   * - Sign-off steps
-     - 02:52
-     - the core's two configurations at 02:27, the chip's at 02:52, each
-       with status 0, and every simulation and the IR reports with 0
+   * - Sign-off steps (``make signoff`` ends)
+     - 03:06
+     - status 2: the targets step 1 (skew), the other ten steps 0; the
+       core's configurations ended at 02:27, the chip's at 02:52
 
 The slack figures are the flow timer's at the start of each ECO round, on
 sign-off's parasitics of the round before; run core-u had -0.37/+0.01 ns
@@ -115,10 +115,11 @@ taken at a pass start), is now caught by the loop run, the run that holds
 the new carrier-word check; which of its requests catches it was not
 traced. The first draw still has three survivors (27 of 30).
 
-The project's targets, run with ``scripts/targets/run_targets.sh`` on this
-run's databases (the chip's SPEF from ``signoff run --only parasitics`` on
-the chip build of ``make signoff``), pass except the skew of shift group 1
-at the slow corner::
+The project's targets pass except the skew of shift group 1 at the slow
+corner, in ``make signoff``'s targets step and in an earlier run of
+``scripts/targets/run_targets.sh`` on the same databases beside it (the
+chip's SPEF from ``signoff run --only parasitics`` on the same chip build),
+which gave the same figures::
 
     skew shift_clk1 slow  0.626 ns  limit 0.600  FAIL  (2642 sinks, 4 SRAM, late 0.626, early 0.566, spef slow_1p08V_125C.spef)
 
