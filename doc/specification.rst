@@ -1061,6 +1061,20 @@ The carrier frequency word is reset by ``RST_N`` alone (to 0), so that a
 datapath reset or a BIST run keeps the Doppler estimate, and the integrator is
 reloaded from it in the first cycle after the release (DR-5).
 
+A soft reset is asserted at the second core edge after its request rises (the
+``CTRL`` write or the start of the BIST hold). The quiet flag of that reset
+sets at the first of those edges and clears at the first edge after the
+request has cleared, but no earlier than the fourth edge after the assertion.
+The clear reaches the flops of its domain at no fixed time in the cycle, up to
+about two cycles after the assertion, so every output of the domain that a
+register outside it reads is held at its reset value while the flag is set.
+For the datapath these outputs are the history and bank requests, the epoch
+pulses to the time pulse, the symbol, saturation and bank flags, the BIST idle
+inputs and the register block's datapath flag, and the ``CARR_FREQ`` words and
+the queue overflow report take no update. For the sample path they are the
+slice inputs and the FIFO overflow report. A request must last three core
+cycles to assert the clear for one.
+
 ``RST_N`` releases the ``core_clk`` domain at the second core edge after it
 rises (the third, where the first synchronizer flop resolves late). The
 datapath and the sample path stay in reset until the host clears ``CTRL``.
@@ -1140,8 +1154,8 @@ behaviour of each port is given below.
    * - SPI
      - Datapath soft reset or BIST run
      - Global registers work. Per-channel registers and the history and bank
-       windows read 0 and ignore writes, from the assertion of the reset
-       until the third core edge after its release (section 7.1).
+       windows read 0 and ignore writes, from the first core edge after the
+       request until the third core edge after the release (section 7.1).
    * - Configuration bus
      - Datapath soft reset
      - Carries no transfer, because the register block refuses datapath
@@ -1177,13 +1191,13 @@ lengths are derived below.
      - Asynchronous clear of every datapath flop that holds state or a valid
        bit. The synchronizer holds the reset for two core edges after its
        source clears, which covers the one cycle that the product unit needs.
-     - 1 ``CLK`` at the source
-     - 7.3 ns
+     - 3 ``CLK`` of request, one at the source
+     - 21.9 ns
    * - Sample path soft reset
      - Asynchronous clear of both sides; the write side is stretched to two
        ``SAMP_CLK`` edges by its own synchronizer
-     - 1 ``CLK`` at the source
-     - 7.3 ns
+     - 3 ``CLK`` of request, one at the source
+     - 21.9 ns
    * - Frame reset
      - Asynchronous clear of about 100 SPI flops through a small tree, with
        margin to one ``SPI_SCK`` period

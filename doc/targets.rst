@@ -61,6 +61,11 @@ or when a figure cannot be measured. The limits are listed below.
      - chip and core, flat
      - func, shift
      - ``flat_timing.tcl``
+   * - Soft-reset assertion through clear arcs
+     - 0 ns
+     - core
+     - func
+     - ``clear_arcs.tcl``
 
 Skew, insertion and slack are measured at the slow corner (1.08 V, 125 C)
 and at the fast corner (1.32 V, -40 C), each in a session of its own,
@@ -211,6 +216,42 @@ the tree's dummy loads, and the net from a chip input port to its pad
 cell's ``pad`` pin, which has no extracted wire because the bond pad is a
 black box (29 nets). Each report prints the counts.
 
+2.8 Soft-reset assertion through clear arcs
+-------------------------------------------
+
+The datapath and sample path soft resets are asserted asynchronously
+through their synchronizers, so the clear reaches the flops of the domain
+at no fixed time in the cycle. The timer leaves every path through a clear
+or preset arc out unless ``sta_preset_clear_arcs_enabled`` is set, and
+sign-off does not set it. The script sets it and times, in the func mode at
+each corner with sign-off's SPEF, every path from a request flop through
+the output of the synchronizer to a register that the reset keeps, as a
+single-cycle path of ``core_clk``. The request flops are the start points
+in the fan-in of the synchronizer's reset pin, and the registers that the
+reset clears are those whose reset pin the synchronizer reaches with the
+arcs off.
+
+Each path is timed with the soft reset's quiet flag held at 1 by case
+analysis, because the flag is set from one edge before the assertion to at
+least four edges after it (specification section 7.1). That window is
+proved for every request sequence by ``scripts/soft_reset_proof.sh``. The
+kept registers are also counted with the flag free, and a count of zero
+there fails the measurement, since the script would then time nothing.
+The following endpoints are left out and counted in the report:
+
+* registers that the same reset clears,
+* registers without a reset, whose reset pin a tie cell holds, because they
+  are read only behind a valid bit or after they have been written
+  (specification section 7.1),
+* clock gates whose registers, behind buffers and further gates, are all of
+  those two kinds,
+* SRAM data and mask pins, where no other pin of the same SRAM is reached,
+  since the SRAM ignores them without an enable,
+* the ``SCAN_OUT`` ports, which carry nothing in the func mode.
+
+A kept register that is still reached with the flag held fails the
+measurement when its setup or hold slack is negative.
+
 3. Running
 ==========
 
@@ -233,8 +274,8 @@ flow's rules at nominal RC if the database is routed, and estimated from
 placement if it is not; the same file serves both corners. Sign-off's SPEF
 of a flat layout uses ``|`` as its divider, and the scripts read each SPEF
 with its own divider. Each limit can be given on the command line, and
-``--only`` selects measurements (``skew``, ``insertion``, ``area``, ``flat``,
-``ir``). The driver uses at most two threads by default (``--threads``).
+``--only`` selects measurements (``skew``, ``clear``, ``insertion``, ``area``,
+``flat``, ``ir``). The driver uses at most two threads by default (``--threads``).
 
 4. Limitations
 ==============

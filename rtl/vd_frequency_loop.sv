@@ -9,6 +9,7 @@ module vd_frequency_loop #(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               chip_rst_n,
+  input  logic               quiet,
 
   // prompt product at lag slot 0, with the gains of its pass
   input  logic               update,
@@ -180,7 +181,7 @@ module vd_frequency_loop #(
         carr_freq[c] <= 32'd0;
       end else if (freq_wr[c]) begin
         carr_freq[c] <= freq_wdata;
-      end else if (stepped) begin
+      end else if (stepped && !quiet) begin
         carr_freq[c] <= word_next;
       end
     end

@@ -9,6 +9,7 @@ module vd_product_unit #(
   input  logic              clk_loop,
   input  logic              rst_n,
   input  logic              chip_rst_n,
+  input  logic              quiet,
   input  logic              scan_en,
 
   // dumps from the slices
@@ -126,7 +127,7 @@ module vd_product_unit #(
     if (!chip_rst_n) begin
       queue_ovf <= 1'b0;
     end else begin
-      queue_ovf <= |overrun;
+      queue_ovf <= |overrun & ~quiet;
     end
   end
 
@@ -453,6 +454,7 @@ module vd_product_unit #(
     .clk             (clk_loop),
     .rst_n           (rst_n),
     .chip_rst_n      (chip_rst_n),
+    .quiet           (quiet),
     .update          (pass_clean & pass_loop_valid),
     .update_channel  (pass_channel),
     .update_negative (prompt_negative),

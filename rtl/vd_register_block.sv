@@ -9,6 +9,7 @@ module vd_register_block #(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              dp_rst_n,
+  input  logic              dp_quiet,
 
   // host bus from the SPI slave
   input  logic              bus_req,
@@ -133,6 +134,7 @@ module vd_register_block #(
   // sets lie across the core next to their loads, so a decode in the
   // access cycle itself missed the period. The SPI slave holds the
   // address and data until the access is done.
+  logic                datapath_flag;
   logic                datapath_up;
   logic [2:0]          channel_field;
   logic [3:0]          hist_field;
@@ -143,14 +145,17 @@ module vd_register_block #(
   // Accesses that reach channels, history or banks are refused while
   // the datapath is in reset. This flop clears with the datapath reset
   // and sets on the first edge after its release, so the reset net is
-  // never read as data.
+  // never read as data. The quiet flag closes it before the clear
+  // arrives, because the clear reaches it at no fixed time in the cycle.
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      datapath_up <= 1'b0;
+      datapath_flag <= 1'b0;
     end else begin
-      datapath_up <= 1'b1;
+      datapath_flag <= 1'b1;
     end
   end
+
+  assign datapath_up = datapath_flag & ~dp_quiet;
 
   assign channel_field = bus_addr[7:5];
   assign hist_field    = bus_addr[11:8];
@@ -549,7 +554,7 @@ module vd_register_block #(
           if (access) begin
             access_channel <= sel_hist ? hist_channel : channel;
             bank_q_half    <= bus_addr[0];
-            held_status    <= channel_rdata[10:0];
+            held_status    <= dp_quiet ? 11'd0 : channel_rdata[10:0];
             if (access_write) begin
               cfg_wdata <= bus_wdata;
             end
@@ -583,7 +588,7 @@ module vd_register_block #(
 
         S_SYMBOLS: begin
           bus_done  <= 1'b1;
-          bus_rdata <= symbols[access_channel];
+          bus_rdata <= datapath_up ? symbols[access_channel] : 32'd0;
           state     <= S_IDLE;
         end
 

@@ -16,15 +16,38 @@ module vd_reset_control (
   output logic samp_path_rd_rst_n,
   output logic samp_path_wr_rst_n,
   output logic spi_rst_n,
-  output logic spi_frame_rst_n
+  output logic spi_frame_rst_n,
+  output logic dp_quiet,
+  output logic samp_quiet
 );
 
   logic dp_src_n;
   logic samp_path_src_n;
   logic spi_frame_src_n;
+  logic dp_clear;
+  logic samp_clear;
 
-  assign dp_src_n        = rst_n_pad & ~dp_reset & ~bist_hold;
-  assign samp_path_src_n = rst_n_pad & ~samp_reset;
+  // ----------------------------------------------------------------
+  // Soft-reset requests
+  // ----------------------------------------------------------------
+  vd_soft_reset u_dp_soft (
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .request (dp_reset | bist_hold),
+    .clear   (dp_clear),
+    .quiet   (dp_quiet)
+  );
+
+  vd_soft_reset u_samp_soft (
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .request (samp_reset),
+    .clear   (samp_clear),
+    .quiet   (samp_quiet)
+  );
+
+  assign dp_src_n        = rst_n_pad & ~dp_clear;
+  assign samp_path_src_n = rst_n_pad & ~samp_clear;
   assign spi_frame_src_n = rst_n_pad & ~spi_cs_n;
 
   // ----------------------------------------------------------------

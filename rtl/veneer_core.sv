@@ -61,6 +61,8 @@ module veneer_core #(
   logic dp_reset;
   logic samp_reset;
   logic bist_dp_hold;
+  logic dp_quiet;
+  logic samp_quiet;
 
   vd_reset_control u_reset_control (
     .clk_core           (clk_group[2]),
@@ -76,8 +78,19 @@ module veneer_core #(
     .samp_path_rd_rst_n (samp_path_rd_rst_n),
     .samp_path_wr_rst_n (samp_path_wr_rst_n),
     .spi_rst_n          (spi_rst_n),
-    .spi_frame_rst_n    (spi_frame_rst_n)
+    .spi_frame_rst_n    (spi_frame_rst_n),
+    .dp_quiet           (dp_quiet),
+    .samp_quiet         (samp_quiet)
   );
+
+  // Outputs of a domain under soft reset reach registers that the reset
+  // keeps only through these gates, which the quiet flag holds at the
+  // reset values while the clear spreads.
+  logic              samp_quiet_n;
+  logic              dp_quiet_n;
+
+  assign samp_quiet_n = ~samp_quiet;
+  assign dp_quiet_n   = ~dp_quiet;
 
   // ------------------------------------------------------------------
   // Sample path
@@ -205,9 +218,9 @@ module veneer_core #(
       .rst_n       (dp_rst_n),
       .scan_en     (SCAN_EN),
       .ch_enable   (ch_enable[2*s +: 2]),
-      .samp_valid  (slice_valid[s]),
-      .samp_i      (slice_i[s]),
-      .samp_q      (slice_q[s]),
+      .samp_valid  (slice_valid[s] & samp_quiet_n),
+      .samp_i      (slice_i[s] & {4{samp_quiet_n}}),
+      .samp_q      (slice_q[s] & {4{samp_quiet_n}}),
       .epoch_chips (epoch_chips),
       .carr_freq   (slice_carr_freq),
       .cfg_we      (cfg_we),
@@ -267,6 +280,7 @@ module veneer_core #(
     .clk_loop      (clk_group[3]),
     .rst_n         (dp_rst_n),
     .chip_rst_n    (core_rst_n),
+    .quiet         (dp_quiet),
     .scan_en       (SCAN_EN),
     .dump_done     (dump_done),
     .dump_epoch    (dump_epoch),
@@ -332,8 +346,8 @@ module veneer_core #(
     .clk        (clk_group[3]),
     .rst_n      (core_rst_n),
     .start      (bist_start),
-    .dump_idle  (~|hist_we),
-    .prod_idle  (product_idle),
+    .dump_idle  (~|hist_we | dp_quiet),
+    .prod_idle  (product_idle | dp_quiet),
     .sram_fail  (sram_fail),
     .busy       (bist_busy),
     .done       (bist_done),
@@ -363,10 +377,10 @@ module veneer_core #(
       .clk         (clk_group[c / 2]),
       .rst_n       (core_rst_n),
       .shift_mode  (shift_mode),
-      .hist_we     (hist_we[c]),
+      .hist_we     (hist_we[c] & dp_quiet_n),
       .hist_waddr  (hist_waddr[c]),
       .hist_wdata  (hist_wdata[c]),
-      .hrd_req     (hrd_req[c]),
+      .hrd_req     (hrd_req[c] & dp_quiet_n),
       .hrd_addr    (hrd_addr[c]),
       .hrd_gnt     (hrd_gnt[c]),
       .hrd_data    (hrd_data[c]),
@@ -399,10 +413,10 @@ module veneer_core #(
     .clk         (clk_group[1]),
     .rst_n       (core_rst_n),
     .shift_mode  (shift_mode),
-    .bank_active (bank_active),
-    .pb_req      (pb_req),
-    .pb_we       (pb_we),
-    .pb_addr     (pb_addr),
+    .bank_active (bank_active & dp_quiet_n),
+    .pb_req      (pb_req & dp_quiet_n),
+    .pb_we       (pb_we & dp_quiet_n),
+    .pb_addr     (pb_addr & {8{dp_quiet_n}}),
     .pb_wdata    (pb_wdata),
     .pb_gnt      (pb_gnt),
     .pb_rdata    (pb_rdata),
@@ -460,6 +474,7 @@ module veneer_core #(
     .clk            (clk_group[3]),
     .rst_n          (core_rst_n),
     .dp_rst_n       (dp_rst_n),
+    .dp_quiet       (dp_quiet),
     .bus_req        (bus_req),
     .bus_write      (bus_write),
     .bus_addr       (bus_addr),
@@ -478,7 +493,7 @@ module veneer_core #(
     .loop_en        (loop_en),
     .epoch_chips    (epoch_chips),
     .swap_req       (swap_req),
-    .bank_active    (bank_active),
+    .bank_active    (bank_active & dp_quiet_n),
     .tpulse_channel (tpulse_channel),
     .tpulse_every   (tpulse_every),
     .tpulse_width   (tpulse_width),
@@ -488,11 +503,11 @@ module veneer_core #(
     .bist_done      (bist_done),
     .bist_finished  (bist_finished),
     .bist_fail      (bist_fail),
-    .fifo_overflow  (fifo_overflow),
+    .fifo_overflow  (fifo_overflow & samp_quiet_n),
     .queue_overflow (queue_overflow),
-    .sym_full       (sym_full),
-    .sym_ovf        (sym_ovf),
-    .sat_flag       (sat_flag),
+    .sym_full       (sym_full & {NUM_CH{dp_quiet_n}}),
+    .sym_ovf        (sym_ovf & {NUM_CH{dp_quiet_n}}),
+    .sat_flag       (sat_flag & {NUM_CH{dp_quiet_n}}),
     .sat_clear      (sat_clear),
     .sym_ovf_clear  (sym_ovf_clear),
     .irq            (IRQ),
@@ -533,7 +548,7 @@ module veneer_core #(
   ) u_time_pulse (
     .clk         (clk_group[3]),
     .rst_n       (core_rst_n),
-    .epoch_pulse (epoch_pulse),
+    .epoch_pulse (epoch_pulse & {NUM_CH{dp_quiet_n}}),
     .ch_enable   (ch_enable),
     .restart     (tpulse_restart),
     .ref_channel (tpulse_channel),

@@ -141,8 +141,8 @@ reason = "read data held from the answer until the next request, loaded after th
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_register_block.samp_reset"]
-reason = "sample path soft reset, asserted at once and released through the sample clock's synchroniser"
+from   = ["u_register_block.samp_reset", "u_reset_control.u_samp_soft.armed"]
+reason = "sample path soft reset, asserted one core edge after its request and released through the sample clock's synchroniser"
 
 # The SPI clock stops between frames, so the SPI side leaves reset
 # without a synchroniser; the host starts no frame until after RST_N
