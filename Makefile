@@ -361,7 +361,7 @@ early: global-place
 # well; any other verdict is written to the status as 'verdict'.
 SIGNOFF_STATUS = build/signoff/status.txt
 SIGNOFF_LOGS   = build/signoff/logs
-SIGNOFF_STEPS  = 11
+SIGNOFF_STEPS  = 12
 CHIP_FINAL     = $(CHIP_RESULTS)
 TARGET_ARGS    = --core-odb $(CORE_FINAL)/6_final.odb --core-signoff build/signoff/veneer_core \
                  --chip-odb $(CHIP_FINAL)/6_final.odb --chip-signoff build/signoff/veneer_chip \
@@ -377,6 +377,7 @@ signoff: abstract
 	$(call step,chip_build,$(MAKE) --no-print-directory chip CHIP_ABSTRACT=) & chip_build=$$!; \
 	$(call step,scan_shift_sim,scripts/scan_shift_sim.sh --netlist $(CORE_FINAL)/6_final.v --chains $(CORE_RESULTS)/scan_chains.tsv) & \
 	$(call step,bist_netlist_sim,scripts/bist_netlist_sim.sh --netlist $(CORE_FINAL)/6_final.v --fault all) & \
+	$(call step,soft_reset_proof,scripts/soft_reset_proof.sh --out build/proof/soft_reset) & \
 	$(call verdict,veneer_core_shift,signoff/veneer_core_shift.toml --record) & \
 	$(call verdict,veneer_core,signoff/veneer_core.toml --record) ; \
 	wait $$chip_build; \

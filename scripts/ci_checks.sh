@@ -46,6 +46,7 @@ step vectors python3 -m model.gen_cases --check; count $?
   step chip_function signoff run signoff/veneer_chip.toml --only lock,design,bench \
     --out build/ci/signoff_chip_function; echo $? >"$out/chip_function.rc"
   step four_state scripts/four_state_sim.sh --out build/ci/four_state; echo $? >"$out/four_state.rc"
+  step soft_reset_proof scripts/soft_reset_proof.sh --out build/ci/soft_reset_proof; echo $? >"$out/soft_reset_proof.rc"
 ) >"$out/function.out" 2>&1 &
 function_pid=$!
 
@@ -54,7 +55,7 @@ step early make early; count $?
 
 wait "$function_pid"
 cat "$out/function.out"
-for name in lock core_function chip_function four_state; do
+for name in lock core_function chip_function four_state soft_reset_proof; do
   rc=$(cat "$out/$name.rc" 2>/dev/null || echo 1)
   count "$rc"
 done
