@@ -236,10 +236,13 @@ flow therefore corrects each tree in the steps below.
        (0.15 ns until the first one is measured).
    * - ECO round one (``clock_skew_eco.tcl``)
      - Sign-off's extracted parasitics of the routed base
-     - Inside each shift group, delay buffers whose sinks come late by more
-       than half a stage are taken out, and leaf gates whose sinks come early
-       by more than three quarters of a stage get one to three buffers ahead
-       of their clock pin.
+     - Inside each shift group, a tree buffer whose sinks come on average
+       more than 0.15 ns after the group's median and whose output slew
+       exceeds 0.12 ns goes one size up, in rounds until none qualifies.
+       Then delay buffers whose sinks come late by more than half a stage
+       are taken out, and leaf gates whose sinks come early by more than
+       three quarters of a stage get one to three buffers ahead of their
+       clock pin.
 
 The second step exists because a tree balanced on placement estimates is not
 balanced on the extracted layout. On run core-n the spread per group grew from
@@ -263,6 +266,16 @@ Run core-o is the first build with both steps. On sign-off's parasitics of its
 routed base the groups spread 0.321, 0.434, 0.399 and 0.401 ns (slow corner,
 the ECO session's timer), and ECO round one took out eight delay buffers and
 put 11 buffers ahead of early leaf gates.
+
+On run core-v the tree builder left two buffers of group 1's register tree
+(``clkbuf_4_14_0`` and ``clkbuf_5_28__f``) on the row beside the bank SRAMs,
+each driving about 0.26 pF to registers of the bank port 230 um away. The
+group spread 0.263 ns on the placement estimates after the tree and 0.638 ns on
+sign-off's parasitics of the routed base, which round one could not mend by
+delay buffers alone (0.626 ns on the final core). The sizing of late tree
+buffers was added to round one for that reason. Run on a copy of run core-v's
+final core, it sized five buffers up, and group 1 then spread 0.399 ns at the
+slow corner and 0.171 ns at the fast one after routing and extraction.
 
 The skew limit is 0.6 ns inside each shift group at every corner, and the
 balance aims at 0.5 ns at the slow corner on extracted parasitics. The skew of

@@ -8,18 +8,33 @@
 # 0.57 ns on sign-off's parasitics, group 1's bank SRAM branch last.
 #
 # Inside each group the target is the median arrival of every sink that
-# shifts with it. Delay buffers whose sinks come late by more than half
-# a stage are taken out, nearest the gate first, counting what is
-# already taken out above them. Leaf clock gates whose sinks come early
-# by more than three quarters of a stage get one to three buffers in
-# front of their clock pin. ECO_CLOCK_SKEW_DRY = 1 reports the edits
-# and the predicted spread without making them.
+# shifts with it. Tree buffers whose sinks come late and whose output
+# slew shows a long wire go one size up first. On run core-v the tree
+# builder left two sg13g2_buf_8 of group 1's register tree on the row
+# beside the bank SRAMs (clkbuf_4_14_0 and clkbuf_5_28__f), each driving
+# about 0.26 pF to registers of the bank port 230 um away. Their sinks
+# came 0.38 ns after the median and set the group's skew at 0.626 ns,
+# where the placement estimates at CTS had read 0.26 ns.
+#
+# Delay buffers whose sinks come late by more than half a stage are
+# then taken out, nearest the gate first, counting what is already
+# taken out above them. Leaf clock gates whose sinks come early by more
+# than three quarters of a stage get one to three buffers in front of
+# their clock pin. ECO_CLOCK_SKEW_DRY = 1 reports the edits and the
+# predicted spread without making them.
 
 set ::clock_balance_procs_only 1
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# A buffer is late where its sinks come on average ECO_CLOCK_LATE after
+# the group's median, and heavily loaded where its output slew at the
+# slow corner exceeds ECO_CLOCK_DRIVE_SLEW. A tree buffer with its usual
+# load shows 0.03 to 0.09 ns there; the two on run core-v showed 0.21.
 namespace eval clock_skew_eco {
   variable edited_nets {}
+  variable resized {}
+  variable late       [expr {[info exists ::env(ECO_CLOCK_LATE)] ? $::env(ECO_CLOCK_LATE) : 0.15}]
+  variable drive_slew [expr {[info exists ::env(ECO_CLOCK_DRIVE_SLEW)] ? $::env(ECO_CLOCK_DRIVE_SLEW) : 0.12}]
 }
 
 # Clock gate that drives a sink's branch: up through buffers and
@@ -77,8 +92,118 @@ proc clock_skew_eco::remove {inst} {
   clock_balance::remove $inst
 }
 
+# Tree buffers between a sink and its group gate, through leaf gates and
+# the sample and SPI multiplexers (input A1 carries the group)
+proc clock_skew_eco::buffers_above {iterm group_gate} {
+  set found {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {$inst eq $group_gate} {
+      break
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match *_buf_* $master]} {
+      lappend found $inst
+      set input A
+    } elseif {[string match *_inv_* $master]} {
+      set input A
+    } elseif {[string match *lgcp* $master]} {
+      set input CLK
+    } elseif {[string match *_mux2_* $master]} {
+      set input A1
+    } else {
+      break
+    }
+    set net [[$inst findITerm $input] getNet]
+  }
+  return $found
+}
+
+proc clock_skew_eco::spread {values} {
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+# Late, heavily loaded tree buffers one size up, in rounds until none
+# is left, so that a buffer below one resized is judged on its new
+# arrivals
+proc clock_skew_eco::size_up {} {
+  variable edited_nets
+  variable resized
+  variable late
+  variable drive_slew
+  set spreads {}
+  for {set round 1} {$round <= 5} {incr round} {
+    set chosen {}
+    dict for {group group_gate} [clock_balance::group_gates] {
+      set arrivals {}
+      set below {}
+      set buffers {}
+      foreach sink [clock_balance::walk [[clock_balance::output_of $group_gate] getNet] {} 1] {
+        set iterm [lindex $sink 0]
+        set arrival [clock_balance::arrival [$iterm getInst] [[$iterm getMTerm] getName]]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+          continue
+        }
+        lappend arrivals $arrival
+        foreach inst [clock_skew_eco::buffers_above $iterm $group_gate] {
+          dict lappend below [$inst getName] $arrival
+          dict set buffers [$inst getName] $inst
+        }
+      }
+      if {$arrivals eq {}} {
+        continue
+      }
+      if {$round == 1} {
+        dict set spreads $group [list [clock_skew_eco::spread $arrivals]]
+      } else {
+        dict set spreads $group [list [lindex [dict get $spreads $group] 0] [clock_skew_eco::spread $arrivals]]
+      }
+      set target [clock_balance::median $arrivals]
+      dict for {name values} $below {
+        set inst [dict get $buffers $name]
+        # Delay buffers are left to the removal below
+        if {[clock_balance::is_delay $inst] || [$inst isDoNotTouch]} {
+          continue
+        }
+        if {![regexp {^(sg13g2_buf)_([0-9]+)$} [[$inst getMaster] getName] -> base size] || $size >= 16} {
+          continue
+        }
+        set mean [expr {[clock_balance::sum $values] / [llength $values]}]
+        set drive [get_property [sta::find_pin "$name/X"] slew_max]
+        if {$mean - $target > $late && $drive > $drive_slew} {
+          lappend chosen [list $inst ${base}_[expr {$size * 2}] $group $mean $target $drive]
+        }
+      }
+    }
+    if {$chosen eq {} || $round == 5} {
+      break
+    }
+    foreach entry $chosen {
+      lassign $entry inst bigger group mean target drive
+      utl::info FLW 983 [format "clock_skew_eco: group %s, %s from %s to %s (sinks %.3f ns after the median, slew %.3f ns)" \
+        $group [$inst getName] [[$inst getMaster] getName] $bigger [expr {$mean - $target}] $drive]
+      if {![dict exists $resized [$inst getName]]} {
+        dict set resized [$inst getName] [[$inst getMaster] getName]
+      }
+      $inst swapMaster [[ord::get_db] findMaster $bigger]
+      lappend edited_nets [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]
+    }
+  }
+  dict for {group values} $spreads {
+    if {[llength $values] == 2} {
+      utl::info FLW 984 [format "clock_skew_eco: group %s spread %.3f ns, %.3f ns after sizing" $group {*}$values]
+    }
+  }
+}
+
 proc clock_skew_eco::run {block tag dry} {
   variable edited_nets
+  variable resized
   set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 
   # Shift-mode branches on core_clk's arrivals (see clock_balance.tcl)
@@ -86,6 +211,8 @@ proc clock_skew_eco::run {block tag dry} {
   set_case_analysis 0 $root_select
   set_case_analysis 1 $samp_select
   set_case_analysis 1 $spi_select
+
+  clock_skew_eco::size_up
 
   set removals {}
   set delays {}
@@ -191,7 +318,18 @@ proc clock_skew_eco::run {block tag dry} {
   unset_case_analysis $samp_select
   unset_case_analysis $spi_select
   if {$dry} {
+    dict for {name was} $resized {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $was]
+    }
     return
+  }
+
+  # eco_edit.tcl legalises and routes again every cell that is missing
+  # from its list of masters
+  if {[info exists ::masters]} {
+    dict for {name was} $resized {
+      dict unset ::masters $name
+    }
   }
 
   # Edits
@@ -212,7 +350,7 @@ proc clock_skew_eco::run {block tag dry} {
       incr wired
     }
   }
-  utl::info FLW 973 "clock_skew_eco: [llength $removals] delay buffers out, $index buffers in, $wired clock nets to route again"
+  utl::info FLW 973 "clock_skew_eco: [dict size $resized] buffers sized up, [llength $removals] delay buffers out, $index buffers in, $wired clock nets to route again"
 }
 
 set clock_skew_dry [expr {[info exists ::env(ECO_CLOCK_SKEW_DRY)] && $::env(ECO_CLOCK_SKEW_DRY)}]
