@@ -247,7 +247,8 @@ The following endpoints are left out and counted in the report:
   those two kinds,
 * SRAM data and mask pins, where no other pin of the same SRAM is reached,
   since the SRAM ignores them without an enable,
-* the ``SCAN_OUT`` ports, which carry nothing in the func mode.
+* the scan data and enable pins of scan flops and the ``SCAN_OUT`` ports,
+  which ``SCAN_EN`` at 0 leaves unused in the func mode.
 
 A kept register that is still reached with the flag held fails the
 measurement when its setup or hold slack is negative.

@@ -30,7 +30,8 @@
 #   clock gates whose registers are all of those two kinds
 #   SRAM data and mask pins, where no enable pin of the same SRAM is
 #     reached, since the SRAM ignores them without a write
-#   SCAN_OUT ports, which carry nothing in the func mode
+#   scan data and enable pins of scan flops, and SCAN_OUT ports, which
+#     the func mode's SCAN_EN at 0 leaves unused
 
 set sdc    $::env(CLEAR_SDC)
 set corner $::env(CLEAR_CORNER)
@@ -145,7 +146,7 @@ proc kept_endpoints {kind requests q cleared} {
   report_checks -path_delay $kind -from $requests -through $q -format end -group_path_count 100000 -endpoint_path_count 1
   set ends [sta::redirect_string_end]
 
-  set left [dict create cleared 0 resetless 0 gate 0 sram_data 0 scan_out 0]
+  set left [dict create cleared 0 resetless 0 gate 0 sram_data 0 scan 0]
   set kept {}
   set sram_enables [dict create]
   set sram_data {}
@@ -157,7 +158,7 @@ proc kept_endpoints {kind requests q cleared} {
     set ports [get_ports -quiet $pin]
     if {[llength $ports] > 0} {
       if {[string match "SCAN_OUT*" $pin]} {
-        dict incr left scan_out
+        dict incr left scan
       } else {
         lappend kept [list $pin $slack]
       }
@@ -166,6 +167,10 @@ proc kept_endpoints {kind requests q cleared} {
     set owner [file dirname $pin]
     if {[dict exists $cleared $owner]} {
       dict incr left cleared
+      continue
+    }
+    if {[file tail $pin] in {SCD SCE}} {
+      dict incr left scan
       continue
     }
     set cell [get_cells $owner]
@@ -220,9 +225,9 @@ proc kept_endpoints {kind requests q cleared} {
       set worst_pin $pin
     }
   }
-  set left_text [format "left out: %d cleared, %d without reset, %d clock gates, %d SRAM data, %d SCAN_OUT" \
+  set left_text [format "left out: %d cleared, %d without reset, %d clock gates, %d SRAM data, %d scan" \
                    [dict get $left cleared] [dict get $left resetless] [dict get $left gate] \
-                   [dict get $left sram_data] [dict get $left scan_out]]
+                   [dict get $left sram_data] [dict get $left scan]]
   return [list [llength $kept] $worst $worst_pin $left_text $kept]
 }
 
