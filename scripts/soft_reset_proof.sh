@@ -10,7 +10,8 @@
 # in every cycle in which the clear is asserted, and in the cycle of
 # each rise of the clear or of its arming flop and the three cycles
 # after it. scripts/targets/clear_arcs.tcl relies on this when it holds
-# the flag at 1.
+# the flag at 1. It also proves that the flag is low one cycle after the
+# request, outside those windows and the chip reset's.
 
 set -euo pipefail
 
@@ -48,6 +49,8 @@ echo "source   $source_file"
 # The first cycle holds the chip reset low. Each rise of the arming
 # flop or of the clear opens a four-cycle window in which the flag must
 # be set, and the flag must also be set in every cycle of the clear.
+# Outside those windows, and four cycles after a chip reset, the flag
+# must be low in the cycle after one with the request low.
 cat > "$out_dir/soft_reset_monitor.sv" <<'EOF'
 // Behaviour of the kit flop that holds the flag
 module sg13g2_dfrbpq_1 (
@@ -80,8 +83,10 @@ module soft_reset_monitor (
   logic       quiet;
   logic       armed_before = 1'b1;
   logic       clear_before = 1'b1;
+  logic       request_before = 1'b1;
   logic       rise;
   logic [2:0] window = 3'd0;
+  logic [3:0] reset_window = 4'd0;
 
   always_ff @(posedge clk) first <= 1'b0;
 
@@ -101,9 +106,12 @@ module soft_reset_monitor (
     armed_before <= u_soft.armed;
     clear_before <= clear;
     window       <= {window[1:0], rise};
+    reset_window <= {reset_window[2:0], ~chip_rst_n};
+    request_before <= request;
   end
 
-  assign bad = ~first & ~quiet & (clear | rise | (|window));
+  assign bad = ~first & ((~quiet & (clear | rise | (|window)))
+             | (quiet & chip_rst_n & ~request_before & ~rise & ~(|window) & ~(|reset_window)));
 
 endmodule
 EOF
@@ -151,4 +159,4 @@ if grep -q '^Property proved' "$out_dir/abc.log"; then
   exit 0
 fi
 grep -q 'was asserted in frame' "$out_dir/abc.log" || fail "pdr gave no verdict, see $out_dir/abc.log"
-fail "quiet flag low inside a window, counterexample in $out_dir/cex.txt"
+fail "quiet flag low inside a window or high outside one, counterexample in $out_dir/cex.txt"
