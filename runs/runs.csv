@@ -65,3 +65,5 @@ core-u,core,6,1870,final (eco5; make signoff NUM_CORES=12 from an empty build on
 chip-u,chip,6,2630,chip around core-u; release 1.1; SIGNOFF PASS 30 in both configurations, release runs SIGNOFF PASS 31,1.336,0,0.546,0,0,-,core_closure_u.rst
 core-v,core,6,1870,final (eco5; make signoff NUM_CORES=12 from an empty build on 5cf758e then its sign-off steps on 6de6b71); SIGNOFF PASS 29 in both configurations; skew 0.626 ns in shift group 1 (limit 0.6) and the clear-arc target missed (-4.880 ns); utilisation 52.84%,0.100,0,0.048,0,0,1787135,core_closure_v.rst
 chip-v,chip,6,2630,chip around core-v; SIGNOFF PASS 30 in both configurations,1.533,0,0.553,0,0,-,core_closure_v.rst
+core-w,core,6,1870,final (eco5; make signoff NUM_CORES=12 from an empty build on 6fbf8c0 with the round-one clock step of 4c2b7f9 and the clear-arc script of 76af311 pulled in before they ran); SIGNOFF PASS 29 in both configurations; skew 0.403 ns at most (slow); clear-arc target met; utilisation 52.63%,0.115,0,0.035,0,0,1779812,core_closure_w.rst
+chip-w,chip,6,2630,chip around core-w; SIGNOFF PASS 30 in both configurations,2.155,0,0.594,0,0,-,core_closure_w.rst

@@ -14,96 +14,112 @@ about 32,000 instances (eight channels synthesized to about 96,000 cells).
 
 ![Chip](runs/veneer_chip.png)
 
-The chip of run chip-v: 66 pads with corners, fill and bond
-pads, the core ring and pad straps, and the core block of run core-v in the
+The chip of run chip-w: 66 pads with corners, fill and bond
+pads, the core ring and pad straps, and the core block of run core-w in the
 middle, with its history SRAMs in the north and south rows, the two product
 banks with the product unit between them, and the keep-out in the north-east
 corner.
 
-**Status.** Main is not signed off. Runs core-v and chip-v
-(`runs/core_closure_v.rst`), one `make signoff NUM_CORES=12` of a fresh
-clone with an empty build folder, gave SIGNOFF PASS at both levels in both
-configurations, and the scan, BIST and IR scripts passed. Two targets of
-the project's own miss: the skew of shift group 1 (0.626 ns at the slow
-corner, limit 0.6 ns) and the soft-reset assertion through the clear arcs,
-which sign-off does not time (up to 4.880 ns short). Both stand in
-`signoff/pending`. The run built commit 5cf758e, whose RTL mends two faults
-of release 1.1: a `CARR_FREQ` write now wins over the loop update of a dump
-that is in its history write, and a disable in the done-pulse cycle
-advances the history count with the dump count. No `make release` has run
-on this layout. Release 1.1 remains commit 860135f (runs core-u and chip-u,
-`runs/core_closure_u.rst`). It has the two RTL faults above, and its
-clear-arc paths were not timed.
+**Status.** Runs core-w and chip-w (`runs/core_closure_w.rst`), one
+`make signoff NUM_CORES=12` of a fresh clone with an empty build folder,
+gave SIGNOFF PASS at both levels in both configurations, and its scan,
+BIST, IR and window-proof steps passed. Its last step, the project's
+targets, had passed the skew at both corners when this landing stopped it,
+so main is not signed off by one whole `make signoff`. The skew, clear-arc
+and area targets passed in a run of the same script on the same databases
+beside it, and the insertion and flat timing of this layout were not
+measured. The run built commit
+6fbf8c0, whose RTL adds the soft-reset quiet window (f204f4f) to the two
+mends of 5cf758e, and took ECO round one's clock step of 4c2b7f9 and the
+clear-arc script of 76af311 into the clone before they ran, so it stands
+for a clean run of 76af311. Later commits change the window proof, the
+run record and documents, no file that the flow or sign-off reads. No
+`make release` has run on this layout. Release 1.1 remains commit 860135f
+(runs core-u and chip-u, `runs/core_closure_u.rst`), which has the three
+faults that 5cf758e and f204f4f mend.
 
-**RTL freeze.** The RTL was frozen at commit 2a42d0e and has changed once
-since, in 5cf758e, for the two faults above, which the bench checks in its
-loop and registers runs. A change to `rtl/` needs a reason from a sign-off
-report, a design review finding or a failing test, named in its commit.
+**RTL freeze.** The RTL was frozen at commit 2a42d0e and has changed twice
+since: in 5cf758e, for a `CARR_FREQ` write against a dump in its history
+write and a disable in the done-pulse cycle, which the bench checks in its
+loop and registers runs, and in f204f4f, for the soft-reset assertion
+through the clear arcs, which `scripts/targets/clear_arcs.tcl` times and
+`scripts/soft_reset_proof.sh` proves the window of. A change to `rtl/`
+needs a reason from a sign-off report, a design review finding or a
+failing test, named in its commit.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured on run core-v (core) and run chip-v (chip): one `make signoff
-NUM_CORES=12` of commit 5cf758e, its sign-off steps on 6de6b71, which
-changes no file that the flow reads (`runs/core_closure_v.rst`). Every
-figure comes from that run's sign-off reports or from the project's scripts
-on its databases.
+measured on run core-w (core) and run chip-w (chip): one `make signoff
+NUM_CORES=12` started on commit 6fbf8c0, with round one's clock step of
+4c2b7f9 and the clear-arc script of 76af311 pulled in before they ran
+(`runs/core_closure_w.rst`). Every figure comes from that run's sign-off
+reports or from the project's scripts on its databases.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sample throughput | at least 61.38 Msps | 61.386 Msps | core-v sign-off, bench | 6de6b71 |
-| Bench runs, core and chip | all pass | 18 of 18 items at the core, 18 of 18 items at the chip | core-v, chip-v sign-off | 6de6b71 |
-| Mutants caught, core | 85% of 30, 70% of 20 | 90% (27 of 30), 100% (20 of 20) | core-v sign-off | 6de6b71 |
-| Coverage, lines and branches | 90% | 98.65% and 98.77% | core-v sign-off | 6de6b71 |
-| Gate simulation, core and chip | all runs, all starts | 24 of 24 at the core, 24 of 24 at the chip | core-v, chip-v sign-off | 6de6b71 |
-| Netlist against the RTL | every register | matched, `rtl` passes (10,556 registers) | core-v sign-off | 6de6b71 |
-| Setup, all modes and corners | 0 ns | +0.100 ns func slow, +2.032 ns shift slow | core-v sign-off | 6de6b71 |
-| Hold, all modes and corners | 0 ns | +0.048 ns func fast, +0.048 ns shift fast | core-v sign-off | 6de6b71 |
-| Soft-reset assertion through clear arcs | 0 ns | missed: -4.880 ns datapath reset, -1.450 ns sample-path reset (setup, slow); hold and fast setup met | `scripts/targets/clear_arcs.tcl` on core-v | 8f31b93 |
-| Slew, load, fanout limits; clock slew | none over | none over; worst clock slew 115.73 ps at the typical corner (150 ps) | core-v sign-off | 6de6b71 |
-| Clock insertion from every clock pad | at most 3.5 ns | 3.360 ns from CLK, 3.408 ns from TEST_CLK (group 1 in both), 0.865 ns from SAMP_CLK, 1.428 ns from SPI_SCK (slow, from the pad pin); 1.454 ns at most fast | `scripts/targets` on core-v/chip-v | 6de6b71 |
-| Skew within each shift group | at most 0.6 ns | missed in group 1: 0.308, 0.626, 0.340, 0.343 ns slow; 0.260 ns at most fast | `scripts/targets` on core-v | 6de6b71 |
-| Hold buffers, both modes | under 8% of cell area | 0.88% (727 cells) | `scripts/targets` on core-v | 6de6b71 |
-| Utilisation over the core less the keep-out | 53% | 52.84% | `scripts/targets` on core-v | 6de6b71 |
-| Die area | at most 1870 um and 2630 um square | 1870 um at the core (`goals` passes), 2630 um at the chip (`goals` passes at both levels) | core-v, chip-v sign-off | 6de6b71 |
-| IR drop of each rail, core, at the measured power | 1% (the core's share) | fed at the ring's joins: VSS 0.216%, VDD 0.211% (func); VSS 0.117%, VDD 0.122% (shift) | core-v sign-off, both configurations | 6de6b71 |
-| Power | measured | 44.41 mW func, 44.21 mW shift with full chain loads (core, typical); chip 44.77 mW func, 44.50 mW shift | core-v, chip-v sign-off | 6de6b71 |
-| DRC and LVS, core | clean | clean, the kit's extra rules included | core-v sign-off | 6de6b71 |
-| Scan shift through all 12 chains, final netlist | every bit | 11,225 bits and 10,414 flop positions, no error | `scripts/scan_shift_sim.sh` in `make signoff` | 6de6b71 |
-| Scan shift through the chip's pads, capture between two loads | every bit; group 0 first after SCAN_EN rises | 32,864 bits compared, 10,414 flop positions probed, capture changed 2,836 flops, group 0 first after each SCAN_EN rise | `scripts/chip_scan_sim.sh` in `make signoff` | 6de6b71 |
-| Memory BIST on the final netlist | passes, names a faulty SRAM | passes with no fault; 8 of 8 injected faults flagged alone on the core, 8 of 8 through the chip's SPI pads | `scripts/bist_netlist_sim.sh`, `scripts/chip_bist_sim.sh` in `make signoff` | 6de6b71 |
-| Cells (synthesis) | 64,000 planned (96,000 bar) | 61,879 (71,207 placed) | core-v sign-off | 6de6b71 |
-| Chip sign-off | SIGNOFF PASS | SIGNOFF PASS in both configurations, 30 checks (DRC, LVS 24 of 24, levels, slack +1.533 ns setup and +0.553 ns hold through the core's views) | chip-v sign-off | 6de6b71 |
-| Flat timing, chip with the core | 0 ns | setup +0.100 ns func slow, +2.032 ns shift slow; hold +0.048 ns func fast, +0.048 ns shift fast; every net annotated, the 29 chip port-to-pad nets allowed bare by rule | `scripts/targets` on core-v/chip-v | 6de6b71 |
-| IR drop at 1.25 times the power, per rail and mode | 2% | func 0.324% VDD, 0.305% VSS (16.2% of the limit), shift 0.213% VDD (10.7%), core and chip combined, core fed at the ring's joins | `make ir-reports` in `make signoff` | 6de6b71 |
+| Sample throughput | at least 61.38 Msps | 61.386 Msps | core-w sign-off, bench | 6fbf8c0 |
+| Bench runs, core and chip | all pass | 18 of 18 items at the core, 18 of 18 items at the chip | core-w, chip-w sign-off | 6fbf8c0 |
+| Mutants caught, core | 85% of 30, 70% of 20 | 86.7% (26 of 30), 100% (20 of 20) | core-w sign-off | 6fbf8c0 |
+| Coverage, lines and branches | 90% | 98.66% and 98.65% | core-w sign-off | 6fbf8c0 |
+| Gate simulation, core and chip | all runs, all starts | 24 of 24 at the core, 24 of 24 at the chip | core-w, chip-w sign-off | 6fbf8c0 |
+| Netlist against the RTL | every register | matched, `rtl` passes (10,424 registers) | core-w sign-off | 6fbf8c0 |
+| Setup, all modes and corners | 0 ns | +0.115 ns func slow, +1.991 ns shift slow | core-w sign-off | 6fbf8c0 |
+| Hold, all modes and corners | 0 ns | +0.035 ns func fast, +0.069 ns shift fast | core-w sign-off | 6fbf8c0 |
+| Soft-reset assertion through clear arcs | 0 ns | met: with the quiet flag held, no kept register reached through the datapath reset (802 with it free, -5.670 ns), and the sample-path reset's 5 FIFO pointer synchronizer inputs at +2.910 ns slow, +5.650 ns fast; hold met | `scripts/targets/clear_arcs.tcl` on core-w | 76af311 |
+| Slew, load, fanout limits; clock slew | none over | none over; worst clock slew 114.70 ps at the typical corner (150 ps) | core-w sign-off | 6fbf8c0 |
+| Clock insertion from every clock pad | at most 3.5 ns | not measured on this layout (run core-v: 3.360 ns from CLK, 3.408 ns from TEST_CLK, slow) | `scripts/targets` on core-w/chip-w | 76af311 |
+| Skew within each shift group | at most 0.6 ns | 0.348, 0.403, 0.330, 0.391 ns slow; 0.192 ns at most fast | `scripts/targets` on core-w | 76af311 |
+| Hold buffers, both modes | under 8% of cell area | 0.90% (736 cells) | `scripts/targets` on core-w | 76af311 |
+| Utilisation over the core less the keep-out | 53% | 52.63% | `scripts/targets` on core-w | 76af311 |
+| Die area | at most 1870 um and 2630 um square | 1870 um at the core (`goals` passes), 2630 um at the chip (`goals` passes at both levels) | core-w, chip-w sign-off | 6fbf8c0 |
+| IR drop of each rail, core, at the measured power | 1% (the core's share) | fed at the ring's joins: VSS 0.219%, VDD 0.206% (func); VSS 0.126%, VDD 0.124% (shift) | core-w sign-off, both configurations | 6fbf8c0 |
+| Power | measured | 43.79 mW func, 43.96 mW shift with full chain loads (core, typical); chip 44.15 mW func, 43.88 mW shift | core-w, chip-w sign-off | 6fbf8c0 |
+| DRC and LVS, core | clean | clean, the kit's extra rules included | core-w sign-off | 6fbf8c0 |
+| Scan shift through all 12 chains, final netlist | every bit | 11,217 bits and 10,422 flop positions, no error | `scripts/scan_shift_sim.sh` in `make signoff` | 6fbf8c0 |
+| Scan shift through the chip's pads, capture between two loads | every bit; group 0 first after SCAN_EN rises | 32,856 bits compared, 10,422 flop positions probed, capture changed 1,956 flops, group 0 first after each SCAN_EN rise | `scripts/chip_scan_sim.sh` in `make signoff` | 6fbf8c0 |
+| Memory BIST on the final netlist | passes, names a faulty SRAM | passes with no fault; 8 of 8 injected faults flagged alone on the core, 8 of 8 through the chip's SPI pads | `scripts/bist_netlist_sim.sh`, `scripts/chip_bist_sim.sh` in `make signoff` | 6fbf8c0 |
+| Soft-reset quiet window | proved | PDR proof passes for any request sequence | `scripts/soft_reset_proof.sh` in `make signoff` | 6fbf8c0 |
+| Cells (synthesis) | 64,000 planned (96,000 bar) | 61,492 (70,768 placed) | core-w sign-off | 6fbf8c0 |
+| Chip sign-off | SIGNOFF PASS | SIGNOFF PASS in both configurations, 30 checks (DRC, LVS 24 of 24, levels, slack +2.155 ns setup and +0.594 ns hold through the core's views) | chip-w sign-off | 6fbf8c0 |
+| Flat timing, chip with the core | 0 ns | not measured on this layout; each level's sign-off timing passes | `scripts/targets` on core-w/chip-w | 76af311 |
+| IR drop at 1.25 times the power, per rail and mode | 2% | func 0.317% VDD, 0.308% VSS (15.9% of the limit), shift 0.215% VDD (10.8%), core and chip combined, core fed at the ring's joins | `make ir-reports` in `make signoff` | 6fbf8c0 |
 
 ## Open items
 
-`signoff/pending` lists two open items, both measured on run core-v
-(`runs/core_closure_v.rst`):
+`signoff/pending` lists no open item. These weaknesses stand:
 
-- The skew of shift group 1 is 0.626 ns at the slow corner against 0.6 ns
-  (run core-u read 0.493 ns with the same flow). Its latest sink,
-  `u_bank_port/pb_dvalid`, sits behind two `sg13g2_buf_8` of the group's
-  tree that each drive 0.26 to 0.27 pF.
-- The soft-reset assertion through the clear arcs misses by 4.880 ns for
-  the datapath reset and 1.450 ns for the sample-path reset at the slow
-  corner (`scripts/targets/clear_arcs.tcl`). Registers that the resets
-  keep, `CARR_FREQ` among them, can take a mixture of old and new bits
-  when a soft reset is requested in the cycle in which they load. Sign-off
-  times no path through a clear or preset arc, so the project's script
-  stands in for it. The mend is an RTL change, which needs a new layout.
-
-`make signoff` fails in its targets step until both are mended. These
-weaknesses stand:
-
+- The soft-reset target leaves out, and counts, registers without a
+  reset, clock gates that clock only cleared or resetless registers, SRAM
+  data pins where no other pin of the same SRAM is reached, and scan pins.
+  The first two rest on the specification's rule that a register without
+  a reset is read only behind a valid bit or after it has been written,
+  which the four-state simulation checks after `RST_N` and nothing checks
+  after a soft reset. The sample-path reset still reaches the FIFO's five
+  read-pointer synchronizer inputs in the write domain, which the same
+  request clears through the write side's synchronizer, at +2.910 ns.
+- The quiet flag holds the kept registers' view of a domain at its reset
+  values from one edge after the request, one edge before the clear, and
+  a request must last three core cycles to assert the clear for one.
+- Mutant 30 of the first draw (the sample-path soft reset's window
+  restarting at every cycle of the request, `rtl/vd_soft_reset.sv`)
+  survived run core-w's bench, since it only keeps the flag three edges
+  longer after the release.
+  `scripts/soft_reset_proof.sh` now fails on it (commit 7c16135). A bench
+  check on the flags inside the core is refused by sign-off's design
+  check, which allows no bench to reach inside the design, so the bench
+  still misses it.
+- Three mutants of the first draw survive with no test that catches
+  them: the bank update's write pointer inverted at a granted write, the
+  sample-path reset synchronizer's clock inverted at a FIFO
+  synchronizer, and an SRAM wrapper's `check_s4` stuck at 0.
+- ECO round one's sizing of late clock tree buffers uses two limits
+  (0.15 ns behind the group's median, 0.12 ns of output slew) set on run
+  core-v's layout and seen to work on run core-w's alone.
 - The port budgets use run core-s's routed base's clock arrivals (mean
   3.037 ns from `CLK`, 3.06 ns to 3.16 ns from `TEST_CLK`, slow). Run
-  core-v's are later by up to 0.059 ns (`CLK` 3.096 ns, `TEST_CLK`
-  groups 3.078 ns to 3.197 ns), and sign-off's slack at the ports is
-  larger than that (output setup +1.413 ns at `IRQ`, output hold
-  +0.243 ns at `SCAN_OUT` fast), but the ports' slack was not read with
-  budgets from this run's arrivals.
+  core-w's arrivals were not measured, and sign-off's port checks pass
+  with the budgets as they stand.
 - The ECO's clock slew bound (0.18 ns at the slow corner for sign-off's
   150 ps at the typical one) rests on one pin's ratio of the two; the
   flow does not time the typical corner.
@@ -119,10 +135,6 @@ weaknesses stand:
   shapes; on run core-r's base it finds no net, and it was seen to find
   run core-o's net only on a rebuilt copy.
 - The chip-level simulations use zero-delay models and check no timing.
-- Three mutants of the first draw survive with no test that catches
-  them: the bank update's write pointer inverted at a granted write, the
-  sample-path reset synchronizer's clock inverted at a FIFO
-  synchronizer, and an SRAM wrapper's `check_s4` stuck at 0.
 - The carrier-word hold reaches the dump it is meant for only while each
   pass starts before its channel's next dump loads, which the minimum
   epoch gives. No assertion checks it.
@@ -150,7 +162,8 @@ The test command that CI runs is:
 
 It runs the model tests, checks the committed vectors against their
 generator, runs `signoff --only lock,design,bench,mutants,coverage` on the core and
-`--only lock,design,bench` on the chip, the four-state Icarus check, the core
+`--only lock,design,bench` on the chip, the four-state Icarus check, the
+soft-reset window proof, the core
 flow through global placement with its floorplan and scan check, and
 `signoff run --early` on both levels. Other targets:
 
@@ -162,7 +175,7 @@ flow through global placement with its floorplan and scan check, and
 | `make chip` | the routed chip with seal ring and fill |
 | `make eco` ... `make eco4`, `make eco5` | the four ECO rounds, then tie-cell sharing; `eco5` is the final core |
 | `make pictures` | layout pictures in `runs/` |
-| `make signoff` | both levels to GDS, every `signoff run` (functional and shift configurations), the targets, IR at 1.25 times power and the gate-level simulations of core and chip; fails at the end if any step fails or any sign-off run ends other than in SIGNOFF PASS |
+| `make signoff` | both levels to GDS, every `signoff run` (functional and shift configurations), the targets, IR at 1.25 times power, the gate-level simulations of core and chip and the soft-reset window proof; fails at the end if any step fails or any sign-off run ends other than in SIGNOFF PASS |
 | `make release` | `signoff run --release` of both levels in both configurations (functional and shift workload), side by side, after `make signoff`; fails unless all four end in SIGNOFF PASS |
 | `make ir-reports` | IR drop of both modes at 1.25 times power, reports in `build/ir_reports/`, maps in `runs/` |
 | `make handoff` | hand-off views in `build/handoff/` and the pinout and scan chain tables |
@@ -181,7 +194,7 @@ flow through global placement with its floorplan and scan check, and
 | `tests/` | model tests; `tests/cases/` vectors written by `model.gen_cases` |
 | `constraints/` | SDC per level and mode |
 | `flow/` | ORFS configuration and hook scripts per level |
-| `scripts/` | project checks (CI, four-state and netlist simulations, floorplan, targets, the frequency loop's equivalence proof) |
+| `scripts/` | project checks (CI, four-state and netlist simulations, floorplan, targets, the frequency loop's equivalence proof, the soft-reset window proof) |
 | `signoff/` | sign-off configuration, specification limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and layout pictures |
