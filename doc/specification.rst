@@ -986,12 +986,12 @@ of that address.
 ---------------
 
 BIST is a March C- controller in RTL that drives one common bus to the BIST
-ports of all eight SRAMs with ``A_BIST_EN`` high. The bus enters each wrapper
+ports of every SRAM with ``A_BIST_EN`` high. The bus enters each wrapper
 through two flop stages. The six elements are up(w0), up(r0, w1), up(r1, w0),
 down(r0, w1), down(r1, w0) and up(r0), with all-zero and all-one words as
 backgrounds, which is 10 x 256 = 2,560 access cycles. Every wrapper compares
-its own read data and keeps a sticky fail bit, and the host reads eight
-pass/fail bits.
+its own read data and keeps a sticky fail bit, and the host reads one
+pass/fail bit a SRAM (interface, section 3.1).
 
 A host write of ``BIST.START`` runs these steps:
 
