@@ -198,3 +198,9 @@ flow through global placement with its floorplan and scan check, and
 | `signoff/` | sign-off configuration, specification limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and layout pictures |
+
+`flow/scripts/eco_fix.tcl` is outside the build and CI. It renamed a net
+that kept a port's name, tied port buffers' supply pins and repeated
+antenna repair on the routed ECO of run core-l, and it runs at commit
+8e4d9ef; the flow's ECO avoids those faults. No other ECO script
+or metal patch stands outside the flow's own stages.
