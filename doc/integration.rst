@@ -18,18 +18,17 @@ die, in a ring of 66 pads, with seal ring and fill. Both levels use the port
 names and the chip-level budgets of the interface document, and the
 specification (section 9) derives every size.
 
-The final core of release 1.1 is run core-u (variant ``eco5``, ECO round
-four followed by tie-cell sharing), and the final chip is run chip-u, built
-around the views and GDS of run core-u: one ``make signoff`` of commit
-860135f from an empty build folder, then ``make release``
-(``runs/core_closure_u.rst``). Every sign-off configuration ends in SIGNOFF
-PASS, the core's with 29 checks and the chip's with 30, and the release runs
-with 30 and 31 (``lock`` and ``record`` included). The clock insertion from
-every clock pad is within the 3.5 ns target there (specification, section
-2.4). The figures below that name
-runs core-r and chip-r (release 1.0, commit 5c9b49c) were not measured again
-on release 1.1 unless a later run is named; run core-u's figures are in its
-run record.
+The final core of release 1.2 is run core-x (variant ``eco5``, ECO round
+four followed by tie-cell sharing), and the final chip is run chip-x, built
+around the views and GDS of run core-x: one ``make signoff`` of commit
+9a3e808 from an empty build folder, then ``make release`` and ``make
+handoff`` on the same layout (the run record of runs core-x and chip-x).
+Every sign-off configuration ends in SIGNOFF PASS, the core's with 29 checks
+and the chip's with 30, and the release runs with 30 and 31 (``lock`` and
+``record`` included). The clock insertion from every clock pad is within the
+3.5 ns target (section 3). The figures below that name runs core-r and
+chip-r (release 1.0, commit 5c9b49c) were not measured again unless a later
+run is named; run core-x's figures are in its run record.
 
 2. Core ports and budgets
 =========================
@@ -66,9 +65,10 @@ delays below come from the kit's pad Liberty, derated by 5%.
      - 1.80
 
 The mean arrivals used are those of run core-s's routed base, timed flat
-inside run chip-r's chip, listed below. Runs core-r and chip-r, before the
-clock entry buffers, gave 3.252 ns for ``core_clk`` and 3.445 ns to 3.772 ns
-for the shift groups at the slow corner.
+inside run chip-r's chip, listed below. Runs core-x and chip-x give 2.956 ns
+for ``core_clk`` and 3.010 ns to 3.145 ns for the shift groups at the slow
+corner, up to 0.10 ns earlier than these, and flat timing of those runs
+through the pads passes with the budgets as they stand (section 7).
 
 .. list-table::
    :header-rows: 1
@@ -144,8 +144,9 @@ pad's ``c2p`` pin and up to 1 mm of chip route). The same values stand in
    * - ``RST_N``
      - none
      - 7.30 ns maximum delay to every reset synchronizer and flop that it
-       reaches in functional mode. In test mode 7.47 ns to every flop, and 5.08 ns at least from
-       its rise to the next ``CLK`` or ``TEST_CLK`` edge (section 5.1)
+       reaches in functional mode. In test mode 7.42 ns to every flop, and
+       4.78 ns at least from its rise to the next ``CLK`` or ``TEST_CLK``
+       edge (section 5.1)
      - Asynchronous input. In shift mode it is held high.
    * - ``TEST_MODE``, ``SCAN_EN``
      - none
@@ -208,17 +209,14 @@ hold uncertainty is 50 ps.
      - One a shift group, 25 MHz, edges 10 ns apart
 
 The latest insertion at the slow corner, measured flat on the sign-off
-views of runs core-r and chip-r with the chip and core parasitics joined
-(``scripts/targets/clock_insertion.tcl``), is 3.880 ns from ``CLK``
-(group 3, mean 3.252 ns over every group) and 4.172 ns from ``TEST_CLK``
-(``shift_clk3``, mean of group 3 3.772 ns), against 3.5 ns. Both miss.
-``SAMP_CLK`` gives 1.156 ns and ``SPI_SCK`` 1.790 ns. Of the 3.5 ns, 0.5 ns
-was budgeted for the pad and the chip route, but the pads drive the core's
-own feed to the root multiplexer near the core's centre (1.1 mm from
-``CLK``, 1.0 mm from ``TEST_CLK``), and that feed takes 0.76 ns and 0.92 ns
-from the pad's ``p2c`` pin. The earlier figure of 3.444 ns left out the
-core's part of the ``CLK`` net. ``runs/clock_insertion.rst`` gives every
-pad, group and corner.
+views of runs core-x and chip-x with the chip and core parasitics joined
+(``scripts/targets/clock_insertion.tcl``), is 3.079 ns from ``CLK`` (group
+3; mean 2.956 ns over every group) and 3.183 ns from ``TEST_CLK``
+(``shift_clk3``; mean of group 3 3.145 ns), against 3.5 ns.
+Both pass. ``SAMP_CLK`` gives 0.830 ns and ``SPI_SCK`` 1.435 ns. At the
+fast corner the latest is 1.327 ns from ``CLK`` and 1.386 ns from
+``TEST_CLK``. The run record of runs core-x and chip-x gives every pad,
+group and corner.
 
 ``RST_N`` is asynchronous and active low. It must stay low for at least 50 ns.
 It clears every domain at once and is released in ``core_clk`` and
@@ -303,8 +301,8 @@ groups, ports and lengths. The tester applies patterns in the steps below.
 
 1. With ``SCAN_EN`` low, raise ``TEST_MODE`` and hold it high for the whole
    test. Pulse ``RST_N`` low for at least 50 ns, then hold it high. The
-   next ``CLK`` or ``TEST_CLK`` edge comes at least 5.08 ns after the rise.
-2. With ``CLK`` and ``TEST_CLK`` low, raise ``SCAN_EN``, at least 3.00 ns
+   next ``CLK`` or ``TEST_CLK`` edge comes at least 4.78 ns after the rise.
+2. With ``CLK`` and ``TEST_CLK`` low, raise ``SCAN_EN``, at least 1.96 ns
    before the first ``TEST_CLK`` edge.
 3. Run ``TEST_CLK`` at 100 MHz. Rising edge *n*, counted from 0 at the first
    edge after ``SCAN_EN`` rose, clocks group *n* mod 4 alone, so the first
@@ -312,7 +310,7 @@ groups, ports and lengths. The tester applies patterns in the steps below.
    the group before. A load takes four ``TEST_CLK`` periods for each flop of
    the longest chain.
 4. Stop ``TEST_CLK`` low and, with ``CLK`` low, lower ``SCAN_EN``, at least
-   3.00 ns before the first ``CLK`` edge.
+   2.06 ns before the first ``CLK`` edge.
 5. Capture with ``CLK`` pulses, and with ``SAMP_CLK`` and ``SPI_SCK`` pulses
    where the pattern needs them. With ``SCAN_EN`` low the root clock is
    ``CLK`` and all four groups pass every edge. The ``func`` mode times the
@@ -321,11 +319,12 @@ groups, ports and lengths. The tester applies patterns in the steps below.
 
 Steps 2 and 4 keep both clocks low because the root clock mux has no glitch
 protection. The intervals in steps 1, 2 and 4 are the larger of the slow and
-fast corners on run chip-v, timed flat through the pads with sign-off's
-parasitics and the 5% derates (``scripts/targets/tester_intervals.tcl``):
-``RST_N`` against the recovery time of every flop, 5.08 ns to a ``CLK`` edge
-and 5.04 ns to a ``TEST_CLK`` edge, and ``SCAN_EN`` against the setup time
-of every scan flop and clock gate, 3.00 ns and 2.96 ns. The settling of the
+fast corners on runs core-x and chip-x, timed flat through the pads with
+sign-off's parasitics and the 5% derates
+(``scripts/targets/tester_intervals.tcl``): ``RST_N`` against the recovery
+time of every flop, 4.78 ns to a ``CLK`` edge and 4.69 ns to a ``TEST_CLK``
+edge, and ``SCAN_EN`` against the setup time of every scan flop and clock
+gate, 2.06 ns and 1.96 ns, all at the slow corner. The settling of the
 root mux's select is not among them, so the tester leaves some margin on
 each. In functional mode ``RST_N`` reaches the reset synchronizers and the
 SPI slave's flops, within 7.30 ns. The shift phase counter is held clear while ``SCAN_EN`` is low, so
@@ -513,44 +512,45 @@ table.
      - Result
      - Run
    * - Core sign-off
-     - SIGNOFF PASS, 29 checks. Setup +0.104 ns, hold +0.060 ns over both
+     - SIGNOFF PASS, 29 checks. Setup +0.115 ns, hold +0.035 ns over both
        modes and three corners. DRC clean with the kit's extra rules, LVS
        11 of 11.
-     - core-r (``eco5``)
+     - core-x (``eco5``)
    * - Chip sign-off
      - SIGNOFF PASS, 30 checks. DRC clean (3 of 3), LVS
        24 of 24 with the core block proven by its own run on the same
        GDS, ``levels`` 1 of 1.
-     - chip-r
+     - chip-x
    * - Flat timing, chip with core
-     - Setup +0.104 ns (``func``) and +0.153 ns
-       (``shift``) slow, hold +0.060 ns and
-       +0.060 ns fast (section 2)
-     - core-r, chip-r
+     - Setup +0.115 ns (``func``) and +1.991 ns
+       (``shift``) slow, hold +0.035 ns and
+       +0.069 ns fast (section 2)
+     - core-x, chip-x
    * - Clock insertion, skew
-     - 3.076 ns to 3.444 ns slow; skew per shift
-       group in the specification, section 2.2
-     - core-r, chip-r
+     - 3.079 ns from ``CLK`` and 3.183 ns from ``TEST_CLK`` slow
+       (section 3); skew per shift group 0.403 ns at most slow
+     - core-x, chip-x
    * - Scan shift simulation, core netlist
-     - 12 chains, 11,225 bits, no error
-     - core-r
+     - 12 chains, 11,217 bits, no error
+     - core-x
    * - Scan shift simulation through the pads
-     - 32,864 bits with a capture between two loads, no error
-     - core-r, chip-r
+     - 32,856 bits with a capture between two loads, no error
+     - core-x, chip-x
    * - Memory BIST simulation, core netlist
      - no SRAM flagged without a fault, 8 of 8
        faults flagged alone
-     - core-r
+     - core-x
    * - Memory BIST simulation over SPI, chip netlist
      - 8 of 8 faults flagged alone
-     - core-r, chip-r
+     - core-x, chip-x
    * - IR drop at 1.25 times the power (``make ir-reports``)
-     - ``func`` 16.7% of the 2% limit, ``shift``
-       10.6%, worse rail of each, core fed at the ring joins
-     - core-r, chip-r, ``runs/shift_power_ir.rst``
+     - ``func`` 15.9% of the 2% limit, ``shift``
+       10.8%, worse rail of each, core fed at the ring joins
+     - core-x, chip-x
    * - Hand-off views (``make handoff``)
-     - Every view of section 6 written, 6 min 7 s
-     - core-r, chip-r
+     - Every view of section 6 written, 26 files with their manifest,
+       6 min 33 s
+     - core-x, chip-x
 
 The gate-level simulations use zero-delay cells, so timing of shift and
 capture rests on sign-off and flat timing alone.

@@ -35,8 +35,8 @@ from these and are given in the integration notes, section 2.
      - in
      - 1
      - Asynchronous, 7.30 ns maximum delay inside in functional mode. In
-       test mode it reaches every flop in up to 7.47 ns, and it must rise
-       at least 5.08 ns before the next ``CLK`` or ``TEST_CLK`` edge
+       test mode it reaches every flop in up to 7.42 ns, and it must rise
+       at least 4.78 ns before the next ``CLK`` or ``TEST_CLK`` edge
      - N
      - Chip reset, active low
    * - ``SAMP_CLK``

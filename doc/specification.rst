@@ -145,8 +145,8 @@ timed in ``func``. ``TEST_MODE`` and ``SCAN_EN`` are static in each mode, and
 ``RST_N`` is an asynchronous input. Every crossing between clocks and, in
 the ``func`` mode, every path from ``RST_N`` is bounded by the
 specification's maximum delay of 7.30 ns. In test mode ``RST_N`` reaches every
-flop through the reset bypass, in up to 7.47 ns at the slow corner (run
-chip-v), so the tester leaves the interval of the integration notes, section
+flop through the reset bypass, in up to 7.42 ns at the slow corner (run
+chip-x), so the tester leaves the interval of the integration notes, section
 5.1, between its rise and the next clock edge.
 
 The crossings are fixed as follows.

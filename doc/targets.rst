@@ -99,7 +99,7 @@ mode's chip SDC and the joined parasitics of section 2.6. Each clock rises
 at 0 ns at its port, ahead of the driving cell by which the SDC models the
 board's driver into the pad. The insertion counts from the pad, as the
 specification's insertion budget does, so the arrival at the pad pin
-(0.297 ns slow and 0.121 ns fast on run chip-r) is taken off the latest and
+(0.297 ns slow and 0.121 ns fast on run chip-x) is taken off the latest and
 earliest arrivals, and what remains runs through the input pad, the chip
 route and the core's tree. The report gives that offset on every line, and
 the mean stays on the port's edge, from which the chip's port budgets
@@ -297,45 +297,38 @@ placement and are estimates.
 5. Figures
 ==========
 
-Run core-r's and run chip-r's sign-off views were measured with these
-scripts (``run_targets.sh --only insertion,flat``). The insertion from every
-clock pad at the slow corner is listed below, in ns, from the pad and, for
-comparison, from the port's edge. ``CLK`` and ``TEST_CLK`` miss the limit,
-and ``runs/clock_insertion.rst`` traces the paths. The routed base of run
-core-s, timed flat inside run chip-r's chip, is given beside them
-(``runs/core_closure_s.rst``).
+Runs core-x's and chip-x's sign-off views were measured with these scripts
+in the targets step of ``make signoff``. The insertion from every clock pad
+at the slow corner is listed below, in ns, from the pad and, for
+comparison, from the port's edge, with the mean arrival over the worst
+group's registers from the port's edge. Every pad is within the limit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 15 15 15 15
+   :widths: 16 24 15 15 15
 
    * - Pad
      - Clock, worst group
-     - core-r from the pad
-     - core-r from the port
-     - core-s base from the pad
-     - Mean from the port, core-r
+     - From the pad
+     - From the port
+     - Mean from the port
    * - ``CLK``
-     - ``core_clk``, group 3 (core-s: group 1)
-     - 3.582
-     - 3.880
-     - 3.253
-     - 3.495
+     - ``core_clk``, group 3
+     - 3.079
+     - 3.377
+     - 3.048
    * - ``TEST_CLK``
-     - ``shift_clk3``, group 3 (core-s: group 1)
-     - 3.875
-     - 4.172
-     - 3.332
-     - 3.772
+     - ``shift_clk3``, group 3
+     - 3.183
+     - 3.480
+     - 3.145
    * - ``SAMP_CLK``
      - ``samp_clk``
-     - 0.859
-     - 1.156
-     - 0.856
-     - 1.062
+     - 0.830
+     - 1.127
+     - 1.031
    * - ``SPI_SCK``
      - ``spi_clk``
-     - 1.493
-     - 1.790
-     - 1.467
-     - 1.647
+     - 1.435
+     - 1.732
+     - 1.608
