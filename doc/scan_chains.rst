@@ -22,7 +22,7 @@ is not edited by hand.
 1. Chains
 =========
 
-``veneer_core`` has 12 scan chains with 10,414 scan flops in 4
+``veneer_core`` has 12 scan chains with 10,422 scan flops in 4
 groups. Chain *c* belongs to group *c* / 3 and shifts on that group's clock
 (``shift_clk0`` to ``shift_clk3``). It enters at ``SCAN_IN[c]`` and leaves at ``SCAN_OUT[c]``, and the
 pad numbers are those of the pinout, with side and position in parentheses.
@@ -47,21 +47,21 @@ The chains are listed below.
      - 64 (S03)
      - 63 (S04)
      - 874
-     - ``g_history[1].u_hist_port/u_sram/rdata[31]$_DFF_PN0_``
      - ``g_history[1].u_hist_port/u_sram/rdata[30]$_DFF_PN0_``
+     - ``g_history[1].u_hist_port/u_sram/rdata[0]$_DFF_PN0_``
    * - 1
      - 0
      - 62 (S05)
      - 61 (S06)
      - 874
-     - ``g_history[1].u_hist_port/u_sram/rdata[9]$_DFF_PN0_``
-     - ``g_history[0].u_hist_port/u_sram/rdata[14]$_DFF_PN0_``
+     - ``g_history[1].u_hist_port/u_sram/data_s1$_DFF_PN0_``
+     - ``g_history[0].u_hist_port/u_sram/rdata[12]$_DFF_PN0_``
    * - 2
      - 0
      - 60 (S07)
      - 59 (S08)
      - 873
-     - ``g_history[1].u_hist_port/u_sram/addr_s2[4]$_DFF_PN0_``
+     - ``g_history[1].u_hist_port/u_sram/addr_s1[4]$_DFF_PN0_``
      - ``g_history[1].u_hist_port/u_sram/addr_s2[3]$_DFF_PN0_``
    * - 3
      - 1
@@ -69,63 +69,63 @@ The chains are listed below.
      - 55 (S12)
      - 880
      - ``g_history[2].u_hist_port/u_sram/addr_s1[3]$_DFF_PN0_``
-     - ``g_history[2].u_hist_port/u_sram/addr_s2[1]$_DFF_PN0_``
+     - ``g_history[2].u_hist_port/u_sram/addr_s2[0]$_DFF_PN0_``
    * - 4
      - 1
      - 54 (S13)
      - 53 (S14)
      - 879
-     - ``g_history[2].u_hist_port/u_sram/rdata[17]$_DFF_PN0_``
-     - ``g_history[2].u_hist_port/u_sram/rdata[19]$_DFF_PN0_``
+     - ``g_history[2].u_hist_port/u_sram/rdata[4]$_DFF_PN0_``
+     - ``g_history[2].u_hist_port/u_sram/rdata[22]$_DFF_PN0_``
    * - 5
      - 1
      - 52 (S15)
      - 51 (S16)
      - 879
-     - ``g_history[2].u_hist_port/u_sram/expect_s4$_DFF_PN0_``
-     - ``g_history[2].u_hist_port/u_sram/rdata[12]$_DFF_PN0_``
+     - ``g_history[2].u_hist_port/u_sram/rdata[6]$_DFF_PN0_``
+     - ``g_history[2].u_hist_port/u_sram/rdata[5]$_DFF_PN0_``
    * - 6
      - 2
      - 43 (E05)
      - 42 (E06)
-     - 826
-     - ``g_slice[2].u_slice/g_tap[3].u_tap/g_lane[0].value_a[12]$_DFF_PN0_``
-     - ``g_slice[2].u_slice/g_tap[3].u_tap/g_lane[0].value_a[14]$_DFF_PN0_``
+     - 829
+     - ``g_slice[2].u_slice/g_tap[3].u_tap/g_lane[0].value_a[10]$_DFF_PN0_``
+     - ``g_slice[2].u_slice/g_tap[3].u_tap/g_lane[0].value_b[10]$_DFF_PN0_``
    * - 7
      - 2
      - 41 (E07)
      - 40 (E08)
-     - 826
-     - ``g_slice[2].u_slice/g_channel[0].u_channel/u_code_nco/chip[10]$_DFFE_PN0P_``
-     - ``g_slice[2].u_slice/g_channel[0].u_channel/u_code_nco/chip[9]$_DFFE_PN0P_``
+     - 829
+     - ``u_reset_control/u_dp_soft/u_calm``
+     - ``u_reset_control/u_dp_soft/hold[1]$_DFFE_PN1P_``
    * - 8
      - 2
      - 39 (E09)
      - 38 (E10)
-     - 826
+     - 828
      - ``u_reset_control/u_dp_sync/u_sync/u_stage1``
-     - ``u_reset_control/u_core_sync/u_sync/u_stage2``
+     - ``g_history[5].u_hist_port/hrd_dvalid$_DFF_PN0_``
    * - 9
      - 3
      - 37 (E11)
      - 36 (E12)
      - 893
-     - ``u_product_unit/u_symbol_decision/sum[89]$_DFFE_PN0P_``
-     - ``u_product_unit/u_symbol_decision/sum[61]$_DFFE_PN0P_``
+     - ``u_product_unit/u_bank_update/entry_i[1][21]$_DFFE_PP_``
+     - ``u_product_unit/u_bank_update/entry_i[0][21]$_DFFE_PP_``
    * - 10
      - 3
      - 35 (E13)
      - 34 (E14)
      - 892
-     - ``u_product_unit/u_symbol_decision/sum[93]$_DFFE_PN0P_``
-     - ``u_product_unit/u_symbol_decision/sum[122]$_DFFE_PN0P_``
+     - ``u_product_unit/u_symbol_decision/sum[63]$_DFFE_PN0P_``
+     - ``u_product_unit/u_symbol_decision/sum[92]$_DFFE_PN0P_``
    * - 11
      - 3
      - 33 (E15)
      - 32 (E16)
      - 892
-     - ``u_product_unit/u_symbol_decision/sum[91]$_DFFE_PN0P_``
-     - ``u_product_unit/u_symbol_decision/sum[64]$_DFFE_PN0P_``
+     - ``u_product_unit/u_symbol_decision/sum[5]$_DFFE_PN0P_``
+     - ``u_product_unit/u_symbol_decision/sum[93]$_DFFE_PN0P_``
 
 2. Groups
 =========
@@ -155,8 +155,8 @@ lengths.
    * - 2
      - ``shift_clk2``
      - 6, 7, 8
-     - 2478
-     - 826
+     - 2486
+     - 828 to 829
    * - 3
      - ``shift_clk3``
      - 9, 10, 11
