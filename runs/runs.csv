@@ -67,3 +67,5 @@ core-v,core,6,1870,final (eco5; make signoff NUM_CORES=12 from an empty build on
 chip-v,chip,6,2630,chip around core-v; SIGNOFF PASS 30 in both configurations,1.533,0,0.553,0,0,-,core_closure_v.rst
 core-w,core,6,1870,final (eco5; make signoff NUM_CORES=12 from an empty build on 6fbf8c0 with the round-one clock step of 4c2b7f9 and the clear-arc script of 76af311 pulled in before they ran); SIGNOFF PASS 29 in both configurations; skew 0.403 ns at most (slow); clear-arc target met; utilisation 52.63%,0.115,0,0.035,0,0,1779812,core_closure_w.rst
 chip-w,chip,6,2630,chip around core-w; SIGNOFF PASS 30 in both configurations,2.155,0,0.594,0,0,-,core_closure_w.rst
+core-x,core,6,1870,final (eco5; make signoff NUM_CORES=12 from an empty build on 9a3e808 to its end); SIGNOFF PASS 29 in both configurations; every target met; layout the same as core-w's; release 1.2 (release runs SIGNOFF PASS 30),0.115,0,0.035,0,0,1779812,core_closure_x.rst
+chip-x,chip,6,2630,chip around core-x; SIGNOFF PASS 30 in both configurations; release runs SIGNOFF PASS 31,2.155,0,0.594,0,0,-,core_closure_x.rst

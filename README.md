@@ -14,29 +14,24 @@ about 32,000 instances (eight channels synthesized to about 96,000 cells).
 
 ![Chip](runs/veneer_chip.png)
 
-The chip of run chip-w: 66 pads with corners, fill and bond
-pads, the core ring and pad straps, and the core block of run core-w in the
-middle, with its history SRAMs in the north and south rows, the two product
-banks with the product unit between them, and the keep-out in the north-east
-corner.
+The chip of run chip-w, whose layout run chip-x repeats: 66 pads with
+corners, fill and bond pads, the core ring and pad straps, and the core
+block of run core-w in the middle, with its history SRAMs in the north and
+south rows, the two product banks with the product unit between them, and
+the keep-out in the north-east corner.
 
-**Status.** Runs core-w and chip-w (`runs/core_closure_w.rst`), one
-`make signoff NUM_CORES=12` of a fresh clone with an empty build folder,
-gave SIGNOFF PASS at both levels in both configurations, and its scan,
-BIST, IR and window-proof steps passed. Its last step, the project's
-targets, had passed the skew at both corners when this landing stopped it,
-so main is not signed off by one whole `make signoff`. The skew, clear-arc
-and area targets passed in a run of the same script on the same databases
-beside it, and the insertion and flat timing of this layout were not
-measured. The run built commit
-6fbf8c0, whose RTL adds the soft-reset quiet window (f204f4f) to the two
-mends of 5cf758e, and took ECO round one's clock step of 4c2b7f9 and the
-clear-arc script of 76af311 into the clone before they ran, so it stands
-for a clean run of 76af311. Later commits change the window proof, the
-run record and documents, no file that the flow or sign-off reads. No
-`make release` has run on this layout. Release 1.1 remains commit 860135f
-(runs core-u and chip-u, `runs/core_closure_u.rst`), which has the three
-faults that 5cf758e and f204f4f mend.
+**Status.** Release 1.2 is commit 9a3e808, laid out in runs core-x and
+chip-x (`runs/core_closure_x.rst`): one `make signoff NUM_CORES=12` of a
+fresh clone of that commit with an empty build folder ran to its end with
+status 0, with SIGNOFF PASS at both levels in both configurations and
+every scan, BIST, IR, window-proof and target step passing. `make release`
+gave SIGNOFF PASS in all four configurations and `make handoff` wrote the
+hand-off views; both ran on the build folder of runs core-w and chip-w,
+whose GDS, DEF, netlists, Liberty views and SPEF are the same as run
+core-x's once their time stamps are blanked. Later commits change the
+tester-interval script, which neither the flow nor sign-off reads, the
+documents and the run records. Release 1.1 (commit 860135f, runs core-u
+and chip-u) has the three faults that 5cf758e and f204f4f mend.
 
 **RTL freeze.** The RTL was frozen at commit 2a42d0e and has changed twice
 since: in 5cf758e, for a `CARR_FREQ` write against a dump in its history
@@ -50,40 +45,39 @@ failing test, named in its commit.
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured on run core-w (core) and run chip-w (chip): one `make signoff
-NUM_CORES=12` started on commit 6fbf8c0, with round one's clock step of
-4c2b7f9 and the clear-arc script of 76af311 pulled in before they ran
-(`runs/core_closure_w.rst`). Every figure comes from that run's sign-off
-reports or from the project's scripts on its databases.
+measured on run core-x (core) and run chip-x (chip): one `make signoff
+NUM_CORES=12` of commit 9a3e808 from an empty build folder
+(`runs/core_closure_x.rst`). Every figure comes from that run's sign-off
+reports or from the project's scripts in it.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sample throughput | at least 61.38 Msps | 61.386 Msps | core-w sign-off, bench | 6fbf8c0 |
-| Bench runs, core and chip | all pass | 18 of 18 items at the core, 18 of 18 items at the chip | core-w, chip-w sign-off | 6fbf8c0 |
-| Mutants caught, core | 85% of 30, 70% of 20 | 86.7% (26 of 30), 100% (20 of 20) | core-w sign-off | 6fbf8c0 |
-| Coverage, lines and branches | 90% | 98.66% and 98.65% | core-w sign-off | 6fbf8c0 |
-| Gate simulation, core and chip | all runs, all starts | 24 of 24 at the core, 24 of 24 at the chip | core-w, chip-w sign-off | 6fbf8c0 |
-| Netlist against the RTL | every register | matched, `rtl` passes (10,424 registers) | core-w sign-off | 6fbf8c0 |
-| Setup, all modes and corners | 0 ns | +0.115 ns func slow, +1.991 ns shift slow | core-w sign-off | 6fbf8c0 |
-| Hold, all modes and corners | 0 ns | +0.035 ns func fast, +0.069 ns shift fast | core-w sign-off | 6fbf8c0 |
-| Soft-reset assertion through clear arcs | 0 ns | met: with the quiet flag held, no kept register reached through the datapath reset (802 with it free, -5.670 ns), and the sample-path reset's 5 FIFO pointer synchronizer inputs at +2.910 ns slow, +5.650 ns fast; hold met | `scripts/targets/clear_arcs.tcl` on core-w | 76af311 |
-| Slew, load, fanout limits; clock slew | none over | none over; worst clock slew 114.70 ps at the typical corner (150 ps) | core-w sign-off | 6fbf8c0 |
-| Clock insertion from every clock pad | at most 3.5 ns | not measured on this layout (run core-v: 3.360 ns from CLK, 3.408 ns from TEST_CLK, slow) | `scripts/targets` on core-w/chip-w | 76af311 |
-| Skew within each shift group | at most 0.6 ns | 0.348, 0.403, 0.330, 0.391 ns slow; 0.192 ns at most fast | `scripts/targets` on core-w | 76af311 |
-| Hold buffers, both modes | under 8% of cell area | 0.90% (736 cells) | `scripts/targets` on core-w | 76af311 |
-| Utilisation over the core less the keep-out | 53% | 52.63% | `scripts/targets` on core-w | 76af311 |
-| Die area | at most 1870 um and 2630 um square | 1870 um at the core (`goals` passes), 2630 um at the chip (`goals` passes at both levels) | core-w, chip-w sign-off | 6fbf8c0 |
-| IR drop of each rail, core, at the measured power | 1% (the core's share) | fed at the ring's joins: VSS 0.219%, VDD 0.206% (func); VSS 0.126%, VDD 0.124% (shift) | core-w sign-off, both configurations | 6fbf8c0 |
-| Power | measured | 43.79 mW func, 43.96 mW shift with full chain loads (core, typical); chip 44.15 mW func, 43.88 mW shift | core-w, chip-w sign-off | 6fbf8c0 |
-| DRC and LVS, core | clean | clean, the kit's extra rules included | core-w sign-off | 6fbf8c0 |
-| Scan shift through all 12 chains, final netlist | every bit | 11,217 bits and 10,422 flop positions, no error | `scripts/scan_shift_sim.sh` in `make signoff` | 6fbf8c0 |
-| Scan shift through the chip's pads, capture between two loads | every bit; group 0 first after SCAN_EN rises | 32,856 bits compared, 10,422 flop positions probed, capture changed 1,956 flops, group 0 first after each SCAN_EN rise | `scripts/chip_scan_sim.sh` in `make signoff` | 6fbf8c0 |
-| Memory BIST on the final netlist | passes, names a faulty SRAM | passes with no fault; 8 of 8 injected faults flagged alone on the core, 8 of 8 through the chip's SPI pads | `scripts/bist_netlist_sim.sh`, `scripts/chip_bist_sim.sh` in `make signoff` | 6fbf8c0 |
-| Soft-reset quiet window | proved | PDR proof passes for any request sequence | `scripts/soft_reset_proof.sh` in `make signoff` | 6fbf8c0 |
-| Cells (synthesis) | 64,000 planned (96,000 bar) | 61,492 (70,768 placed) | core-w sign-off | 6fbf8c0 |
-| Chip sign-off | SIGNOFF PASS | SIGNOFF PASS in both configurations, 30 checks (DRC, LVS 24 of 24, levels, slack +2.155 ns setup and +0.594 ns hold through the core's views) | chip-w sign-off | 6fbf8c0 |
-| Flat timing, chip with the core | 0 ns | not measured on this layout; each level's sign-off timing passes | `scripts/targets` on core-w/chip-w | 76af311 |
-| IR drop at 1.25 times the power, per rail and mode | 2% | func 0.317% VDD, 0.308% VSS (15.9% of the limit), shift 0.215% VDD (10.8%), core and chip combined, core fed at the ring's joins | `make ir-reports` in `make signoff` | 6fbf8c0 |
+| Sample throughput | at least 61.38 Msps | 61.386 Msps | core-x sign-off, bench | 9a3e808 |
+| Bench runs, core and chip | all pass | 18 of 18 items at the core, 18 of 18 items at the chip | core-x, chip-x sign-off | 9a3e808 |
+| Mutants caught, core | 85% of 30, 70% of 20 | 86.7% (26 of 30), 100% (20 of 20) | core-x sign-off | 9a3e808 |
+| Coverage, lines and branches | 90% | 98.66% and 98.65% | core-x sign-off | 9a3e808 |
+| Gate simulation, core and chip | all runs, all starts | 24 of 24 at the core, 24 of 24 at the chip | core-x, chip-x sign-off | 9a3e808 |
+| Netlist against the RTL | every register | matched, `rtl` passes (10,424 registers) | core-x sign-off | 9a3e808 |
+| Setup, all modes and corners | 0 ns | +0.115 ns func slow, +1.991 ns shift slow | core-x sign-off | 9a3e808 |
+| Hold, all modes and corners | 0 ns | +0.035 ns func fast, +0.069 ns shift fast | core-x sign-off | 9a3e808 |
+| Soft-reset assertion through clear arcs | 0 ns | met: with the quiet flag held, no kept register reached through the datapath reset (802 with it free, -5.670 ns), and the sample-path reset's 5 FIFO pointer synchronizer inputs at +2.910 ns slow, +5.650 ns fast; hold met | `scripts/targets/clear_arcs.tcl` in `make signoff` | 9a3e808 |
+| Slew, load, fanout limits; clock slew | none over | none over; worst clock slew 114.70 ps at the typical corner (150 ps) | core-x sign-off | 9a3e808 |
+| Clock insertion from every clock pad | at most 3.5 ns | 3.079 ns from CLK, 3.183 ns from TEST_CLK, 0.830 ns from SAMP_CLK, 1.435 ns from SPI_SCK (slow, from the pad); 1.327 ns and 1.386 ns from CLK and TEST_CLK fast | `scripts/targets` in `make signoff` | 9a3e808 |
+| Skew within each shift group | at most 0.6 ns | 0.348, 0.403, 0.330, 0.391 ns slow; 0.192 ns at most fast | `scripts/targets` in `make signoff` | 9a3e808 |
+| Hold buffers, both modes | under 8% of cell area | 0.90% (736 cells) | `scripts/targets` in `make signoff` | 9a3e808 |
+| Utilisation over the core less the keep-out | 53% | 52.63% | `scripts/targets` in `make signoff` | 9a3e808 |
+| Die area | at most 1870 um and 2630 um square | 1870 um at the core (`goals` passes), 2630 um at the chip (`goals` passes at both levels) | core-x, chip-x sign-off | 9a3e808 |
+| IR drop of each rail, core, at the measured power | 1% (the core's share) | fed at the ring's joins: VSS 0.219%, VDD 0.206% (func); VSS 0.126%, VDD 0.124% (shift) | core-x sign-off, both configurations | 9a3e808 |
+| Power | measured | 43.79 mW func, 43.96 mW shift with full chain loads (core, typical); chip 44.15 mW func, 43.88 mW shift | core-x, chip-x sign-off | 9a3e808 |
+| DRC and LVS, core | clean | clean, the kit's extra rules included | core-x sign-off | 9a3e808 |
+| Scan shift through all 12 chains, final netlist | every bit | 11,217 bits and 10,422 flop positions, no error | `scripts/scan_shift_sim.sh` in `make signoff` | 9a3e808 |
+| Scan shift through the chip's pads, capture between two loads | every bit; group 0 first after SCAN_EN rises | 32,856 bits compared, 10,422 flop positions probed, capture changed 1,956 flops, group 0 first after each SCAN_EN rise | `scripts/chip_scan_sim.sh` in `make signoff` | 9a3e808 |
+| Memory BIST on the final netlist | passes, names a faulty SRAM | passes with no fault; 8 of 8 injected faults flagged alone on the core, 8 of 8 through the chip's SPI pads | `scripts/bist_netlist_sim.sh`, `scripts/chip_bist_sim.sh` in `make signoff` | 9a3e808 |
+| Soft-reset quiet window | proved | PDR proof passes for any request sequence | `scripts/soft_reset_proof.sh` in `make signoff` | 9a3e808 |
+| Cells (synthesis) | 64,000 planned (96,000 bar) | 61,492 (70,768 placed) | core-x sign-off | 9a3e808 |
+| Chip sign-off | SIGNOFF PASS | SIGNOFF PASS in both configurations, 30 checks (DRC, LVS 24 of 24, levels, slack +2.155 ns setup and +0.594 ns hold through the core's views) | chip-x sign-off | 9a3e808 |
+| Flat timing, chip with the core | 0 ns | setup +0.115 ns func, +1.991 ns shift (slow); hold +0.035 ns func, +0.069 ns shift (fast) | `scripts/targets` in `make signoff` | 9a3e808 |
+| IR drop at 1.25 times the power, per rail and mode | 2% | func 0.317% VDD, 0.308% VSS (15.9% of the limit), shift 0.215% VDD (10.8%), core and chip combined, core fed at the ring's joins | `make ir-reports` in `make signoff` | 9a3e808 |
 
 ## Open items
 
@@ -103,9 +97,9 @@ reports or from the project's scripts on its databases.
   a request must last three core cycles to assert the clear for one.
 - Mutant 30 of the first draw (the sample-path soft reset's window
   restarting at every cycle of the request, `rtl/vd_soft_reset.sv`)
-  survived run core-w's bench, since it only keeps the flag three edges
-  longer after the release.
-  `scripts/soft_reset_proof.sh` now fails on it (commit 7c16135). A bench
+  survives the bench (run core-x), since it only keeps the flag three
+  edges longer after the release. `scripts/soft_reset_proof.sh` fails on
+  it. A bench
   check on the flags inside the core is refused by sign-off's design
   check, which allows no bench to reach inside the design, so the bench
   still misses it.
@@ -115,11 +109,13 @@ reports or from the project's scripts on its databases.
   synchronizer, and an SRAM wrapper's `check_s4` stuck at 0.
 - ECO round one's sizing of late clock tree buffers uses two limits
   (0.15 ns behind the group's median, 0.12 ns of output slew) set on run
-  core-v's layout and seen to work on run core-w's alone.
+  core-v's layout and seen to work on the layout of runs core-w and
+  core-x alone.
 - The port budgets use run core-s's routed base's clock arrivals (mean
   3.037 ns from `CLK`, 3.06 ns to 3.16 ns from `TEST_CLK`, slow). Run
-  core-w's arrivals were not measured, and sign-off's port checks pass
-  with the budgets as they stand.
+  core-x's are up to 0.10 ns earlier (2.956 ns; 3.010 ns to 3.145 ns),
+  and the budgets were not set again from them; sign-off's port checks and
+  the flat timing through the pads pass with the budgets as they stand.
 - The ECO's clock slew bound (0.18 ns at the slow corner for sign-off's
   150 ps at the typical one) rests on one pin's ratio of the two; the
   flow does not time the typical corner.
@@ -138,13 +134,16 @@ reports or from the project's scripts on its databases.
 - The carrier-word hold reaches the dump it is meant for only while each
   pass starts before its channel's next dump loads, which the minimum
   epoch gives. No assertion checks it.
-- Found in the documents and not yet changed: the specification's sections
-  1 and 6.1 count eight SRAMs and eight BIST bits, true at six channels
-  only, and the integration notes' section 3 still says that the insertion
-  from `CLK` and `TEST_CLK` misses. The symbol unit's fetched-shift count
-  is not cleared at enable, so a `SYMBOLS` fetch before an enable and its
-  commit after it may start from stale state. That was not checked
-  further.
+- The symbol unit's fetched-shift count is not cleared at enable, so a
+  `SYMBOLS` fetch before an enable and its commit after it may start from
+  stale state. That was not checked further.
+- `make release` and `make handoff` of release 1.2 ran on the build folder
+  of runs core-w and chip-w, compared with run core-x's by content with
+  time stamps blanked, and not on run core-x's own. The core's release run
+  was ended once by the kernel's out-of-memory killer, with the flow
+  beside it, and passed when run again alone.
+- The tester intervals leave out the settling of the root multiplexer's
+  select, so the tester keeps some margin on each.
 
 ## Tools
 
