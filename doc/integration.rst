@@ -302,33 +302,45 @@ groups, ports and lengths. The tester applies patterns in the steps below.
 1. With ``SCAN_EN`` low, raise ``TEST_MODE`` and hold it high for the whole
    test. Pulse ``RST_N`` low for at least 50 ns, then hold it high. The
    next ``CLK`` or ``TEST_CLK`` edge comes at least 4.78 ns after the rise.
-2. With ``CLK`` and ``TEST_CLK`` low, raise ``SCAN_EN``, at least 1.96 ns
-   before the first ``TEST_CLK`` edge.
+2. With ``CLK``, ``TEST_CLK``, ``SAMP_CLK`` and ``SPI_SCK`` low, raise
+   ``SCAN_EN``, at least 4.94 ns before the first ``TEST_CLK`` edge.
 3. Run ``TEST_CLK`` at 100 MHz. Rising edge *n*, counted from 0 at the first
    edge after ``SCAN_EN`` rose, clocks group *n* mod 4 alone, so the first
    edge clocks group 0 and each group shifts on every fourth edge, 10 ns after
    the group before. A load takes four ``TEST_CLK`` periods for each flop of
    the longest chain.
-4. Stop ``TEST_CLK`` low and, with ``CLK`` low, lower ``SCAN_EN``, at least
-   2.06 ns before the first ``CLK`` edge.
+4. Stop ``TEST_CLK`` low. With ``CLK``, ``TEST_CLK``, ``SAMP_CLK`` and
+   ``SPI_SCK`` low, lower ``SCAN_EN``, at least 5.47 ns before the first
+   ``CLK``, ``SAMP_CLK`` or ``SPI_SCK`` edge.
 5. Capture with ``CLK`` pulses, and with ``SAMP_CLK`` and ``SPI_SCK`` pulses
    where the pattern needs them. With ``SCAN_EN`` low the root clock is
    ``CLK`` and all four groups pass every edge. The ``func`` mode times the
    capture.
 6. Return to step 2 for the next load, which unloads the captured pattern.
 
-Steps 2 and 4 keep both clocks low because the root clock mux has no glitch
-protection. The intervals in steps 1, 2 and 4 are the larger of the slow and
-fast corners on runs core-x and chip-x, timed flat through the pads with
-sign-off's parasitics and the 5% derates
-(``scripts/targets/tester_intervals.tcl``): ``RST_N`` against the recovery
-time of every flop, 4.78 ns to a ``CLK`` edge and 4.69 ns to a ``TEST_CLK``
-edge, and ``SCAN_EN`` against the setup time of every scan flop and clock
-gate, 2.06 ns and 1.96 ns, all at the slow corner. The settling of the
-root mux's select is not among them, so the tester leaves some margin on
-each. In functional mode ``RST_N`` reaches the reset synchronizers and the
-SPI slave's flops, within 7.30 ns. The shift phase counter is held clear while ``SCAN_EN`` is low, so
-every load starts on group 0. The tester's timing at the pads is listed below,
+``SCAN_EN``, through its AND with ``TEST_MODE``, selects the root clock mux
+(``CLK`` or ``TEST_CLK``), the sample clock mux (``SAMP_CLK`` or group clock
+0) and the SPI clock mux (``SPI_SCK`` or group clock 3). None of the three
+has glitch protection, so steps 2 and 4 keep all four clocks low. The
+intervals in steps 1, 2 and 4 are the larger of the slow and fast corners on
+runs core-x and chip-x, timed flat through the pads with sign-off's
+parasitics and the 5% derates (``scripts/targets/tester_intervals.tcl``), and
+each is set at the slow corner. ``RST_N`` is timed against the recovery time
+of every flop: 4.78 ns to a ``CLK`` edge and 4.69 ns to a ``TEST_CLK`` edge.
+``SCAN_EN`` is timed against the setup and recovery time of every scan flop,
+clock gate and the shift phase counter, and against each clock mux's select:
+the select must have settled before the edge that the mux passes after the
+change reaches the mux. The select counts as settled one 20 to 80%
+transition time after its 50% point, and the edge as reaching the mux one
+transition time before its own 50% point. In step 2 the root mux's select
+sets the interval at 4.94 ns (the sample and SPI muxes need 3.15 and
+3.99 ns, the flops, clock gates and phase counter 1.96 ns). In step 4 the
+SPI mux's select sets it at 5.47 ns before an ``SPI_SCK`` edge; the sample
+mux needs 5.13 ns and the scan flops of the sample domain 5.37 ns before a
+``SAMP_CLK`` edge, and the root mux 5.01 ns before a ``CLK`` edge. In
+functional mode ``RST_N`` reaches the reset synchronizers and the SPI slave's
+flops, within 7.30 ns. The shift phase counter is held clear while
+``SCAN_EN`` is low, so every load starts on group 0. The tester's timing at the pads is listed below,
 for chain *c* against the rising ``TEST_CLK`` edges that clock group *c*/3.
 
 .. list-table::

@@ -92,8 +92,8 @@ from these and are given in the integration notes, section 2.
    * - ``SCAN_EN``
      - in
      - 1
-     - Static in each mode; changes only while ``TEST_CLK`` and ``CLK`` are
-       low
+     - Static in each mode; changes only while ``CLK``, ``TEST_CLK``,
+       ``SAMP_CLK`` and ``SPI_SCK`` are low
      - S
      - High in shift
    * - ``TEST_MODE``

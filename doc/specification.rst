@@ -194,8 +194,9 @@ between passes. The sample domain and the SPI domain each have a clock mux
 that selects, in shift, the clock of group 0 and of group 3 respectively.
 Every mux, gate and synchronizer is a wrapper module around one kit cell.
 
-The root mux has no glitch protection, so ``SCAN_EN`` changes only while
-``TEST_CLK`` and ``CLK`` are low, and ``TEST_MODE`` changes only while
+The root, sample and SPI muxes have no glitch protection and ``SCAN_EN``
+selects all three, so ``SCAN_EN`` changes only while ``CLK``, ``TEST_CLK``,
+``SAMP_CLK`` and ``SPI_SCK`` are low, and ``TEST_MODE`` changes only while
 ``SCAN_EN`` is low.
 
 The tree builder places the root mux and the group gates among their sinks

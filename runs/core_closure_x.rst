@@ -161,9 +161,45 @@ input delays taken out of ``flat_tester.sdc`` it fails (``no timed
 endpoint``, exit 1). The same figures were read on run core-w/chip-w's
 views before this run reached its chip.
 
-The integration notes (section 2, ``RST_N`` row; section 5.1, steps 1, 2
-and 4), the interface's ``RST_N`` row and the specification's section 2
-give these figures, the larger corner of each.
+The integration notes (section 2, ``RST_N`` row; section 5.1, step 1), the
+interface's ``RST_N`` row and the specification's section 2 give these
+figures, the larger corner of each.
+
+The figures above time ``SCAN_EN`` against flops and clock gates only, whose
+clock pins lie behind the clock muxes that ``SCAN_EN`` selects. From commit
+0514408 the script also puts a data check on the select pin of the root,
+sample and SPI clock muxes, referred to the rising edge at the clock input
+that each passes after the change, and adds the select's and the edge's 20
+to 80% transition times to the interval between their 50% points.
+``flat_tester.sdc`` there makes ``SAMP_CLK`` and ``SPI_SCK`` clocks (they
+were held at 0), so the scan flops of the sample and SPI domains are timed
+against their edges too. Run on the same views, in a session a corner, it
+gave (slow corner)::
+
+    tester SCAN_EN samp_clk slow: 5.370 ns from the change to the next edge at the pad, worst at u_core/u_sample_fifo/entry[2][4]$_DFFE_PP_
+    tester SCAN_EN spi_clk  slow: 3.860 ns from the change to the next edge at the pad, worst at u_core/u_spi_slave/held_addr[15]$_DFFE_PN0P_
+    tester SCAN_EN root mux rise test_clk slow: 4.939 ns from the change to the next edge at the pad (50% points 3.974, slews 0.759 and 0.206)
+    tester SCAN_EN samp mux rise test_clk slow: 3.147 ns from the change to the next edge at the pad (50% points 2.337, slews 0.744 and 0.066)
+    tester SCAN_EN spi  mux rise test_clk slow: 3.988 ns from the change to the next edge at the pad (50% points 2.861, slews 1.032 and 0.095)
+    tester SCAN_EN root mux fall core_clk slow: 5.008 ns from the change to the next edge at the pad (50% points 4.267, slews 0.619 and 0.122)
+    tester SCAN_EN samp mux fall samp_clk slow: 5.130 ns from the change to the next edge at the pad (50% points 4.431, slews 0.607 and 0.093)
+    tester SCAN_EN spi  mux fall spi_clk  slow: 5.468 ns from the change to the next edge at the pad (50% points 4.471, slews 0.840 and 0.157)
+    tester step 2 slow: 4.939 ns before the first TEST_CLK edge, set by mux_interval root,rise
+    tester step 4 slow: 5.468 ns before the first CLK, SAMP_CLK or SPI_SCK edge, set by mux_interval spi,fall
+
+The other five lines are those above, unchanged. At the fast corner step 2
+reads 1.853 ns and step 4 2.050 ns, again set by the root and the SPI mux.
+The select reaches the muxes about 4 ns after the pad (slow) through
+``SCAN_EN``'s buffer tree and the AND with ``TEST_MODE``, while ``CLK`` and
+``TEST_CLK`` reach the root mux about 0.5 ns after theirs; the phase
+counter's recovery, which set 1.96 ns, is taken about 2.5 ns further down the
+tree. For the sample and SPI muxes the check after the rise takes the first
+edge of group clocks 0 and 3 alike, although group 3's gate passes only the
+fourth ``TEST_CLK`` edge. With the sample mux's select held by case analysis
+the script fails (``no timed select``, and steps 2 and 4 with figures
+missing, exit 1). Integration section 5.1 gives 4.94 ns for step 2 and
+5.47 ns for step 4; the interface's ``SCAN_EN`` row and the specification's
+section 2.1 name all four clocks that are low at a ``SCAN_EN`` change.
 
 6. Release 1.2 and hand-off
 ---------------------------
@@ -211,8 +247,6 @@ this record.
   the bench; the window proof fails on mutant 30.
 * The clear-arc target's left-out classes rest on the targets document,
   section 2.8, and not on a check of their own after a soft reset.
-* The tester intervals leave out the settling of the root multiplexer's
-  select.
 * The layout picture in ``runs/`` was drawn from run chip-w's chip, which
   this run repeats; it was not drawn again.
 * CI was not run by hand on the commits after 9a3e808.

@@ -142,8 +142,6 @@ reports or from the project's scripts in it.
   time stamps blanked, and not on run core-x's own. The core's release run
   was ended once by the kernel's out-of-memory killer, with the flow
   beside it, and passed when run again alone.
-- The tester intervals leave out the settling of the root multiplexer's
-  select, so the tester keeps some margin on each.
 
 ## Tools
 
