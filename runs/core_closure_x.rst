@@ -230,7 +230,16 @@ and whose chain ends differ, so the
 manifest's source reads ``71ce7aa-dirty``; the new table is committed with
 this record.
 
-7. Not done
+7. CI
+-----
+
+``.ci/run`` in a fresh clone of commit e1152e8, under ``env -i`` with the
+machine's ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` and an
+empty ``HOME``, ended with status 0 (``ci: 9 passed, 0 failed``). The
+commits after 9a3e808 change the tester-interval script, documents and run
+records, none of which CI reads.
+
+8. Not done
 -----------
 
 * ``make release`` and ``make handoff`` ran on run core-w's build folder,
@@ -249,4 +258,3 @@ this record.
   section 2.8, and not on a check of their own after a soft reset.
 * The layout picture in ``runs/`` was drawn from run chip-w's chip, which
   this run repeats; it was not drawn again.
-* CI was not run by hand on the commits after 9a3e808.
