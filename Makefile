@@ -55,7 +55,7 @@ CHIP_FLOORPLAN_INPUTS = flow/chip/config.mk flow/chip/floorplan.tcl flow/chip/pd
                         flow/scripts/make_tracks.tcl
 
 .PHONY: release targets all synth floorplan place global-place place-repair cts route base-final final eco eco2 eco3 eco4 eco5 abstract abstract-early timing pictures signoff-status release-core release-chip release-core-shift release-chip-shift \
-        chip chip-synth chip-floorplan chip-route chip-final ci ci-flow check-floorplan early signoff \
+        chip chip-synth chip-floorplan chip-route chip-final ci ci-flow check-floorplan early signoff antenna-core antenna-chip \
         clean-core clean-chip
 
 all: signoff pictures
@@ -221,9 +221,12 @@ eco4: $(CORE_ECO4)/6_final.gds
 # cells go (flow/scripts/eco_ties.tcl). The flow's tie repair gives each
 # constant pin a cell of its own: 1,386 on run core-q's core, 10,059 um2,
 # which with the frequency loop's stage-3 register put the core at
-# 53.02% against the specification's 53%. No cell moves and only the tie
-# nets are routed again, so timing stays that of round four.
-ECO_TIE_SCRIPTS = flow/scripts/eco_ties.tcl flow/scripts/unrouted_nets.tcl
+# 53.02% against the specification's 53%. The same round gives a diode
+# to each block input load and SRAM input that the ECO's buffers left
+# without one (flow/scripts/input_diodes.tcl). Only the new diodes move
+# and only the tie and diode nets are routed again, so timing stays that
+# of round four.
+ECO_TIE_SCRIPTS = flow/scripts/eco_ties.tcl flow/scripts/unrouted_nets.tcl flow/scripts/input_diodes.tcl
 
 $(CORE_FINAL)/6_final.gds: $(CORE_ECO4)/6_final.gds $(ECO_TIE_SCRIPTS)
 	$(CORE_FLOW) run FLOW_VARIANT=eco5 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_ties.tcl ECO_BASE=eco4
@@ -349,7 +352,8 @@ early: global-place
 # configuration and in the shift workload's, then the project's own
 # scripts on the signed-off views (targets, flat timing, IR at 1.25
 # times each mode's power, the gate-level shift and BIST simulations of
-# the final core and of the chip through its pads).
+# the final core and of the chip through its pads, the antenna deck on
+# each level's GDS).
 # The core's runs start once its views are written, beside the chip's
 # build, which takes those views as they stand (CHIP_ABSTRACT empty) and
 # does not revisit the core's stages. The chip's runs take the core as a
@@ -361,7 +365,7 @@ early: global-place
 # well; any other verdict is written to the status as 'verdict'.
 SIGNOFF_STATUS = build/signoff/status.txt
 SIGNOFF_LOGS   = build/signoff/logs
-SIGNOFF_STEPS  = 12
+SIGNOFF_STEPS  = 14
 CHIP_FINAL     = $(CHIP_RESULTS)
 TARGET_ARGS    = --core-odb $(CORE_FINAL)/6_final.odb --core-signoff build/signoff/veneer_core \
                  --chip-odb $(CHIP_FINAL)/6_final.odb --chip-signoff build/signoff/veneer_chip \
@@ -379,8 +383,10 @@ signoff: abstract
 	$(call step,bist_netlist_sim,scripts/bist_netlist_sim.sh --netlist $(CORE_FINAL)/6_final.v --fault all) & \
 	$(call step,soft_reset_proof,scripts/soft_reset_proof.sh --out build/proof/soft_reset) & \
 	$(call verdict,veneer_core_shift,signoff/veneer_core_shift.toml --record) & \
+	$(call step,core_antenna_gds,$(MAKE) --no-print-directory antenna-core) & \
 	$(call verdict,veneer_core,signoff/veneer_core.toml --record) ; \
 	wait $$chip_build; \
+	$(call step,chip_antenna_gds,$(MAKE) --no-print-directory antenna-chip) & \
 	$(call step,chip_scan_sim,scripts/chip_scan_sim.sh --netlist $(CHIP_FINAL)/6_final.v --core-netlist $(CORE_FINAL)/6_final.v --chains $(CORE_RESULTS)/scan_chains.tsv) & \
 	$(call step,chip_bist_sim,scripts/chip_bist_sim.sh --netlist $(CHIP_FINAL)/6_final.v --core-netlist $(CORE_FINAL)/6_final.v --fault all) & \
 	$(call step,ir_reports,$(MAKE) --no-print-directory ir-reports) & \
@@ -389,6 +395,17 @@ signoff: abstract
 	$(call step,targets,scripts/targets/run_targets.sh $(TARGET_ARGS) --only skew$(,)clear$(,)insertion$(,)area$(,)flat --out build/targets/run) ; \
 	wait
 	$(MAKE) --no-print-directory signoff-status
+
+# The kit's antenna deck on the final GDS of each level, with a diode
+# counted on a layer only where the metal up to it joins the gate
+# (scripts/antenna_gds.py); it sees the gates and wires inside the SRAMs
+antenna-core:
+	$(PYTHON) scripts/antenna_gds.py --gds $(CORE_FINAL)/6_final.gds --top veneer_core \
+	  --out build/antenna/veneer_core --threads 2
+
+antenna-chip:
+	$(PYTHON) scripts/antenna_gds.py --gds $(CHIP_RESULTS)/6_4_fill.gds --top veneer_chip \
+	  --out build/antenna/veneer_chip --threads 2
 
 # The verdict of make signoff, from its status and logs alone
 signoff-status:

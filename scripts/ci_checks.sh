@@ -35,6 +35,7 @@ count() {
 # ------------------------------------------------------------------
 step model_tests python3 tests/test_model.py; count $?
 step vectors python3 -m model.gen_cases --check; count $?
+step antenna_self_test python3 scripts/antenna_gds.py --self-test --out build/ci/antenna_self_test; count $?
 
 # ------------------------------------------------------------------
 # Function and flow, side by side

@@ -15,6 +15,9 @@
 # are removed. No cell moves and no other net changes: only the tie
 # nets are routed again. Tie nets carry no timing arc.
 #
+# The same session gives a diode to any block input load or SRAM input
+# that the ECO rounds left without one near it (input_diodes.tcl).
+#
 # ECO_TIE_FANOUT defaults to 6, under the Liberty's default_max_fanout
 # of 8; ECO_TIE_RADIUS to 40 um.
 
@@ -200,6 +203,45 @@ foreach inst [$block getInsts] {
   if {$net ne "NULL" && [llength [$net getITerms]] - 1 > 8} {
     utl::error FLW 973 "eco_ties: [$net getName] has [expr {[llength [$net getITerms]] - 1}] loads"
   }
+}
+
+# ------------------------------------------------------------------
+# Input diodes again: the ECO rounds' buffers can leave a block input's
+# load or an SRAM input on a net whose diode stayed with the driver.
+# Such a point gets a diode of its own (input_diodes.tcl); within
+# 60 um, the legaliser's reach beside a row of SRAM pins, one counts.
+# Only the new diodes move; their nets are routed again.
+# ------------------------------------------------------------------
+source [file join [file dirname [info script]] input_diodes.tcl]
+set before_insts [$block getInsts]
+lassign [place_input_diodes $block 60 eco_diode] pins sinks macros
+set added [expr {$pins + $sinks + $macros}]
+if {$added > 0} {
+  set held {}
+  foreach inst $before_insts {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$block getInsts] {
+    if {[string match eco_diode_* [$inst getName]] && [input_diode_is_diode $inst]} {
+      set net [[$inst findITerm A] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+lassign [input_diode_reach $block] points farthest missing
+puts [format "eco_ties: %d diodes added (%d block pins, %d loads, %d SRAM inputs); %d input points, nearest diode at most %.1f um away, %d without one" \
+  $added $pins $sinks $macros $points $farthest $missing]
+if {$missing > 0} {
+  utl::error FLW 975 "eco_ties: $missing input points without a diode"
 }
 
 # ------------------------------------------------------------------
