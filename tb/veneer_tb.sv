@@ -438,6 +438,22 @@ module veneer_tb;
     for (int k = 0; k < cycles && TPULSE !== level; k++) @(posedge CLK);
   endtask
 
+  // Reference channel's view at each rise, while tpulse_reference is set
+  int tpulse_reference = -1;
+  int rise_dumps       [$];
+  int rise_position    [$];
+  int rise_width       [$];
+
+  always @(posedge TPULSE) begin
+    if (tpulse_reference >= 0) begin
+      rise_dumps.push_back(ref_model.records[tpulse_reference].dumps);
+      rise_position.push_back(ref_model.position(tpulse_reference));
+    end
+  end
+
+  always @(negedge TPULSE)
+    if (tpulse_reference >= 0) rise_width.push_back(group3_edges - tpulse_rise_edges);
+
   task automatic check_irq(string what);
     logic [31:0] status;
     bit          expected;
@@ -1127,9 +1143,111 @@ module veneer_tb;
     end
     if (!covered[11]) error("no disable landed in the done pulse cycle T+11");
     $display("registers: disables in cycles T+n of the fourth dump, n =%s", landings);
+
+    check_time_pulse(length);
   endtask
 
   logic [31:0] pattern_list [3] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h5A3C_96E1};
+
+  // ----------------------------------------------------------------
+  // Time pulse period, reference channel and count restarts
+  // ----------------------------------------------------------------
+  // The model closes an epoch as its last sample enters the FIFO. The
+  // rise follows through the pointer synchronizer and the sample
+  // pipeline, a few samples later, and never as late as this.
+  localparam int TPULSE_LATE_SAMPLES = 16;
+
+  // Stream until channel c has closed epoch last, then compare the rises
+  // since the count restarted at epoch from: epochs from + every,
+  // from + 2 x every ... up to last. The stream is left so that the next
+  // one-word write lands three quarters into an epoch of channel c.
+  task automatic expect_tpulse(int c, int from, int every, int last, int width, int length,
+                               string what);
+    string seen;
+    string expected;
+    string after;
+    int    count;
+    bit    wrong;
+
+    wait_dumps(c, last);
+    wait_position(c, start_for(3 * length / 4, 56, length));
+    seen = "";
+    expected = "";
+    count = 0;
+    wrong = 0;
+    for (int epoch = from + every; epoch <= last; epoch += every) begin
+      expected = {expected, $sformatf(" %0d", epoch)};
+      if (count >= rise_dumps.size() || rise_dumps[count] != epoch) wrong = 1;
+      count++;
+    end
+    if (rise_dumps.size() != count) wrong = 1;
+    foreach (rise_dumps[k]) seen = {seen, $sformatf(" %0d", rise_dumps[k])};
+    if (seen == "") seen = " none";
+    if (wrong)
+      error($sformatf("%s: TPULSE rose after epochs%s of channel %0d, expected after epochs%s",
+                      what, seen, c, expected));
+    foreach (rise_position[k])
+      if (rise_position[k] < 0 || rise_position[k] >= TPULSE_LATE_SAMPLES)
+        error($sformatf("%s: TPULSE rose %0d samples into an epoch of channel %0d, not at its end",
+                        what, rise_position[k], c));
+    if (rise_width.size() != rise_dumps.size())
+      error($sformatf("%s: %0d TPULSE rises and %0d falls", what, rise_dumps.size(), rise_width.size()));
+    foreach (rise_width[k])
+      if (rise_width[k] != width)
+        error($sformatf("%s: TPULSE high for %0d core cycles, expected %0d", what, rise_width[k], width));
+    after = "";
+    foreach (rise_position[k]) after = {after, $sformatf(" %0d", rise_position[k])};
+    $display("time pulse: %s, rises after epochs%s of channel %0d, samples past the epoch end%s",
+             what, seen, c, after);
+    rise_dumps.delete();
+    rise_position.delete();
+    rise_width.delete();
+  endtask
+
+  // Channel 5 runs half an epoch behind channel 0, so a rise on the
+  // wrong channel's epoch ends shows in its position. Each restart
+  // comes at a count of 1, where a count that went on would fire one
+  // epoch early.
+  task automatic check_time_pulse(int length);
+    step = "time pulse period";
+    configure_channel(5);
+    reg_write(REG_TPULSE, 32'h0028_0305);
+    align_enable(8'h01, 64);
+    wait_position(0, length / 2);
+    rise_dumps.delete();
+    rise_position.delete();
+    rise_width.delete();
+    tpulse_reference = 5;
+    align_enable(8'h21, 64);
+    expect_tpulse(5, 0, 3, 7, 40, length, "every third epoch from the enable");
+
+    step = "time pulse write";
+    reg_write(REG_TPULSE, 32'h0018_0205);
+    expect_tpulse(5, 7, 2, 12, 24, length, "every second epoch from the write");
+
+    step = "time pulse enable";
+    reg_write(REG_CH_ENABLE, 32'h01);
+    wait_dumps(0, ref_model.records[0].dumps + 1);
+    wait_position(0, length / 2);
+    align_enable(8'h21, 64);
+    expect_tpulse(5, 0, 2, 4, 24, length, "every second epoch from the enable");
+
+    // channels 6 and 7 exist only at eight channels
+    if (num_ch < MAX_CH) begin
+      step = "time pulse absent channel";
+      tpulse_reference = num_ch;
+      reg_write(REG_TPULSE, 32'h0018_0100 | 32'(num_ch));
+      wait_dumps(5, 6);
+      wait_position(5, length / 2);
+      if (rise_dumps.size() != 0)
+        error($sformatf("TPULSE rose %0d times with reference channel %0d of %0d channels",
+                        rise_dumps.size(), num_ch, num_ch));
+      rise_dumps.delete();
+      rise_position.delete();
+      rise_width.delete();
+    end
+    tpulse_reference = -1;
+  endtask
 
   // ----------------------------------------------------------------
   // Run: product banks
