@@ -83,6 +83,9 @@ def read_report(path):
 
 
 def run(gds, top, out, threads):
+    # klayout takes a relative report path from the layout's folder
+    gds = os.path.abspath(gds)
+    out = os.path.abspath(out)
     os.makedirs(out, exist_ok=True)
     deck = os.path.join(out, "antenna_strict.drc")
     report = os.path.join(out, "antenna.lyrdb")
