@@ -28,9 +28,16 @@ every scan, BIST, IR, window-proof and target step passing. `make release`
 gave SIGNOFF PASS in all four configurations and `make handoff` wrote the
 hand-off views; both ran on the build folder of runs core-w and chip-w,
 whose GDS, DEF, netlists, Liberty views and SPEF are the same as run
-core-x's once their time stamps are blanked. Later commits change the
-tester-interval script, which neither the flow nor sign-off reads, the
-documents and the run records. Release 1.1 (commit 860135f, runs core-u
+core-x's once their time stamps are blanked. Release 1.2's core GDS breaks the kit's cumulative antenna ratio
+(200) on three SRAM address nets, at 231 to 242 on Metal4, once a diode or
+driver is counted on a layer only where the metal up to that layer joins
+the gate. From commit 753ff15 the flow places diodes beside the SRAM and
+block inputs, and `make signoff` runs that rule on each level's GDS. Run
+core-y (`runs/core_closure_y.rst`), one `make signoff NUM_CORES=12` of
+that flow from an empty build folder, has no antenna marker on the core's
+GDS, but its core sign-off ends in SIGNOFF FAIL because one SRAM output
+drives 64.86 fF against its 64 fF limit. So main has no signed-off layout,
+and the table below keeps run core-x's figures. Release 1.1 (commit 860135f, runs core-u
 and chip-u) has the three faults that 5cf758e and f204f4f mend.
 
 **RTL freeze.** The RTL was frozen at commit 2a42d0e and has changed twice
@@ -73,6 +80,7 @@ reports or from the project's scripts in it.
 | Scan shift through all 12 chains, final netlist | every bit | 11,217 bits and 10,422 flop positions, no error | `scripts/scan_shift_sim.sh` in `make signoff` | 9a3e808 |
 | Scan shift through the chip's pads, capture between two loads | every bit; group 0 first after SCAN_EN rises | 32,856 bits compared, 10,422 flop positions probed, capture changed 1,956 flops, group 0 first after each SCAN_EN rise | `scripts/chip_scan_sim.sh` in `make signoff` | 9a3e808 |
 | Memory BIST on the final netlist | passes, names a faulty SRAM | passes with no fault; 8 of 8 injected faults flagged alone on the core, 8 of 8 through the chip's SPI pads | `scripts/bist_netlist_sim.sh`, `scripts/chip_bist_sim.sh` in `make signoff` | 9a3e808 |
+| Antenna ratio on the final GDS, a diode counted only from the metal that joins it | 200 (Ant.b) | core-x: 231 to 242 on Metal4 at three SRAM address pins; core-y: no marker | `scripts/antenna_gds.py` in `make signoff` | 9a3e808; 3679ad8 |
 | Soft-reset quiet window | proved | PDR proof passes for any request sequence | `scripts/soft_reset_proof.sh` in `make signoff` | 9a3e808 |
 | Cells (synthesis) | 64,000 planned (96,000 bar) | 61,492 (70,768 placed) | core-x sign-off | 9a3e808 |
 | Chip sign-off | SIGNOFF PASS | SIGNOFF PASS in both configurations, 30 checks (DRC, LVS 24 of 24, levels, slack +2.155 ns setup and +0.594 ns hold through the core's views) | chip-x sign-off | 9a3e808 |
@@ -82,6 +90,17 @@ reports or from the project's scripts in it.
 ## Open items
 
 `signoff/pending` lists no open item. These weaknesses stand:
+
+- Run core-y, the first layout with the input diodes, fails sign-off's
+  capacitance limit at one pin in both configurations:
+  `g_history[1]`'s SRAM output `A_DOUT[1]` drives 64.86 fF against 64 fF
+  at the slow corner, through about 250 um of wire to its read flop. The
+  cause was not found and no ECO repaired it. Release 1.2's layout has the
+  antenna faults above, so no layout on main is both signed off and
+  clean of them.
+- SRAM inputs held by a tie cell get no diode of their own and rely on
+  the tie cell's output diffusion on the same net. The strict antenna
+  deck passes them on run core-y.
 
 - The soft-reset target leaves out, and counts, registers without a
   reset, clock gates that clock only cleared or resetless registers, SRAM
@@ -158,7 +177,7 @@ The test command that CI runs is:
     make ci
 
 It runs the model tests, checks the committed vectors against their
-generator, runs `signoff --only lock,design,bench,mutants,coverage` on the core and
+generator, runs the antenna deck's self-test on two small layouts, runs `signoff --only lock,design,bench,mutants,coverage` on the core and
 `--only lock,design,bench` on the chip, the four-state Icarus check, the
 soft-reset window proof, the core
 flow through global placement with its floorplan and scan check, and
@@ -172,10 +191,11 @@ flow through global placement with its floorplan and scan check, and
 | `make chip` | the routed chip with seal ring and fill |
 | `make eco` ... `make eco4`, `make eco5` | the four ECO rounds, then tie-cell sharing; `eco5` is the final core |
 | `make pictures` | layout pictures in `runs/` |
-| `make signoff` | both levels to GDS, every `signoff run` (functional and shift configurations), the targets, IR at 1.25 times power, the gate-level simulations of core and chip and the soft-reset window proof; fails at the end if any step fails or any sign-off run ends other than in SIGNOFF PASS |
+| `make signoff` | both levels to GDS, every `signoff run` (functional and shift configurations), the targets, IR at 1.25 times power, the gate-level simulations of core and chip, the soft-reset window proof and the antenna deck on both levels' GDS; fails at the end if any step fails or any sign-off run ends other than in SIGNOFF PASS |
 | `make release` | `signoff run --release` of both levels in both configurations (functional and shift workload), side by side, after `make signoff`; fails unless all four end in SIGNOFF PASS |
 | `make ir-reports` | IR drop of both modes at 1.25 times power, reports in `build/ir_reports/`, maps in `runs/` |
 | `make handoff` | hand-off views in `build/handoff/` and the pinout and scan chain tables |
+| `make antenna-core`, `make antenna-chip` | the kit's antenna deck on the final GDS of each level, with a diode or driver counted on a layer only where the metal up to that layer joins it to the gate (`scripts/antenna_gds.py`), report in `build/antenna/` |
 | `make targets` | the target scripts and flat timing on views that sign-off has written |
 | `make all` | every result from the committed files |
 
