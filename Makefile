@@ -223,13 +223,22 @@ eco4: $(CORE_ECO4)/6_final.gds
 # which with the frequency loop's stage-3 register put the core at
 # 53.02% against the specification's 53%. The same round gives a diode
 # to each block input load and SRAM input that the ECO's buffers left
-# without one (flow/scripts/input_diodes.tcl). Only the new diodes move
-# and only the tie and diode nets are routed again, so timing stays that
-# of round four.
-ECO_TIE_SCRIPTS = flow/scripts/eco_ties.tcl flow/scripts/unrouted_nets.tcl flow/scripts/input_diodes.tcl
+# without one (flow/scripts/input_diodes.tcl), and a buffer to each SRAM
+# output within 5% of its load limit on sign-off's own parasitics of
+# round four (flow/scripts/macro_output_buffers.tcl): an SRAM output
+# cannot be sized, and round four left one at 65.0 fF against 64 fF on
+# run core-y. Only the new cells move and only the tie, diode and
+# buffered nets are routed again.
+ECO_TIE_SCRIPTS = flow/scripts/eco_ties.tcl flow/scripts/unrouted_nets.tcl flow/scripts/input_diodes.tcl \
+                  flow/scripts/macro_output_buffers.tcl
+ECO5_SIGNOFF    = $(CURDIR)/build/signoff/veneer_core_eco4
 
-$(CORE_FINAL)/6_final.gds: $(CORE_ECO4)/6_final.gds $(ECO_TIE_SCRIPTS)
-	$(CORE_FLOW) run FLOW_VARIANT=eco5 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_ties.tcl ECO_BASE=eco4
+$(ECO5_SIGNOFF)/parasitics/slow_1p08V_125C.spef: $(CORE_ECO4)/6_final.gds
+	signoff run signoff/veneer_core.toml -D variant=eco4 --only parasitics --out $(ECO5_SIGNOFF)
+
+$(CORE_FINAL)/6_final.gds: $(ECO5_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_TIE_SCRIPTS)
+	$(CORE_FLOW) run FLOW_VARIANT=eco5 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_ties.tcl ECO_BASE=eco4 \
+	  ECO_SPEF_DIR=$(ECO5_SIGNOFF)/parasitics
 	$(CORE_FLOW) FLOW_VARIANT=eco5 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 eco5: $(CORE_FINAL)/6_final.gds

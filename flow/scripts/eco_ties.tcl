@@ -16,7 +16,11 @@
 # nets are routed again. Tie nets carry no timing arc.
 #
 # The same session gives a diode to any block input load or SRAM input
-# that the ECO rounds left without one near it (input_diodes.tcl).
+# that the ECO rounds left without one near it (input_diodes.tcl), and
+# first a buffer to each SRAM output within ECO_MACRO_CAP_MARGIN (a
+# fraction of its limit, 0.05 unless set) of its load limit, on
+# sign-off's parasitics of the round before where ECO_SPEF_DIR names
+# their folder (macro_output_buffers.tcl).
 #
 # ECO_TIE_FANOUT defaults to 6, under the Liberty's default_max_fanout
 # of 8; ECO_TIE_RADIUS to 40 um.
@@ -39,10 +43,48 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 remove_fillers
 
+# SRAM outputs near their load limit, read before any edit
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+  read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+  read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+source [file join [file dirname [info script]] macro_output_buffers.tcl]
+set macro_margin [expr {[info exists ::env(ECO_MACRO_CAP_MARGIN)] ? $::env(ECO_MACRO_CAP_MARGIN) : 0.05}]
+set macro_pins [macro_output_pins $macro_margin]
+puts "eco_ties: [llength $macro_pins] SRAM output pins within [expr {$macro_margin * 100}]% of their load limit"
+
 # The incremental route needs a global route of the whole block first;
 # the edits below then reach it by the database's callbacks
 global_route -allow_congestion
 global_route -start_incremental
+
+# ------------------------------------------------------------------
+# Buffers after the SRAM outputs found above, legalised with every
+# other cell held
+# ------------------------------------------------------------------
+set made [macro_output_buffers $block $macro_pins sg13g2_buf_4 eco_macro_buffer]
+if {[llength $made] > 0} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $made} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $made {
+    lassign [$inst getLocation] x y
+    puts [format "eco_ties: %s at (%.1f, %.1f) um" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
 
 # ------------------------------------------------------------------
 # Tie cells and their loads
