@@ -18,17 +18,19 @@ die, in a ring of 66 pads, with seal ring and fill. Both levels use the port
 names and the chip-level budgets of the interface document, and the
 specification (section 9) derives every size.
 
-The final core of release 1.2 is run core-x (variant ``eco5``, ECO round
-four followed by tie-cell sharing), and the final chip is run chip-x, built
-around the views and GDS of run core-x: one ``make signoff`` of commit
-9a3e808 from an empty build folder, then ``make release`` and ``make
-handoff`` on the same layout (the run record of runs core-x and chip-x).
-Every sign-off configuration ends in SIGNOFF PASS, the core's with 29 checks
-and the chip's with 30, and the release runs with 30 and 31 (``lock`` and
-``record`` included). The clock insertion from every clock pad is within the
-3.5 ns target (section 3). The figures below that name runs core-r and
-chip-r (release 1.0, commit 5c9b49c) were not measured again unless a later
-run is named; run core-x's figures are in its run record.
+The final core of release 1.3 is run core-z (variant ``eco5``, ECO round
+four followed by tie-cell sharing, input diodes and buffers after SRAM
+outputs near their load limit), and the final chip is run chip-z, built
+around the views and GDS of run core-z: ``make signoff`` of commit 532bcbc
+over run core-y's build folder through ECO round four, then ``make
+release`` and ``make handoff`` on the same layout (the run record of runs
+core-z and chip-z). Every sign-off configuration ends in SIGNOFF PASS, the
+core's with 29 checks and the chip's with 30, and the release runs with 30
+and 31 (``lock`` and ``record`` included). The clock insertion from every clock pad is
+within the 3.5 ns target (section 3). The figures below that name runs
+core-r and chip-r (release 1.0, commit 5c9b49c) or runs core-x and chip-x
+(release 1.2, commit 9a3e808) were not measured again unless a later run
+is named; run core-z's figures are in its run record.
 
 2. Core ports and budgets
 =========================
@@ -67,7 +69,8 @@ delays below come from the kit's pad Liberty, derated by 5%.
 The mean arrivals used are those of run core-s's routed base, timed flat
 inside run chip-r's chip, listed below. Runs core-x and chip-x give 2.956 ns
 for ``core_clk`` and 3.010 ns to 3.145 ns for the shift groups at the slow
-corner, up to 0.10 ns earlier than these, and flat timing of those runs
+corner, up to 0.10 ns earlier than these; runs core-z and chip-z give a mean
+of 2.959 ns for ``core_clk`` over every group. Flat timing of both runs
 through the pads passes with the budgets as they stand (section 7).
 
 .. list-table::
@@ -209,14 +212,14 @@ hold uncertainty is 50 ps.
      - One a shift group, 25 MHz, edges 10 ns apart
 
 The latest insertion at the slow corner, measured flat on the sign-off
-views of runs core-x and chip-x with the chip and core parasitics joined
-(``scripts/targets/clock_insertion.tcl``), is 3.079 ns from ``CLK`` (group
-3; mean 2.956 ns over every group) and 3.183 ns from ``TEST_CLK``
-(``shift_clk3``; mean of group 3 3.145 ns), against 3.5 ns.
-Both pass. ``SAMP_CLK`` gives 0.830 ns and ``SPI_SCK`` 1.435 ns. At the
-fast corner the latest is 1.327 ns from ``CLK`` and 1.386 ns from
-``TEST_CLK``. The run record of runs core-x and chip-x gives every pad,
-group and corner.
+views of runs core-z and chip-z with the chip and core parasitics joined
+(``scripts/targets/clock_insertion.tcl``), is 3.137 ns from ``CLK`` (group
+3; mean 2.959 ns over every group) and 3.216 ns from ``TEST_CLK``
+(``shift_clk3``; mean of group 3 3.138 ns), against 3.5 ns.
+Both pass. ``SAMP_CLK`` gives 0.840 ns and ``SPI_SCK`` 1.426 ns. At the
+fast corner the latest is 1.351 ns from ``CLK`` and 1.397 ns from
+``TEST_CLK``. The summary of the targets step of run core-z
+(``build/targets/run/summary.txt``) gives every pad, group and corner.
 
 ``RST_N`` is asynchronous and active low. It must stay low for at least 50 ns.
 It clears every domain at once and is released in ``core_clk`` and
@@ -524,45 +527,48 @@ table.
      - Result
      - Run
    * - Core sign-off
-     - SIGNOFF PASS, 29 checks. Setup +0.115 ns, hold +0.035 ns over both
+     - SIGNOFF PASS, 29 checks. Setup +0.095 ns, hold +0.031 ns over both
        modes and three corners. DRC clean with the kit's extra rules, LVS
        11 of 11.
-     - core-x (``eco5``)
+     - core-z (``eco5``)
    * - Chip sign-off
      - SIGNOFF PASS, 30 checks. DRC clean (3 of 3), LVS
        24 of 24 with the core block proven by its own run on the same
        GDS, ``levels`` 1 of 1.
-     - chip-x
+     - chip-z
+   * - Antenna ratio, strict deck on the GDS
+     - no marker on the core's or the chip's GDS
+     - core-z, chip-z
    * - Flat timing, chip with core
-     - Setup +0.115 ns (``func``) and +1.991 ns
-       (``shift``) slow, hold +0.035 ns and
-       +0.069 ns fast (section 2)
-     - core-x, chip-x
+     - Setup +0.095 ns (``func``) and +1.864 ns
+       (``shift``) slow, hold +0.036 ns and
+       +0.072 ns fast (section 2)
+     - core-z, chip-z
    * - Clock insertion, skew
-     - 3.079 ns from ``CLK`` and 3.183 ns from ``TEST_CLK`` slow
-       (section 3); skew per shift group 0.403 ns at most slow
-     - core-x, chip-x
+     - 3.137 ns from ``CLK`` and 3.216 ns from ``TEST_CLK`` slow
+       (section 3); skew per shift group 0.414 ns at most slow
+     - core-z, chip-z
    * - Scan shift simulation, core netlist
      - 12 chains, 11,217 bits, no error
-     - core-x
+     - core-z
    * - Scan shift simulation through the pads
      - 32,856 bits with a capture between two loads, no error
-     - core-x, chip-x
+     - core-z, chip-z
    * - Memory BIST simulation, core netlist
      - no SRAM flagged without a fault, 8 of 8
        faults flagged alone
-     - core-x
+     - core-z
    * - Memory BIST simulation over SPI, chip netlist
      - 8 of 8 faults flagged alone
-     - core-x, chip-x
+     - core-z, chip-z
    * - IR drop at 1.25 times the power (``make ir-reports``)
-     - ``func`` 15.9% of the 2% limit, ``shift``
+     - ``func`` 15.4% of the 2% limit, ``shift``
        10.8%, worse rail of each, core fed at the ring joins
-     - core-x, chip-x
+     - core-z, chip-z
    * - Hand-off views (``make handoff``)
      - Every view of section 6 written, 26 files with their manifest,
-       6 min 33 s
-     - core-x, chip-x
+       under 7 min
+     - core-z, chip-z
 
 The gate-level simulations use zero-delay cells, so timing of shift and
 capture rests on sign-off and flat timing alone.

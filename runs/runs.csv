@@ -70,3 +70,5 @@ chip-w,chip,6,2630,chip around core-w; SIGNOFF PASS 30 in both configurations,2.
 core-x,core,6,1870,final (eco5; make signoff NUM_CORES=12 from an empty build on 9a3e808 to its end); SIGNOFF PASS 29 in both configurations; every target met; layout the same as core-w's; release 1.2 (release runs SIGNOFF PASS 30),0.115,0,0.035,0,0,1779812,core_closure_x.rst
 chip-x,chip,6,2630,chip around core-x; SIGNOFF PASS 30 in both configurations; release runs SIGNOFF PASS 31,2.155,0,0.594,0,0,-,core_closure_x.rst
 core-y,core,6,1870,final (eco5; make signoff NUM_CORES=12 from an empty build; flow of 753ff15 with input diodes); SIGNOFF FAIL electrical in both configurations (A_DOUT[1] of g_history[1] 64.86 fF over 64); strict antenna deck no marker,0.095,0,0.031,0,0,-,core_closure_y.rst
+core-z,core,6,1870,final (eco5 with SRAM output buffers; make signoff NUM_CORES=12 on 532bcbc over run core-y's build through ECO round four); SIGNOFF PASS 29 in both configurations; every target met; strict antenna deck no marker,0.095,0,0.031,0,0,-,core_closure_z.rst
+chip-z,chip,6,2630,chip around core-z; SIGNOFF PASS 30 in both configurations; strict antenna deck no marker,2.098,0,0.588,0,0,-,core_closure_z.rst

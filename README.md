@@ -20,25 +20,24 @@ block of run core-w in the middle, with its history SRAMs in the north and
 south rows, the two product banks with the product unit between them, and
 the keep-out in the north-east corner.
 
-**Status.** Release 1.2 is commit 9a3e808, laid out in runs core-x and
-chip-x (`runs/core_closure_x.rst`): one `make signoff NUM_CORES=12` of a
-fresh clone of that commit with an empty build folder ran to its end with
-status 0, with SIGNOFF PASS at both levels in both configurations and
-every scan, BIST, IR, window-proof and target step passing. `make release`
-gave SIGNOFF PASS in all four configurations and `make handoff` wrote the
-hand-off views; both ran on the build folder of runs core-w and chip-w,
-whose GDS, DEF, netlists, Liberty views and SPEF are the same as run
-core-x's once their time stamps are blanked. Release 1.2's core GDS breaks the kit's cumulative antenna ratio
-(200) on three SRAM address nets, at 231 to 242 on Metal4, once a diode or
-driver is counted on a layer only where the metal up to that layer joins
-the gate. From commit 753ff15 the flow places diodes beside the SRAM and
-block inputs, and `make signoff` runs that rule on each level's GDS. Run
-core-y (`runs/core_closure_y.rst`), one `make signoff NUM_CORES=12` of
-that flow from an empty build folder, has no antenna marker on the core's
-GDS, but its core sign-off ends in SIGNOFF FAIL because one SRAM output
-drives 64.86 fF against its 64 fF limit. So main has no signed-off layout,
-and the table below keeps run core-x's figures. Release 1.1 (commit 860135f, runs core-u
-and chip-u) has the three faults that 5cf758e and f204f4f mend.
+**Status.** Release 1.3 is commit 532bcbc, laid out in runs core-z and
+chip-z (`runs/core_closure_z.rst`). Its flow places diodes beside the SRAM
+and block inputs (from commit 753ff15), and its last ECO round buffers
+each SRAM output within 5% of its load limit. `make signoff NUM_CORES=12`
+ran on that commit to its end with status 0: SIGNOFF PASS at both levels
+in both configurations, no marker from the strict antenna deck on either
+level's GDS, and every scan, BIST, IR, window-proof and target step
+passing. The run used run core-y's build folder, in which synthesis to ECO
+round four had been made by the same scripts, and redid the stages from
+the last ECO round on. `make release` on the same build folder gave
+SIGNOFF PASS in all four configurations (30 checks at the core, 31 at the
+chip, `record` and `lock` included), and `make handoff` wrote the
+hand-off views. Release 1.2 (commit 9a3e808, runs
+core-x and chip-x) breaks the kit's cumulative antenna ratio (200) on
+three SRAM address nets, at 231 to 242 on Metal4, once a diode or driver
+is counted on a layer only where the metal up to that layer joins the
+gate. Release 1.1 (commit 860135f, runs core-u and chip-u) has the three
+faults that 5cf758e and f204f4f mend.
 
 **RTL freeze.** The RTL was frozen at commit 2a42d0e and has changed twice
 since: in 5cf758e, for a `CARR_FREQ` write against a dump in its history
@@ -52,55 +51,57 @@ failing test, named in its commit.
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured on run core-x (core) and run chip-x (chip): one `make signoff
-NUM_CORES=12` of commit 9a3e808 from an empty build folder
-(`runs/core_closure_x.rst`). Every figure comes from that run's sign-off
-reports or from the project's scripts in it.
+measured on run core-z (core) and run chip-z (chip): `make signoff
+NUM_CORES=12` of commit 532bcbc (`runs/core_closure_z.rst`). Every figure
+comes from that run's sign-off reports or from the project's scripts in
+it.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sample throughput | at least 61.38 Msps | 61.386 Msps | core-x sign-off, bench | 9a3e808 |
-| Bench runs, core and chip | all pass | 18 of 18 items at the core, 18 of 18 items at the chip | core-x, chip-x sign-off | 9a3e808 |
-| Mutants caught, core | 85% of 30, 70% of 20 | 86.7% (26 of 30), 100% (20 of 20) | core-x sign-off | 9a3e808 |
-| Coverage, lines and branches | 90% | 98.66% and 98.65% | core-x sign-off | 9a3e808 |
-| Gate simulation, core and chip | all runs, all starts | 24 of 24 at the core, 24 of 24 at the chip | core-x, chip-x sign-off | 9a3e808 |
-| Netlist against the RTL | every register | matched, `rtl` passes (10,424 registers) | core-x sign-off | 9a3e808 |
-| Setup, all modes and corners | 0 ns | +0.115 ns func slow, +1.991 ns shift slow | core-x sign-off | 9a3e808 |
-| Hold, all modes and corners | 0 ns | +0.035 ns func fast, +0.069 ns shift fast | core-x sign-off | 9a3e808 |
-| Soft-reset assertion through clear arcs | 0 ns | met: with the quiet flag held, no kept register reached through the datapath reset (802 with it free, -5.670 ns), and the sample-path reset's 5 FIFO pointer synchronizer inputs at +2.910 ns slow, +5.650 ns fast; hold met | `scripts/targets/clear_arcs.tcl` in `make signoff` | 9a3e808 |
-| Slew, load, fanout limits; clock slew | none over | none over; worst clock slew 114.70 ps at the typical corner (150 ps) | core-x sign-off | 9a3e808 |
-| Clock insertion from every clock pad | at most 3.5 ns | 3.079 ns from CLK, 3.183 ns from TEST_CLK, 0.830 ns from SAMP_CLK, 1.435 ns from SPI_SCK (slow, from the pad); 1.327 ns and 1.386 ns from CLK and TEST_CLK fast | `scripts/targets` in `make signoff` | 9a3e808 |
-| Skew within each shift group | at most 0.6 ns | 0.348, 0.403, 0.330, 0.391 ns slow; 0.192 ns at most fast | `scripts/targets` in `make signoff` | 9a3e808 |
-| Hold buffers, both modes | under 8% of cell area | 0.90% (736 cells) | `scripts/targets` in `make signoff` | 9a3e808 |
-| Utilisation over the core less the keep-out | 53% | 52.63% | `scripts/targets` in `make signoff` | 9a3e808 |
-| Die area | at most 1870 um and 2630 um square | 1870 um at the core (`goals` passes), 2630 um at the chip (`goals` passes at both levels) | core-x, chip-x sign-off | 9a3e808 |
-| IR drop of each rail, core, at the measured power | 1% (the core's share) | fed at the ring's joins: VSS 0.219%, VDD 0.206% (func); VSS 0.126%, VDD 0.124% (shift) | core-x sign-off, both configurations | 9a3e808 |
-| Power | measured | 43.79 mW func, 43.96 mW shift with full chain loads (core, typical); chip 44.15 mW func, 43.88 mW shift | core-x, chip-x sign-off | 9a3e808 |
-| DRC and LVS, core | clean | clean, the kit's extra rules included | core-x sign-off | 9a3e808 |
-| Scan shift through all 12 chains, final netlist | every bit | 11,217 bits and 10,422 flop positions, no error | `scripts/scan_shift_sim.sh` in `make signoff` | 9a3e808 |
-| Scan shift through the chip's pads, capture between two loads | every bit; group 0 first after SCAN_EN rises | 32,856 bits compared, 10,422 flop positions probed, capture changed 1,956 flops, group 0 first after each SCAN_EN rise | `scripts/chip_scan_sim.sh` in `make signoff` | 9a3e808 |
-| Memory BIST on the final netlist | passes, names a faulty SRAM | passes with no fault; 8 of 8 injected faults flagged alone on the core, 8 of 8 through the chip's SPI pads | `scripts/bist_netlist_sim.sh`, `scripts/chip_bist_sim.sh` in `make signoff` | 9a3e808 |
-| Antenna ratio on the final GDS, a diode counted only from the metal that joins it | 200 (Ant.b) | core-x: 231 to 242 on Metal4 at three SRAM address pins; core-y: no marker | `scripts/antenna_gds.py` in `make signoff` | 9a3e808; 3679ad8 |
-| Soft-reset quiet window | proved | PDR proof passes for any request sequence | `scripts/soft_reset_proof.sh` in `make signoff` | 9a3e808 |
-| Cells (synthesis) | 64,000 planned (96,000 bar) | 61,492 (70,768 placed) | core-x sign-off | 9a3e808 |
-| Chip sign-off | SIGNOFF PASS | SIGNOFF PASS in both configurations, 30 checks (DRC, LVS 24 of 24, levels, slack +2.155 ns setup and +0.594 ns hold through the core's views) | chip-x sign-off | 9a3e808 |
-| Flat timing, chip with the core | 0 ns | setup +0.115 ns func, +1.991 ns shift (slow); hold +0.035 ns func, +0.069 ns shift (fast) | `scripts/targets` in `make signoff` | 9a3e808 |
-| IR drop at 1.25 times the power, per rail and mode | 2% | func 0.317% VDD, 0.308% VSS (15.9% of the limit), shift 0.215% VDD (10.8%), core and chip combined, core fed at the ring's joins | `make ir-reports` in `make signoff` | 9a3e808 |
+| Sample throughput | at least 61.38 Msps | 61.386 Msps | core-z sign-off, bench | 532bcbc |
+| Bench runs, core and chip | all pass | 18 of 18 items at the core, 18 of 18 items at the chip | core-z, chip-z sign-off | 532bcbc |
+| Mutants caught, core | 85% of 30, 70% of 20 | 86.7% (26 of 30), 100% (20 of 20) | core-z sign-off | 532bcbc |
+| Coverage, lines and branches | 90% | 98.66% and 98.65% | core-z sign-off | 532bcbc |
+| Gate simulation, core and chip | all runs, all starts | 24 of 24 at the core, 24 of 24 at the chip | core-z, chip-z sign-off | 532bcbc |
+| Netlist against the RTL | every register | matched, `rtl` passes (10,424 registers) | core-z sign-off | 532bcbc |
+| Setup, all modes and corners | 0 ns | +0.095 ns func slow, +1.864 ns shift slow | core-z sign-off | 532bcbc |
+| Hold, all modes and corners | 0 ns | +0.031 ns func fast, +0.072 ns shift fast | core-z sign-off | 532bcbc |
+| Soft-reset assertion through clear arcs | 0 ns | met: with the quiet flag held, no kept register reached through the datapath reset (802 with it free), and the sample-path reset's 5 FIFO pointer synchronizer inputs at +2.840 ns slow, +5.630 ns fast; hold met | `scripts/targets/clear_arcs.tcl` in `make signoff` | 532bcbc |
+| Slew, load, fanout limits; clock slew | none over | none over (worst load 297.9 fF against 300 fF, a flop; worst SRAM output 53.89 fF at the typical corner); worst clock slew 102.19 ps at the typical corner (150 ps) | core-z sign-off | 532bcbc |
+| Clock insertion from every clock pad | at most 3.5 ns | 3.137 ns from CLK, 3.216 ns from TEST_CLK, 0.840 ns from SAMP_CLK, 1.426 ns from SPI_SCK (slow, from the pad); 1.351 ns and 1.397 ns from CLK and TEST_CLK fast | `scripts/targets` in `make signoff` | 532bcbc |
+| Skew within each shift group | at most 0.6 ns | 0.351, 0.382, 0.291, 0.414 ns slow; 0.215 ns at most fast | `scripts/targets` in `make signoff` | 532bcbc |
+| Hold buffers, both modes | under 8% of cell area | 0.89% (733 cells) | `scripts/targets` in `make signoff` | 532bcbc |
+| Utilisation over the core less the keep-out | 53% | 52.74% | `scripts/targets` in `make signoff` | 532bcbc |
+| Die area | at most 1870 um and 2630 um square | 1870 um at the core (`goals` passes), 2630 um at the chip (`goals` passes at both levels) | core-z, chip-z sign-off | 532bcbc |
+| IR drop of each rail, core, at the measured power | 1% (the core's share) | fed at the ring's joins: VSS 0.213%, VDD 0.199% (func); VSS 0.124%, VDD 0.125% (shift) | core-z sign-off, both configurations | 532bcbc |
+| Power | measured | 43.78 mW func, 43.99 mW shift with full chain loads (core, typical); chip 44.14 mW func, 43.87 mW shift | core-z, chip-z sign-off | 532bcbc |
+| DRC and LVS, core | clean | clean, the kit's extra rules included | core-z sign-off | 532bcbc |
+| Scan shift through all 12 chains, final netlist | every bit | 11,217 bits and 10,422 flop positions, no error | `scripts/scan_shift_sim.sh` in `make signoff` | 532bcbc |
+| Scan shift through the chip's pads, capture between two loads | every bit; group 0 first after SCAN_EN rises | 32,856 bits compared, 10,422 flop positions probed, capture changed 1,956 flops, group 0 first after each SCAN_EN rise | `scripts/chip_scan_sim.sh` in `make signoff` | 532bcbc |
+| Memory BIST on the final netlist | passes, names a faulty SRAM | passes with no fault; 8 of 8 injected faults flagged alone on the core, 8 of 8 through the chip's SPI pads | `scripts/bist_netlist_sim.sh`, `scripts/chip_bist_sim.sh` in `make signoff` | 532bcbc |
+| Antenna ratio on the final GDS, a diode counted only from the metal that joins it | 200 (Ant.b) | no marker on the core's or the chip's GDS (release 1.2, run core-x: 231 to 242 on Metal4 at three SRAM address pins) | `scripts/antenna_gds.py` in `make signoff` | 532bcbc |
+| Soft-reset quiet window | proved | PDR proof passes for any request sequence | `scripts/soft_reset_proof.sh` in `make signoff` | 532bcbc |
+| Cells (synthesis) | 64,000 planned (96,000 bar) | 61,492 (71,473 placed) | core-z sign-off | 532bcbc |
+| Chip sign-off | SIGNOFF PASS | SIGNOFF PASS in both configurations, 30 checks (DRC, LVS 24 of 24, levels, slack +2.098 ns setup and +0.588 ns hold through the core's views) | chip-z sign-off | 532bcbc |
+| Flat timing, chip with the core | 0 ns | setup +0.095 ns func, +1.864 ns shift (slow); hold +0.036 ns func, +0.072 ns shift (fast) | `scripts/targets` in `make signoff` | 532bcbc |
+| IR drop at 1.25 times the power, per rail and mode | 2% | func 0.309% VDD, 0.301% VSS (15.4% of the limit), shift 0.217% VDD (10.8%), core and chip combined, core fed at the ring's joins | `make ir-reports` in `make signoff` | 532bcbc |
 
 ## Open items
 
 `signoff/pending` lists no open item. These weaknesses stand:
 
-- Run core-y, the first layout with the input diodes, fails sign-off's
-  capacitance limit at one pin in both configurations:
-  `g_history[1]`'s SRAM output `A_DOUT[1]` drives 64.86 fF against 64 fF
-  at the slow corner, through about 250 um of wire to its read flop. The
-  cause was not found and no ECO repaired it. Release 1.2's layout has the
-  antenna faults above, so no layout on main is both signed off and
-  clean of them.
+- `report_check_types -violators` lists no max_capacitance pin in this
+  OpenROAD (seen on run core-y's round three with sign-off's parasitics,
+  where `A_DOUT[1]` read 65.0 fF against 64 fF). `eco_edit.tcl`'s list of
+  drivers to buffer and `eco.tcl`'s size-back after power recovery still
+  read that report, so they act on slew alone. Cell drivers near a load
+  limit are sized up from the worst-pin report (`limit_drivers.tcl`)
+  ahead of each round's hold repair, and SRAM outputs get the last
+  round's buffers; a load pushed over a limit by round four's hold
+  buffers is found by sign-off alone.
 - SRAM inputs held by a tie cell get no diode of their own and rely on
   the tie cell's output diffusion on the same net. The strict antenna
-  deck passes them on run core-y.
+  deck passes them on runs core-y and core-z.
 
 - The soft-reset target leaves out, and counts, registers without a
   reset, clock gates that clock only cleared or resetless registers, SRAM
@@ -110,13 +111,14 @@ reports or from the project's scripts in it.
   which the four-state simulation checks after `RST_N` and nothing checks
   after a soft reset. The sample-path reset still reaches the FIFO's five
   read-pointer synchronizer inputs in the write domain, which the same
-  request clears through the write side's synchronizer, at +2.910 ns.
+  request clears through the write side's synchronizer, at +2.840 ns
+  (run core-z, slow).
 - The quiet flag holds the kept registers' view of a domain at its reset
   values from one edge after the request, one edge before the clear, and
   a request must last three core cycles to assert the clear for one.
 - Mutant 30 of the first draw (the sample-path soft reset's window
   restarting at every cycle of the request, `rtl/vd_soft_reset.sv`)
-  survives the bench (run core-x), since it only keeps the flag three
+  survives the bench (runs core-x and core-z), since it only keeps the flag three
   edges longer after the release. `scripts/soft_reset_proof.sh` fails on
   it. A bench
   check on the flags inside the core is refused by sign-off's design
@@ -128,8 +130,9 @@ reports or from the project's scripts in it.
   synchronizer, and an SRAM wrapper's `check_s4` stuck at 0.
 - ECO round one's sizing of late clock tree buffers uses two limits
   (0.15 ns behind the group's median, 0.12 ns of output slew) set on run
-  core-v's layout and seen to work on the layout of runs core-w and
-  core-x alone.
+  core-v's layout and seen to work on the layouts of runs core-w,
+  core-x and core-y alone (run core-z keeps run core-y's rounds one to
+  four).
 - The port budgets use run core-s's routed base's clock arrivals (mean
   3.037 ns from `CLK`, 3.06 ns to 3.16 ns from `TEST_CLK`, slow). Run
   core-x's are up to 0.10 ns earlier (2.956 ns; 3.010 ns to 3.145 ns),
@@ -156,11 +159,11 @@ reports or from the project's scripts in it.
 - The symbol unit's fetched-shift count is not cleared at enable, so a
   `SYMBOLS` fetch before an enable and its commit after it may start from
   stale state. That was not checked further.
-- `make release` and `make handoff` of release 1.2 ran on the build folder
-  of runs core-w and chip-w, compared with run core-x's by content with
-  time stamps blanked, and not on run core-x's own. The core's release run
-  was ended once by the kernel's out-of-memory killer, with the flow
-  beside it, and passed when run again alone.
+- Release 1.3's layout reuses run core-y's synthesis to ECO round four,
+  made by the same scripts; no run of 532bcbc started from an empty
+  build folder. `make handoff` ran in the run's clone with the run's new
+  rows of `runs/signoff.csv` and pictures not yet committed, so its
+  manifest names `532bcbc-dirty`.
 
 ## Tools
 
